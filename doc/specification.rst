@@ -1,0 +1,490 @@
+Moray-SKA shader-key accumulator: specification
+================================================
+
+The shader-key accumulator sits in the thread dispatch unit between the SM
+array and the warp launcher. It takes continuation records from the west edge,
+four a cycle, and sorts them by shader key into bins of 32 records. A full bin
+leaves on the east edge as one group of four 536-bit beats. When a new key
+finds no free bin, the least-full partial bin is spilled to the L2 over the
+south edge and logged in a descriptor table. Spilled chunks are fetched back
+later and merged into the key's live bin, or sent out as a partial group when
+the key holds no bin. An APB slave on its own clock holds the group timeout,
+the thresholds and the spill base address.
+
+The block is one flat level, ``ska``, clocked by ``clk`` at 850 MHz (1.176 ns)
+except for the APB slave on ``pclk`` (100 MHz, unrelated to ``clk``). The port
+and register tables are in the interface document; this document describes
+how the block works inside, its floorplan and its clocking.
+
+A record is a 24-bit key and a 64-bit payload (thread ID, payload address and
+flags). The bin store holds only payloads, because the key of every record in
+a bin is the bin's key, held in the directory.
+
+Sizes and parameters
+--------------------
+
+=====================  =======  ==========================================
+name                   value    meaning
+=====================  =======  ==========================================
+``BINS``               64       bins in the directory (48 to 64 accepted)
+``SLOTS``              32       records in a bin, and in a full group
+``BANKS``              16       bin store banks, fakeram7_128x64
+``QUEUE_DEPTH``        4        write queue entries in each bank
+``DESCRIPTORS``        512      descriptor table entries
+``CHUNK_SLOTS``        16       chunks of four lines in the refill buffer
+``STORE_FIFO_DEPTH``   4        beats of the group FIFO in the output unit
+``EMIT_FIFO_DEPTH``    2        beats of the emit FIFO in the output unit
+``SCAN_CHAINS``        20       19 chains on ``clk``, one on ``pclk``
+=====================  =======  ==========================================
+
+The constants live in ``ska_pkg``. ``BINS`` is a parameter of ``ska`` and of
+the units that depend on it.
+
+Units
+-----
+
+=================  ==========================================================
+module             contents
+=================  ==========================================================
+``ska_input``      input register and two-entry skid buffer at the west edge
+``ska_directory``  bin entries, lookup and allocation pipeline (D1, D2),
+                   victim choice, timeout scan, refill lookup port
+``ska_store``      16 banks, write queues, read sequencer, read crossbar
+``ska_output``     group and emit FIFOs, arbiter, output register and skid
+                   buffer at the east edge
+``ska_spill``      spill line buffer, ``l2w_`` channel, descriptor table
+``ska_refill``     descriptor walk, ``l2r_`` channel, refill buffer, merge
+                   and emit
+``ska_apb``        APB registers on ``pclk`` and the configuration and status
+                   handshakes into and out of ``clk``
+wrappers           ``ska_sram_128x64``, ``ska_sram_256x64``,
+                   ``ska_sram_64x256``, ``ska_clock_gate``, ``ska_sync``
+=================  ==========================================================
+
+Record flow
+-----------
+
+The normal path of a quad, with no contention, is a pipeline of one stage a
+cycle. Cycle 0 is the cycle in which the quad is in the input register.
+
+=====  ====================  ==============================================
+cycle  stage                 work
+=====  ====================  ==============================================
+0      input register        quad captured at the west edge
+1      D1                    keys compared with every entry and with the
+                             keys of the quad in D2, and with each other
+2      D2                    bin chosen for each record, slots ranked,
+                             counts written back, full bins marked
+3      write stage           writes enter the bank queues, the read
+                             sequencer may pick a bin marked full in cycle 2
+4      bank read             SRAM read, or data taken from a bank queue
+5      read crossbar         lanes rotated into slot order, lanes beyond
+                             the count cleared, beat into the group FIFO
+6-7    output                FIFO to output register, ``out_valid``
+=====  ====================  ==============================================
+
+So a group's first beat can appear on the port seven cycles after its last
+record was in the input register, one cycle inside the requirement of eight.
+
+Input stage
+~~~~~~~~~~~
+
+``in_ready`` comes from a flop. The input register and a two-entry skid buffer
+let the directory stall without a combinational path back to the port. A quad
+with ``in_mask`` zero is accepted and dropped. Record ``i`` of a quad is
+``in_key[24i+23:24i]`` with ``in_payload[64i+63:64i]``, valid where
+``in_mask[i]`` is set. ``in_ready`` stays low from a core reset until the
+configuration has arrived from the APB side.
+
+Bin directory
+~~~~~~~~~~~~~
+
+Each of the ``BINS`` entries holds a key, a fill count (0 to 32), a state and
+an idle age. The states are:
+
+=============  =============================================================
+state          meaning
+=============  =============================================================
+``FREE``       no records, can be allocated
+``LIVE``       holds 1 to 31 records of its key and takes more
+``OUT``        full, or flushed by the timeout, waiting to be read out to the
+               east port
+``SPILL``      evicted, waiting to be read into the spill engine
+=============  =============================================================
+
+A bin leaves ``OUT`` or ``SPILL`` for ``FREE`` only when the store reports
+that the last read of its records has passed the bank read port. Its key and
+count stay unchanged until then, and the store and the spill engine read them
+from the directory.
+
+D1 compares the keys of the quad with every entry's key (entries in ``LIVE``
+only), with the keys of the quad now in D2, and with each other. It uses
+registered values only. The quad comes from the input stage, or from the
+refill engine when a chunk is merged. A merge quad has priority.
+
+D2 takes the registered compare results and, for each distinct key of the
+quad, picks its bin in this order:
+
+1. the bin that the previous quad (the one in D2 a cycle earlier) left as the
+   key's bin, if that bin is still ``LIVE``;
+2. the entry that D1 matched, masked by the registered vector of bins that
+   left ``LIVE`` in the previous cycle (filled, evicted or flushed);
+3. a new bin from the free list.
+
+Records of one key in a quad take consecutive slots in lane order (lane 0
+first). When a key's records overflow its bin, the first ones fill it to 32
+and the rest are carried into a new bin of the same key. A bin that reaches 32
+goes to ``OUT`` in the same cycle. So a quad needs at most four new bins.
+
+The free list holds the eight lowest-numbered ``FREE`` bins, found a cycle
+ahead from the registered states. D2 skips the bins that the previous quad
+allocated, so when eight bins were free at least four remain and no bin is
+given twice.
+
+D2 holds its quad (and D1, and through the skid buffer the input) when a
+record needs a new bin and none is left in the free list, or when the write
+stage cannot take the previous quad's writes. While D2 holds, the stored
+matches of its quad are cleared, every cycle, for each bin that leaves
+``LIVE``, so a held quad never writes into a bin that has gone (a bin
+flushed, filled or evicted while the quad waits is treated as a miss, and the
+key gets a new bin).
+
+Bins that the quad in D2 matches are kept out of that cycle's victim choice
+and timeout flush.
+
+The victim is the ``LIVE`` bin with the lowest count, lowest number first on
+a tie, found by a pipelined minimum search and checked again before use (still
+``LIVE`` and not matched by the quad in D2). A bin is evicted when the spill
+engine is ready and either fewer bins are ``FREE`` than the spill threshold,
+or D2 holds a quad for lack of a bin. The second rule makes eviction happen on
+demand whatever the threshold, including a threshold of 0.
+
+Each bin's idle age counts ticks of 16 core cycles since a record was last
+added, and saturates at 255. A ``LIVE`` bin whose age has reached the group
+timeout (when the timeout is not 0) is flushed: it goes to ``OUT`` with its
+count, and leaves as a partial group. The timeout scan flushes at most one bin
+a cycle, the lowest-numbered first.
+
+The refill engine asks the directory whether a key holds a ``LIVE`` bin
+through a lookup port that compares one key with every entry; the answer is
+registered.
+
+Bin store
+~~~~~~~~~
+
+Slot ``s`` of bin ``b`` is in bank ``8 x ((s/8 + b) mod 2) + ((s + b/2) mod
+8)`` at address ``2b + s/16`` (integer division). A beat of a group is eight
+consecutive slots ``8k`` to ``8k+7``, which lie in one half of the banks at one
+address, so a beat is one read of eight banks. Lane ``l`` of that half holds
+slot ``8k + ((l - b/2) mod 8)``, and the read crossbar rotates the lanes back
+into slot order. The rotation by bin number spreads keys that fill in step:
+bins 0 to 15 at one slot use all 16 banks.
+
+Each bank has a write queue of four entries that takes up to four writes a
+cycle. The write stage takes the whole quad's writes in one cycle or none; it
+refuses them when any bank would overflow, and the directory then holds. A
+read has priority over a write at its bank. A read whose address is in the
+bank's queue takes the data from the queue and removes that entry, because
+the read ends that slot's life.
+
+The read sequencer picks one leaving bin at a time, ``SPILL`` first, then
+``OUT`` by lowest number, and reads it one beat a cycle: four beats for a full
+group, ``ceil(count/8)`` for a partial one. It does not pick a bin whose writes
+are still waiting in the write stage. A group beat is issued only when the
+group FIFO has a free entry counting beats in flight, and a spill beat always
+has room because the spill engine takes one chunk at a time. After the last
+beat's read, the sequencer frees the bin. Lanes at or beyond the count are
+cleared to zero.
+
+Output
+~~~~~~
+
+The output unit holds a four-beat FIFO for groups read from the store and a
+two-beat FIFO for chunks emitted by the refill engine. Each returns a credit
+to its source when a beat leaves. An arbiter takes whole groups from the two
+FIFOs in turn, so a group's beats are contiguous on the port. The east port
+is an output register and a skid buffer, so ``out_ready`` meets only flops.
+
+Spill engine
+~~~~~~~~~~~~
+
+The spill engine takes one chunk at a time. It is ready when it is idle, the
+configuration is valid and the descriptor table has a free entry. An evicted
+bin's beats go into a line buffer of four 512-bit lines, and each line is
+written to the L2 at ``spill base + 4n + line`` (line addresses, chunk ``n`` is
+the descriptor's index). A chunk of ``c`` records takes ``ceil(c/8)`` lines.
+
+The descriptor table is a circular queue of 512 descriptors (key 24 bits, line
+address 34, count 6) in spill order, with three pointers:
+
+==========  ================================================================
+pointer     advances when
+==========  ================================================================
+allocate    a bin is evicted and its descriptor index is taken
+complete    ``l2w_`` has accepted the chunk's last line
+fetch       the refill engine has had every read request of the chunk
+            accepted, which frees the entry
+==========  ================================================================
+
+Only descriptors between fetch and complete can be fetched, so a refill read
+never overtakes the write of its chunk.
+
+Refill and merge
+~~~~~~~~~~~~~~~~
+
+The refill engine fetches the oldest complete descriptor when the refill
+buffer has a free chunk slot and any of these holds:
+
+* at least the refill threshold of bins are ``FREE``;
+* the descriptor table holds 480 or more entries;
+* the group timeout is not 0 and the oldest descriptor has waited that many
+  ticks since the last fetch.
+
+The third rule gives every spilled record a bounded time in the L2. A timeout
+of 0 turns it off, as it turns off the flush of partial bins.
+
+It issues one ``l2r_`` request for each line of the chunk. Returns come back
+in request order and fill the chunk slot. Complete chunks are then handled in
+fetch order. If the key holds a ``LIVE`` bin and the directory holds no quad,
+the chunk is merged: its records enter D1 as quads of one key, ahead of the
+input. Otherwise it is emitted to the east port as a partial group. A merge,
+once started, is finished, and while the directory holds a quad the engine
+emits rather than merges, so a held quad never waits on a merge.
+
+APB slave and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers live on ``pclk``. Their values cross into ``clk`` as one word by
+a four-phase request and acknowledge handshake, the word held stable while the
+request is up. A transfer starts after a register write, after an APB reset
+(carrying the reset values), and when the core asks for the registers after a
+core reset. Status crosses back the same way, continuously.
+
+The core holds two bits. ``loaded`` is cleared by a core reset and set by the
+first transfer that arrives after it. ``valid`` is cleared by a core reset and
+set or cleared by each transfer to the value of the APB side's "spill base
+programmed" flag, which an APB reset clears and a write of either spill base
+register sets. ``in_ready`` is held low while ``loaded`` is clear, and no
+eviction starts while ``valid`` is clear.
+
+Order
+-----
+
+Within a group that neither spilled nor merged, records are in the order they
+entered (quad order, lane 0 first). Records of a merged or emitted chunk can
+come in any order relative to other records of their key. The order of groups
+on the east port is free, apart from a group's beats being contiguous.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous inputs. Each is synchronised by two
+flops in its own domain; the synchroniser output resets the port handshake
+flops (``in_ready``, ``out_valid``, ``l2w_valid``, ``l2r_req_valid``,
+``apb_ready``) and one more flop stage resets the rest of the logic, so the
+ports close one cycle before the logic enters reset and open with it. Every
+flop other than the synchronisers is reset synchronously, and every clock gate
+in front of a register group with a reset is opened while the reset is
+asserted.
+
+A core reset clears every bin, the queues, the buffers and the descriptor
+pointers. Records inside the block are lost, and a group on the east port is
+cut without ``out_last``. The APB registers keep their values. After the reset
+the core asks for the configuration and holds ``in_ready`` low until it
+arrives.
+
+An APB reset returns the registers to their reset values, which are sent to
+the core. The core keeps running, but ``valid`` clears, so no new eviction
+starts until the spill base is written again.
+
+Each reset must be held for at least 80 ns (eight ``pclk`` periods, 69
+``clk`` periods). That covers the synchroniser and the extra stage (three
+cycles of the reset's own clock) and a four-phase handshake in flight in the
+other domain (two crossings each way of two flops, at most about 60 ns with a
+10 ns ``pclk``), so a transfer cut by the reset has ended on both sides before
+the reset is released.
+
+Throughput and latency
+----------------------
+
+The throughput target holds without contention: no back-pressure at the
+ports, no spill and no refill. The block then takes a quad every cycle and
+sends a group every eight cycles. Stalls for a free bin, for a bank queue, for
+``out_ready`` and for refill merges are contention.
+
+The testbench measures over a window of the sustained workload:
+
+* records per cycle: records accepted in the window divided by its cycles;
+* cycles per group: the window's cycles divided by the full groups sent in
+  it;
+* group latency: for each full group, the cycles from its last record in the
+  input register to its first beat on the port, less any cycles in which the
+  port was busy with another group's beats; the figure is the worst.
+
+Internal interfaces
+-------------------
+
+Signal names between the units are fixed here so that each unit can be built
+and tested alone. ``B`` is ``$clog2(BINS)``. Arrays indexed by bin are packed,
+bin 0 in the low bits. "Pulse" means high for one cycle. All signals are on
+``clk`` unless stated.
+
+Resets and test
+~~~~~~~~~~~~~~~
+
+==================  ==========  ===============================================
+signal              driver      meaning
+==================  ==========  ===============================================
+``rst``             top         core logic reset, active high, synchronous
+``port_rst``        top         core port handshake reset, one cycle earlier
+``prst``            top         APB logic reset on ``pclk``
+``pport_rst``       top         APB port handshake reset on ``pclk``
+``test_en``         top         ``scan_en``, to every clock gate's test enable
+==================  ==========  ===============================================
+
+Input to directory
+~~~~~~~~~~~~~~~~~~
+
+=========================  ======  ============================================
+signal                     dir     meaning
+=========================  ======  ============================================
+``quad_valid``             in>dir  a quad with at least one record
+``quad_ready``             dir>in  D1 takes it
+``quad_mask[3:0]``         in>dir  records present
+``quad_key[95:0]``         in>dir  four keys
+``quad_payload[255:0]``    in>dir  four payloads
+``cfg_loaded``             apb>in  configuration has arrived since core reset
+=========================  ======  ============================================
+
+Refill to directory
+~~~~~~~~~~~~~~~~~~~
+
+=========================  ======  ============================================
+signal                     dir     meaning
+=========================  ======  ============================================
+``merge_valid``            rf>dir  a merge quad, one key, priority over input
+``merge_ready``            dir>rf  D1 takes it
+``merge_mask[3:0]``        rf>dir  records present (lowest lanes first)
+``merge_key[23:0]``        rf>dir  the chunk's key
+``merge_payload[255:0]``   rf>dir  payloads
+``lookup_key[23:0]``       rf>dir  key to look up, held stable
+``lookup_hit``             dir>rf  registered: ``lookup_key`` of the previous
+                                   cycle matched a ``LIVE`` bin
+``dir_holding``            dir>rf  registered: D2 holds a quad for lack of a bin
+``free_bins[6:0]``         dir>rf  registered count of ``FREE`` bins
+``tick``                   dir>rf  pulse every 16 cycles
+=========================  ======  ============================================
+
+Directory to store
+~~~~~~~~~~~~~~~~~~
+
+The write stage register is the directory's D2 output. The store decides in
+the same cycle whether it takes the whole quad (``wr_accept``); until it does,
+the register holds and D2 holds.
+
+===============================  ======  ======================================
+signal                           dir     meaning
+===============================  ======  ======================================
+``wr_valid``                     d>st    a quad's writes are in the register
+``wr_mask[3:0]``                 d>st    writes present
+``wr_bin[4*B-1:0]``              d>st    bin of each write
+``wr_bank[15:0]``                d>st    bank of each write, 4 bits each
+``wr_address[27:0]``             d>st    bank address, 7 bits each
+``wr_payload[255:0]``            d>st    payload of each write
+``wr_accept``                    st>d    combinational: the writes enter the
+                                         queues at this edge
+``leave_out[BINS-1:0]``          d>st    bins in ``OUT``
+``leave_spill[BINS-1:0]``        d>st    bins in ``SPILL``
+``bin_key[24*BINS-1:0]``         d>st    every entry's key
+``bin_count[6*BINS-1:0]``        d>st    every entry's count
+``free_valid``                   st>d    pulse: the last read of a bin has
+                                         passed the bank port
+``free_bin[B-1:0]``              st>d    that bin, which becomes ``FREE``
+===============================  ======  ======================================
+
+Directory and spill engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ======  ============================================
+signal                     dir     meaning
+=========================  ======  ============================================
+``spill_ready``            sp>d    the engine can take a chunk (idle, valid
+                                   configuration, a free descriptor)
+``evict_valid``            d>sp    pulse: a bin went to ``SPILL``
+=========================  ======  ============================================
+
+The directory evicts at most one bin while ``spill_ready`` is high, and the
+engine drops ``spill_ready`` in the cycle after ``evict_valid``.
+
+Store to output and to spill engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================  ======  =========================================
+signal                        dir     meaning
+============================  ======  =========================================
+``group_beat_valid``          st>out  a beat into the group FIFO
+``group_beat_data[511:0]``    st>out  eight payloads in slot order, zero
+                                      beyond the count
+``group_beat_key[23:0]``      st>out  the group's key
+``group_beat_count[5:0]``     st>out  the group's records, 1 to 32
+``group_beat_last``           st>out  the group's last beat
+``group_credit``              out>st  pulse: a beat left the group FIFO
+``spill_beat_valid``          st>sp   a beat of an evicted bin
+``spill_beat_data[511:0]``    st>sp   as above
+``spill_beat_key[23:0]``      st>sp   the bin's key
+``spill_beat_count[5:0]``     st>sp   the bin's records, 1 to 31
+``spill_beat_last``           st>sp   the chunk's last beat
+============================  ======  =========================================
+
+Refill to output
+~~~~~~~~~~~~~~~~
+
+============================  ======  =========================================
+signal                        dir     meaning
+============================  ======  =========================================
+``emit_beat_valid``           rf>out  a beat into the emit FIFO
+``emit_beat_data[511:0]``     rf>out  eight payloads, zero beyond the count
+``emit_beat_key[23:0]``       rf>out  the chunk's key
+``emit_beat_count[5:0]``      rf>out  the chunk's records, 1 to 31
+``emit_beat_last``            rf>out  the chunk's last beat
+``emit_credit``               out>rf  pulse: a beat left the emit FIFO
+============================  ======  =========================================
+
+Spill engine and refill engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ======  =====================================
+signal                            dir     meaning
+================================  ======  =====================================
+``desc_ready_count[9:0]``         sp>rf   complete descriptors not yet
+                                          fetched
+``desc_used[9:0]``                sp>rf   entries in use (allocate to fetch),
+                                          0 to 512
+``desc_fetch``                    rf>sp   pulse: read the descriptor at the
+                                          fetch pointer
+``desc_valid``                    sp>rf   pulse: the descriptor is returned
+``desc_key[23:0]``                sp>rf   its key
+``desc_line[33:0]``               sp>rf   its first line address
+``desc_count[5:0]``               sp>rf   its records, 1 to 31
+``desc_release``                  rf>sp   pulse: every read request of the
+                                          fetched chunk was accepted; the
+                                          fetch pointer advances
+================================  ======  =====================================
+
+The refill engine has at most one descriptor fetched and not released.
+
+Configuration and status (from ``ska_apb``, on ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ==============================================
+signal                            meaning
+================================  ==============================================
+``cfg_loaded``                    a transfer has arrived since the core reset
+``cfg_valid``                     the spill base has been programmed
+``cfg_spill_base[33:0]``          line address of chunk 0
+``cfg_timeout[7:0]``              group timeout in ticks of 16 cycles, 0 off
+``cfg_spill_threshold[6:0]``      evict ahead while fewer bins are ``FREE``
+``cfg_refill_threshold[6:0]``     fetch while at least this many are ``FREE``
+``status_free_bins[6:0]``         from the directory
+``status_descriptors[9:0]``       ``desc_used`` from the spill engine
+================================  ==============================================
