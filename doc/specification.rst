@@ -488,3 +488,134 @@ signal                            meaning
 ``status_free_bins[6:0]``         from the directory
 ``status_descriptors[9:0]``       ``desc_used`` from the spill engine
 ================================  ==============================================
+
+Clocks and modes
+----------------
+
+``clk`` (1.176 ns) clocks every unit but the APB registers. ``pclk`` (10 ns)
+clocks the APB side of ``ska_apb``. The two are unrelated, and only the
+configuration and status handshakes and the reset synchronisers cross
+between them. Each crossing bit goes through an ``ska_sync`` of two flops; the
+data words are held stable while the synchronised request is up. Each such
+path is bounded by a maximum delay of one core period, with its hold check
+cut.
+
+In mode ``func`` ``scan_en`` is low. In mode ``shift`` both clocks run at
+10 ns and ``scan_en`` is high. Every flop becomes a scan flop after synthesis
+and is stitched by placement into chains of one clock each, about 600 flops
+long, with the APB flops on chain 19 of their own. No chain ends on the first
+stage of a synchroniser. Clock gates are ICGx1 cells behind
+``ska_clock_gate``, with their test enable on ``scan_en``, in front of every
+wide register group that loads only on an enable: directory keys, bank write
+queues, the output FIFOs, the spill line buffer, the refill chunk records and
+the APB registers.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` pin is at the middle of the north edge. A trunk on M7 runs to the
+centre of the core, and an H-tree of our own on M6 and M7 reaches taps over
+the core. The tree builder makes the leaf clusters under the taps. The SRAM
+clock pins join the register tree rather than a tree of their own, so that a
+macro is clocked with the flops around it. Port registers on every edge are
+balanced to the mean insertion delay. We aim at 300 ps of insertion and 60 ps
+of skew, against limits of 350 ps and 80 ps. ``pclk`` has a small tree of its
+own in the north-west corner.
+
+Timing budgets
+--------------
+
+With 35 ps of setup uncertainty, a 5 % late derate and about 60 ps of clock
+to output and 30 ps of setup in a flop, a register-to-register stage has
+about 960 ps for logic and wires at the slow corner. The ports leave less:
+
+=====================  ==========  =============================================
+interface              delay       time left inside the block
+=====================  ==========  =============================================
+``in_`` inputs         640 ps      about 470 ps from pin to input register
+``out_`` outputs       470 ps      about 640 ps from clock to pin
+``l2w_``, ``l2r_``     590 ps      about 520 ps each way
+``apb_``               4.0 ns      about 5.9 ns on ``pclk``
+=====================  ==========  =============================================
+
+So every port is registered next to its pin: the input register and
+``in_ready`` on the west edge, the output register and skid buffer on the
+east edge, the ``l2w_`` and ``l2r_`` registers on the south edge. The SRAM
+read takes about 0.24 ns from the clock (with the 10 % derate for a macro that
+has only a typical view), which leaves about 700 ps in the bank read stage for
+the queue forwarding and the first read mux.
+
+The directory loop is the tightest stage. D1 spends its cycle on 24-bit
+compares of four keys against every entry and their one-hot match vectors.
+D2 spends its cycle on the count, ranking, slot and allocation of each record
+and the count write back, which must finish in one cycle because the next
+quad reads the counts that this one writes.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6 to 1, sized for 52 % utilisation of the
+core by standard cells and macros, with every flop counted as a scan flop.
+The macros take 10,295 um2:
+
+======================  =====  ===============  ==========
+macro                   count  size (um)        area (um2)
+======================  =====  ===============  ==========
+fakeram7_128x64         16     16.72 x 21.60    5,779
+fakeram_256x64          2      16.72 x 42.00    1,404
+fakeram7_64x256         2      33.25 x 46.80    3,112
+======================  =====  ===============  ==========
+
+With the first estimate of 7,300 um2 of cells, the core is 33,850 um2, about
+233 x 145 um. The outline is recomputed by the floorplan script from each
+synthesis and is fixed at RTL freeze.
+
+Data flows west to east. The input register sits on the west edge and the
+directory in the west centre. The 16 banks fill the east half as four columns
+of four banks, in two pairs of columns whose pins face a channel between
+them (banks 0 to 7 and banks 8 to 15), so one column of each pair is placed
+in R0 and the other in MY. Each channel holds its banks' write queues,
+address registers and first read mux. A strip along the east edge holds the
+output FIFOs, the output register and the ``out_`` pins. Over the bank
+columns only M6 runs east to west, because the macros block M1 to M4 and M8
+is power only. About 1,350 signals must cross them, so each column has a gap
+of about 19 um between its second and third bank and stands about 105 um
+tall.
+
+The spill line buffer and the ``l2w_`` registers sit south of the bank
+columns beside the ``l2w_`` pins, fed from the read crossbar, so spill data
+never goes west. Victim choice, spill control and the descriptor table stay
+in the west. The two refill buffer macros stand on the south edge of the west
+half as a facing pair around a channel of about 40 um (106.5 um in all), with
+the ``l2r_`` pins below. The two descriptor macros form a second facing pair,
+about 43 um wide and 42 um tall, above the refill row. The APB slave and the
+synchronisers sit in the north-west corner, with the ``apb_`` and ``scan_``
+pins and the clock pins on the north edge. Macros are placed by script from
+their instance names, in R0 or MY, on the placement grid and with halos for
+pin access.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, straps on M5, M6 and M7 placed between the
+feedthrough track groups, and a mesh on M8 and M9 that carries power only.
+The supply pins are the M9 straps. Macro grids on M5 reach the SRAMs' M4 pins.
+Static drop at the typical corner must stay within 2 % per rail, with 2 mW
+for each 128x64 macro and 3 mW for each 256x64 or 64x256 macro.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Clock trunk nets, from the root to the inputs of the last-level buffers,
+  are routed on M6 and M7, apart from the via stacks and short pin-access
+  wires at each buffer pin.
+* Scan flops and cells with five or more signal pins get one placement site
+  of padding on each side, set before every legalisation.
+* A quarter of the M6 and M7 tracks, in groups of equal width at an equal
+  pitch over the whole block, are kept free of every block shape, power
+  straps included, and the LEF abstract leaves them open.
+* Signals stay on M1 to M7.
+
+The flow applies these rules from the first placement. SLVT cells are at most
+32 % of all cells, so synthesis starts from RVT and LVT and SLVT is allowed
+only where timing needs it.
