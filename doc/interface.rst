@@ -109,7 +109,9 @@ Spill region
 ~~~~~~~~~~~~
 
 Chunk ``n`` (``n`` from 0 to 511, the descriptor index) is at line address
-``SPILL_BASE + 4n``, up to four lines. A chunk of ``c`` records is written as
+``SPILL_BASE + 4n``, up to four lines. The region is aligned to its own size
+(line address bits 10:0 of ``SPILL_BASE`` are zero), so a chunk's line address
+is the base with ``n`` and the line number in its low eleven bits. A chunk of ``c`` records is written as
 ``ceil(c/8)`` lines, record ``r`` in line ``r/8`` at position ``r mod 8``;
 lanes beyond ``c`` in the last line are zero. The region is 128 KiB and must
 not be used by anyone else while the block runs.
@@ -162,7 +164,8 @@ address      register                type  reset       contents
 ===========  ======================  ====  ==========  ===========================
 ``0x000``    ``ID``                  RO    0x534B4101  block identifier
 ``0x004``    ``SPILL_BASE_LO``       RW    0           spill base line address,
-                                                       bits 31:0
+                                                       bits 31:11; bits 10:0
+                                                       read 0
 ``0x008``    ``SPILL_BASE_HI``       RW    0           bits 1:0 are line address
                                                        bits 33:32
 ``0x00C``    ``GROUP_TIMEOUT``       RW    0x40        bits 7:0, in ticks of 16

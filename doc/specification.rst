@@ -247,9 +247,14 @@ It issues one ``l2r_`` request for each line of the chunk. Returns come back
 in request order and fill the chunk slot. Complete chunks are then handled in
 fetch order. If the key holds a ``LIVE`` bin and the directory holds no quad,
 the chunk is merged: its records enter D1 as quads of one key, ahead of the
-input. Otherwise it is emitted to the east port as a partial group. A merge,
-once started, is finished, and while the directory holds a quad the engine
-emits rather than merges, so a held quad never waits on a merge.
+input. Otherwise it is emitted to the east port as a partial group. While the
+directory holds a quad the engine emits rather than merges. This includes a
+chunk whose merge has begun: its records not yet sent to D1 leave as a partial
+group of their own (1 to 28 records), moved down to lane 0. So the refill buffer keeps draining
+while a quad waits, and fetches, which free descriptors for the evictions that
+the held quad needs, can go on. Without this, a held merge quad, a full
+descriptor table and a full refill buffer would wait on each other whenever
+the timeout is off.
 
 APB slave and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,7 +367,9 @@ Refill to directory
 =========================  ======  ============================================
 signal                     dir     meaning
 =========================  ======  ============================================
-``merge_valid``            rf>dir  a merge quad, one key, priority over input
+``merge_valid``            rf>dir  a merge quad, one key, priority over input;
+                                   it falls with ``dir_holding`` whether taken
+                                   or not
 ``merge_ready``            dir>rf  D1 takes it
 ``merge_mask[3:0]``        rf>dir  records present (lowest lanes first)
 ``merge_key[23:0]``        rf>dir  the chunk's key
@@ -481,7 +488,7 @@ signal                            meaning
 ================================  ==============================================
 ``cfg_loaded``                    a transfer has arrived since the core reset
 ``cfg_valid``                     the spill base has been programmed
-``cfg_spill_base[33:0]``          line address of chunk 0
+``cfg_spill_base[33:0]``          line address of chunk 0, bits 10:0 zero
 ``cfg_timeout[7:0]``              group timeout in ticks of 16 cycles, 0 off
 ``cfg_spill_threshold[6:0]``      evict ahead while fewer bins are ``FREE``
 ``cfg_refill_threshold[6:0]``     fetch while at least this many are ``FREE``
