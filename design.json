@@ -8,8 +8,12 @@
     "rtl/ska_sram_256x64.sv",
     "rtl/ska_sram_64x256.sv",
     "rtl/ska_input.sv",
+    "rtl/ska_directory_free_list.sv",
+    "rtl/ska_directory_victim.sv",
     "rtl/ska_directory.sv",
+    "rtl/ska_store_queue.sv",
     "rtl/ska_store.sv",
+    "rtl/ska_output_fifo.sv",
     "rtl/ska_output.sv",
     "rtl/ska_spill.sv",
     "rtl/ska_refill.sv",
@@ -18,24 +22,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ska_tb",
-    "files": ["tb/ska_tb.sv"],
+    "files": [
+      "tb/ska_tb.sv"
+    ],
     "inc": [],
     "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ska_model.sv",
-  "macros": ["fakeram7_128x64", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ska_func.sdc"]},
-  "goal": {"figure": "bench_records_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ska_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_records_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
