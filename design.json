@@ -8,6 +8,7 @@
     "rtl/ska_sram_256x64.sv",
     "rtl/ska_sram_64x256.sv",
     "rtl/ska_input.sv",
+    "rtl/ska_directory_lowest.sv",
     "rtl/ska_directory_free_list.sv",
     "rtl/ska_directory_victim.sv",
     "rtl/ska_directory.sv",
@@ -48,13 +49,26 @@
   "bench": {
     "top": "ska_tb",
     "files": [
+      "tb/ska_l2_model.sv",
+      "tb/ska_apb_master.sv",
+      "tb/ska_model.sv",
       "tb/ska_tb.sv"
     ],
     "inc": [],
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=interleave16 +seed=1",
+      "+test=interleave32 +seed=1",
+      "+test=spill +seed=1",
+      "+test=descfull +seed=1",
+      "+test=l2w_stall +seed=1",
+      "+test=random +seed=1",
+      "+test=timeout +seed=1",
+      "+test=hazards +seed=1",
+      "+test=reset +seed=1",
+      "+test=reset_sweep +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
@@ -68,7 +82,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/ska_func.sdc"
+      "constraints/ska.sdc"
     ]
   },
   "goal": {

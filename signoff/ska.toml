@@ -9,11 +9,11 @@ gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ska_func.sdc"]
+sdc = ["constraints/ska.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ska_shift.sdc"]
+sdc = ["constraints/ska.sdc"]
 
 # the kit ships an empty stub for two of these and a model that ORs writes for the third
 [[macro]]

@@ -1,0 +1,1943 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of the shader-key accumulator
+module ska_tb;
+
+  import ska_model_pkg::*;
+  import ska_l2_pkg::*;
+
+  localparam int BINS = 64;
+  localparam int WATCHDOG_CYCLES = 6000;
+  localparam real RESET_NS = 80.0;
+  localparam int TRACE_DEPTH = 24;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_SPILL_BASE_LO = 12'h004;
+  localparam logic [11:0] REG_SPILL_BASE_HI = 12'h008;
+  localparam logic [11:0] REG_GROUP_TIMEOUT = 12'h00C;
+  localparam logic [11:0] REG_SPILL_THRESHOLD = 12'h010;
+  localparam logic [11:0] REG_REFILL_THRESHOLD = 12'h014;
+  localparam logic [11:0] REG_STATUS = 12'h018;
+  localparam logic [31:0] ID_VALUE = 32'h534B_4101;
+
+  // run options
+  real period_ns = 1.176;
+  string test_name = "workload";
+  int seed = 1;
+  real time_limit_ns = 100000.0;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+
+  logic in_valid = 1'b0;
+  logic in_ready;
+  logic [3:0] in_mask = '0;
+  logic [95:0] in_key = '0;
+  logic [255:0] in_payload = '0;
+
+  logic out_valid;
+  logic out_ready = 1'b0;
+  logic out_last;
+  logic [5:0] out_count;
+  logic [535:0] out_data;
+
+  logic l2w_valid;
+  logic l2w_ready = 1'b0;
+  logic [33:0] l2w_addr;
+  logic [511:0] l2w_data;
+
+  logic l2r_req_valid;
+  logic l2r_req_ready = 1'b0;
+  logic [33:0] l2r_req_addr;
+  logic l2r_ret_valid = 1'b0;
+  logic [511:0] l2r_ret_data = '0;
+
+  logic [11:0] apb_addr;
+  logic apb_sel;
+  logic apb_enable;
+  logic apb_write;
+  logic [31:0] apb_wdata;
+  logic [31:0] apb_rdata;
+  logic apb_ready;
+  logic apb_slverr;
+
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  ska dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_mask       (in_mask),
+    .in_key        (in_key),
+    .in_payload    (in_payload),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_last      (out_last),
+    .out_count     (out_count),
+    .out_data      (out_data),
+    .l2w_valid     (l2w_valid),
+    .l2w_ready     (l2w_ready),
+    .l2w_addr      (l2w_addr),
+    .l2w_data      (l2w_data),
+    .l2r_req_valid (l2r_req_valid),
+    .l2r_req_ready (l2r_req_ready),
+    .l2r_req_addr  (l2r_req_addr),
+    .l2r_ret_valid (l2r_ret_valid),
+    .l2r_ret_data  (l2r_ret_data),
+    .apb_addr      (apb_addr),
+    .apb_sel       (apb_sel),
+    .apb_enable    (apb_enable),
+    .apb_write     (apb_write),
+    .apb_wdata     (apb_wdata),
+    .apb_rdata     (apb_rdata),
+    .apb_ready     (apb_ready),
+    .apb_slverr    (apb_slverr),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  ska_apb_master u_apb (
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .apb_addr   (apb_addr),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_wdata  (apb_wdata),
+    .apb_rdata  (apb_rdata),
+    .apb_ready  (apb_ready),
+    .apb_slverr (apb_slverr)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      #5.0;
+      pclk = ~pclk;
+    end
+  end
+
+  ska_random rng = new(1);
+  ska_model model = new();
+  ska_l2_model l2 = new();
+
+  // ------------------------------------------------------------------
+  // Port engine state
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    int idle;
+    logic [3:0] mask;
+    logic [95:0] keys;
+  } quad_t;
+
+  typedef struct {
+    longint cycle;
+    bit rst;
+    bit in_valid;
+    bit in_ready;
+    logic [3:0] in_mask;
+    bit out_valid;
+    bit out_ready;
+    bit out_last;
+    logic [5:0] out_count;
+    logic [23:0] out_key;
+    bit write_valid;
+    bit write_ready;
+    logic [33:0] write_address;
+    bit read_valid;
+    bit read_ready;
+    logic [33:0] read_address;
+    bit return_valid;
+  } trace_t;
+
+  event engine_tick;
+  longint cycle = 0;
+  int next_sequence = 1;
+  quad_t quad_queue[$];
+  int idle_left = 0;
+  bit failed = 0;
+  bit in_taken = 0;
+
+  // knobs that the tests set
+  int in_gap_percent = 0;
+  int out_ready_percent = 100;
+  bit out_hold = 0;
+  int write_ready_percent = 100;
+  bit write_hold = 0;
+  int read_ready_percent = 100;
+  bit read_hold = 0;
+  int latency_min = 4;
+  int latency_max = 24;
+  bit watchdog_paused = 0;
+  bit west_forbidden = 0;
+
+  // reset sequence as seen at the ports
+  int core_reset_edges = 0;
+  int core_release_edges = 0;
+  bit armed = 0;
+  bit core_running = 0;
+  int core_resets = 0;
+
+  // samples and counters
+  longint quads_accepted = 0;
+  longint records_accepted = 0;
+  longint quad_accept_cycle[$];
+  longint busy_total = 0;
+  longint input_stalls = 0;
+  longint input_stalls_shown = 0;
+  longint busy_prefix[$];
+  bit out_pending = 0;
+  longint out_present_since = 0;
+  longint last_progress = 0;
+  bit group_started = 0;
+  longint group_start_cycle = 0;
+  bit seen_write_valid = 0;
+  logic [511:0] seen_write_data = '0;
+  longint write_hold_since = 0;
+
+  bit previous_open = 0;
+  bit previous_out_valid = 0;
+  bit previous_out_ready = 0;
+  logic [535:0] previous_out_data = '0;
+  logic [5:0] previous_out_count = '0;
+  bit previous_out_last = 0;
+  bit previous_write_valid = 0;
+  bit previous_write_ready = 0;
+  logic [33:0] previous_write_address = '0;
+  logic [511:0] previous_write_data = '0;
+  bit previous_read_valid = 0;
+  bit previous_read_ready = 0;
+  logic [33:0] previous_read_address = '0;
+
+  trace_t trace[$];
+
+  function automatic void fail(string reason);
+    if (failed) begin
+      return;
+    end
+    failed = 1;
+    $display("TRACE  cycle rst | in v r mask | out v r last count key | l2w v r addr | l2r v r addr ret");
+    foreach (trace[i]) begin
+      $display("TRACE %6d  %0d  |  %0d %0d %4b  |  %0d %0d %0d %2d %06h  |  %0d %0d %09h  |  %0d %0d %09h %0d",
+               trace[i].cycle, trace[i].rst, trace[i].in_valid, trace[i].in_ready, trace[i].in_mask,
+               trace[i].out_valid, trace[i].out_ready, trace[i].out_last, trace[i].out_count,
+               trace[i].out_key, trace[i].write_valid, trace[i].write_ready,
+               trace[i].write_address, trace[i].read_valid, trace[i].read_ready,
+               trace[i].read_address, trace[i].return_valid);
+    end
+    $display("SUMMARY %s", model.summary());
+    $display("BENCH FAIL cycle %0d (%0.1f ns), test %s: %s", cycle, $realtime, test_name, reason);
+    $finish;
+  endfunction
+
+  function automatic logic [63:0] junk_word();
+    logic [63:0] word;
+    word = rng.word();
+    word[63:56] = 8'h5A;
+    return word;
+  endfunction
+
+  task automatic drive_idle_quad();
+    logic [63:0] word;
+    word = rng.word();
+    in_valid = 1'b0;
+    in_mask = word[3:0];
+    in_key = {word[31:0], rng.word()};
+    in_payload = {junk_word(), junk_word(), junk_word(), junk_word()};
+  endtask
+
+  // Masked lanes carry junk with another tag, so a leak shows up in the model.
+  task automatic drive_quad(quad_t quad);
+    logic [95:0] keys;
+    logic [255:0] payloads;
+    keys = quad.keys;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (quad.mask[lane]) begin
+        payloads[64 * lane +: 64] = ska_model::make_payload(quad.keys[24 * lane +: 24],
+                                                            next_sequence);
+        next_sequence++;
+      end else begin
+        logic [63:0] word;
+        word = rng.word();
+        keys[24 * lane +: 24] = word[23:0];
+        payloads[64 * lane +: 64] = junk_word();
+      end
+    end
+    in_valid = 1'b1;
+    in_mask = quad.mask;
+    in_key = keys;
+    in_payload = payloads;
+  endtask
+
+  function automatic void check_failures();
+    if (model.failures.size() > 0) begin
+      fail({"model: ", model.failures[0]});
+    end
+    if (l2.failures.size() > 0) begin
+      fail({"L2: ", l2.failures[0]});
+    end
+    if (u_apb.failures.size() > 0) begin
+      fail({"APB: ", u_apb.failures[0]});
+    end
+  endfunction
+
+  initial begin
+    busy_prefix.push_back(0);
+  end
+
+  // ------------------------------------------------------------------
+  // Port engine
+  // ------------------------------------------------------------------
+
+  // Every port is sampled and driven on the falling edge of clk, half a cycle away from the
+  // edges that the block samples on. The outputs seen there and the inputs driven there are
+  // the values of the next rising edge, so each transfer is known before it happens.
+  always @(negedge clk) begin
+    bit in_fire;
+    bit out_fire;
+    bit write_fire;
+    bit read_fire;
+    bit return_fire;
+    bit closed;
+    bit progress;
+    trace_t entry;
+    logic [511:0] return_data;
+
+    cycle++;
+
+    // ports closed from the fourth cycle that samples rst_n low, until three after it rises
+    if (!rst_n) begin
+      core_reset_edges++;
+      core_release_edges = 0;
+      core_running = 0;
+    end else if (core_reset_edges > 0) begin
+      core_release_edges++;
+      if (core_release_edges > 3) begin
+        core_reset_edges = 0;
+        core_release_edges = 0;
+        core_running = armed;
+      end
+    end
+    closed = core_reset_edges >= 4 || (core_reset_edges > 0 && rst_n);
+    if (core_reset_edges == 4 && !rst_n) begin
+      armed = 1;
+    end
+
+    // inputs for the next rising edge
+    if (!in_valid || in_taken) begin
+      if (idle_left > 0) begin
+        idle_left--;
+        drive_idle_quad();
+      end else if (quad_queue.size() > 0 && !(in_gap_percent > 0 && rng.chance(in_gap_percent))) begin
+        quad_t quad;
+        quad = quad_queue.pop_front();
+        if (quad.idle > 0) begin
+          idle_left = quad.idle - 1;
+          drive_idle_quad();
+        end else begin
+          drive_quad(quad);
+        end
+      end else begin
+        drive_idle_quad();
+      end
+    end
+    out_ready = out_hold ? 1'b0 : rng.chance(out_ready_percent);
+    l2w_ready = write_hold ? 1'b0 : rng.chance(write_ready_percent);
+    l2r_req_ready = read_hold ? 1'b0 : rng.chance(read_ready_percent);
+    if (rst_n && l2.pop_return(cycle, return_data)) begin
+      l2r_ret_valid = 1'b1;
+      l2r_ret_data = return_data;
+    end else begin
+      l2r_ret_valid = 1'b0;
+      l2r_ret_data = {8{junk_word()}};
+    end
+
+    in_fire = 0;
+    out_fire = 0;
+    write_fire = 0;
+    read_fire = 0;
+    return_fire = 0;
+    progress = 0;
+
+    if (armed) begin
+      if (closed) begin
+        if (in_ready !== 1'b0 || out_valid !== 1'b0 || l2w_valid !== 1'b0
+            || l2r_req_valid !== 1'b0) begin
+          fail($sformatf("a port is open in core reset (cycle %0d of rst_n low, %0d after it rose): in_ready %b out_valid %b l2w_valid %b l2r_req_valid %b",
+                         core_reset_edges, core_release_edges, in_ready, out_valid, l2w_valid,
+                         l2r_req_valid));
+        end
+      end else begin
+        if ($isunknown({in_ready, out_valid, l2w_valid, l2r_req_valid})) begin
+          fail("unknown value on a handshake output");
+        end
+        if (out_valid && $isunknown({out_last, out_count, out_data})) begin
+          fail("unknown value on the east port while out_valid");
+        end
+        if (l2w_valid && $isunknown({l2w_addr, l2w_data})) begin
+          fail("unknown value on l2w_ while l2w_valid");
+        end
+        if (l2r_req_valid && $isunknown(l2r_req_addr)) begin
+          fail("unknown value on l2r_req_addr while l2r_req_valid");
+        end
+
+        // an offer stays, unchanged, until it is taken or a reset drops it
+        if (previous_open && core_reset_edges == 0 && previous_out_valid && !previous_out_ready
+            && (!out_valid || out_data != previous_out_data || out_count != previous_out_count
+                || out_last != previous_out_last)) begin
+          fail("east beat withdrawn or changed before out_ready");
+        end
+        if (previous_open && core_reset_edges == 0 && previous_write_valid && !previous_write_ready
+            && (!l2w_valid || l2w_addr != previous_write_address
+                || l2w_data != previous_write_data)) begin
+          fail("l2w line withdrawn or changed before l2w_ready");
+        end
+        if (previous_open && core_reset_edges == 0 && previous_read_valid && !previous_read_ready
+            && (!l2r_req_valid || l2r_req_addr != previous_read_address)) begin
+          fail("l2r request withdrawn or changed before l2r_req_ready");
+        end
+
+        in_fire = in_valid && in_ready;
+        out_fire = out_valid && out_ready;
+        write_fire = l2w_valid && l2w_ready;
+        read_fire = l2r_req_valid && l2r_req_ready;
+        return_fire = l2r_ret_valid;
+
+        // west
+        if (in_valid && !in_ready) begin
+          input_stalls++;
+        end
+        if (in_fire) begin
+          if (west_forbidden) begin
+            fail("a quad was accepted while the configuration cannot have arrived");
+          end
+          for (int lane = 0; lane < 4; lane++) begin
+            if (in_mask[lane]) begin
+              model.accept(in_payload[64 * lane +: 64], in_key[24 * lane +: 24], cycle);
+              records_accepted++;
+            end
+          end
+          quads_accepted++;
+          quad_accept_cycle.push_back(cycle);
+        end
+
+        // east
+        if (out_valid) begin
+          if (!out_pending) begin
+            out_present_since = cycle;
+            if (!model.group_open) begin
+              group_started = 1;
+              group_start_cycle = cycle;
+            end
+          end
+          busy_total++;
+          if (out_ready) begin
+            model.beat(out_data, out_count, out_last, out_present_since, cycle);
+          end
+          out_pending = !out_ready;
+        end else begin
+          out_pending = 0;
+        end
+
+        // south
+        if (write_fire) begin
+          int line;
+          line = l2.write_line(l2w_addr, l2w_data);
+          if (line >= 0) begin
+            model.spill_line(line, l2w_data);
+          end
+        end
+        if (read_fire) begin
+          l2.read_request(l2r_req_addr, cycle, rng.range(latency_min, latency_max));
+        end
+        if (return_fire) begin
+          model.refill_line(l2r_ret_data);
+        end
+      end
+    end
+    in_taken = in_fire;
+
+    busy_prefix.push_back(busy_total);
+    seen_write_valid = armed && !closed && l2w_valid === 1'b1;
+    if (seen_write_valid) begin
+      seen_write_data = l2w_data;
+    end
+
+    // the logic behind the ports enters reset at the next rising edge
+    if (core_reset_edges == 4 && !rst_n) begin
+      model.core_reset();
+      l2.core_reset();
+      core_resets++;
+      out_pending = 0;
+    end
+
+    previous_open = armed && !closed;
+    previous_out_valid = out_valid === 1'b1;
+    previous_out_ready = out_ready;
+    previous_out_data = out_data;
+    previous_out_count = out_count;
+    previous_out_last = out_last;
+    previous_write_valid = l2w_valid === 1'b1;
+    previous_write_ready = l2w_ready;
+    previous_write_address = l2w_addr;
+    previous_write_data = l2w_data;
+    previous_read_valid = l2r_req_valid === 1'b1;
+    previous_read_ready = l2r_req_ready;
+    previous_read_address = l2r_req_addr;
+
+    entry.cycle = cycle;
+    entry.rst = !rst_n;
+    entry.in_valid = in_valid;
+    entry.in_ready = in_ready === 1'b1;
+    entry.in_mask = in_mask;
+    entry.out_valid = out_valid === 1'b1;
+    entry.out_ready = out_ready;
+    entry.out_last = out_last === 1'b1;
+    entry.out_count = out_count;
+    entry.out_key = out_data[535:512];
+    entry.write_valid = l2w_valid === 1'b1;
+    entry.write_ready = l2w_ready;
+    entry.write_address = l2w_addr;
+    entry.read_valid = l2r_req_valid === 1'b1;
+    entry.read_ready = l2r_req_ready;
+    entry.read_address = l2r_req_addr;
+    entry.return_valid = l2r_ret_valid;
+    trace.push_back(entry);
+    if (trace.size() > TRACE_DEPTH) begin
+      void'(trace.pop_front());
+    end
+
+    check_failures();
+
+    // watchdog and time limit
+    if (in_fire || out_fire || write_fire || read_fire || return_fire || watchdog_paused) begin
+      last_progress = cycle;
+    end
+    if (armed && cycle - last_progress > WATCHDOG_CYCLES
+        && (in_valid || quad_queue.size() > 0 || model.outstanding() > 0)) begin
+      fail($sformatf("no transfer at any port for %0d cycles, %0d records inside:%s",
+                     WATCHDOG_CYCLES, model.outstanding(), model.describe_outstanding(6)));
+    end
+    if ($realtime > time_limit_ns) begin
+      fail($sformatf("time limit of %0.0f ns reached", time_limit_ns));
+    end
+
+    -> engine_tick;
+  end
+
+  // ------------------------------------------------------------------
+  // Stimulus helpers
+  // ------------------------------------------------------------------
+
+  bit key_used[logic [23:0]];
+  logic [23:0] pool[$];
+  logic [23:0] priority_keys[$];
+  int fill[logic [23:0]];
+
+  task automatic tick(int count = 1);
+    repeat (count) @(engine_tick);
+  endtask
+
+  function automatic logic [23:0] new_key();
+    logic [23:0] key;
+    do begin
+      logic [63:0] word;
+      word = rng.word();
+      key = word[23:0];
+    end while (key_used.exists(key));
+    key_used[key] = 1;
+    return key;
+  endfunction
+
+  function automatic void push_quad(logic [3:0] mask, logic [23:0] key0, logic [23:0] key1,
+                                    logic [23:0] key2, logic [23:0] key3);
+    quad_t quad;
+    quad.idle = 0;
+    quad.mask = mask;
+    quad.keys = {key3, key2, key1, key0};
+    quad_queue.push_back(quad);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (mask[lane]) begin
+        logic [23:0] key;
+        key = quad.keys[24 * lane +: 24];
+        if (!fill.exists(key)) begin
+          fill[key] = 0;
+        end
+        fill[key] = (fill[key] + 1) % SLOTS;
+      end
+    end
+  endfunction
+
+  function automatic void push_idle(int cycles);
+    quad_t quad;
+    quad.idle = cycles;
+    quad.mask = '0;
+    quad.keys = '0;
+    if (cycles > 0) begin
+      quad_queue.push_back(quad);
+    end
+  endfunction
+
+  // Packs keys into full quads in order, the last one partial.
+  function automatic void push_records(logic [23:0] keys[$]);
+    for (int i = 0; i < keys.size(); i += 4) begin
+      logic [3:0] mask;
+      logic [23:0] lane_key[4];
+      for (int lane = 0; lane < 4; lane++) begin
+        mask[lane] = i + lane < keys.size();
+        lane_key[lane] = mask[lane] ? keys[i + lane] : 24'h0;
+      end
+      push_quad(mask, lane_key[0], lane_key[1], lane_key[2], lane_key[3]);
+    end
+  endfunction
+
+  function automatic void push_key(logic [23:0] key, int count);
+    logic [23:0] keys[$];
+    repeat (count) keys.push_back(key);
+    push_records(keys);
+  endfunction
+
+  task automatic wait_input_idle(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (quad_queue.size() > 0 || in_valid || idle_left > 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("input queue not taken in %0d cycles (%0d quads left)", limit,
+                       quad_queue.size()));
+      end
+      tick();
+    end
+  endtask
+
+  task automatic wait_outstanding(int target, int limit, string what);
+    longint start;
+    start = cycle;
+    while (model.outstanding() > target) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d records still inside after %0d cycles:%s", what,
+                       model.outstanding(), limit, model.describe_outstanding(6)));
+      end
+      tick();
+    end
+  endtask
+
+  task automatic wait_quads(longint target, int limit, string what);
+    longint start;
+    start = cycle;
+    while (quads_accepted < target) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: quad %0d not accepted in %0d cycles", what, target, limit));
+      end
+      tick();
+    end
+  endtask
+
+  task automatic wait_chunk(longint chunks_before, int limit, string what);
+    longint start;
+    start = cycle;
+    while (l2.chunks_started == chunks_before) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: no chunk spilled in %0d cycles", what, limit));
+      end
+      tick();
+    end
+  endtask
+
+  task automatic wait_group_start(int limit, string what);
+    longint start;
+    start = cycle;
+    group_started = 0;
+    while (!group_started) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: no group started in %0d cycles", what, limit));
+      end
+      tick();
+    end
+  endtask
+
+  // Random traffic from a pool of keys, in runs of one key.
+  task automatic traffic(int cycles, int pool_size, int run_max, int churn_percent,
+                         int partial_percent, int gap_percent);
+    int run_left;
+    logic [23:0] run_key;
+    run_left = 0;
+    run_key = '0;
+    while (pool.size() < pool_size) begin
+      pool.push_back(new_key());
+    end
+    while (pool.size() > pool_size) begin
+      void'(pool.pop_front());
+    end
+    repeat (cycles) begin
+      while (quad_queue.size() < 3) begin
+        logic [3:0] mask;
+        logic [23:0] lane_key[4];
+        for (int lane = 0; lane < 4; lane++) begin
+          mask[lane] = !rng.chance(partial_percent);
+          if (priority_keys.size() > 0) begin
+            lane_key[lane] = priority_keys.pop_front();
+            continue;
+          end
+          if (run_left == 0) begin
+            int index;
+            index = rng.range(0, pool.size() - 1);
+            if (rng.chance(churn_percent)) begin
+              pool[index] = new_key();
+            end
+            run_key = pool[index];
+            run_left = rng.range(1, run_max);
+          end
+          lane_key[lane] = run_key;
+          run_left--;
+        end
+        if (rng.chance(gap_percent)) begin
+          push_idle(rng.range(1, 4));
+        end
+        push_quad(mask, lane_key[0], lane_key[1], lane_key[2], lane_key[3]);
+      end
+      tick();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Registers
+  // ------------------------------------------------------------------
+
+  logic [31:0] shadow[7];
+  logic [33:0] spill_base = '0;
+  bit spill_base_programmed = 0;
+
+  function automatic logic [31:0] register_mask(logic [11:0] address);
+    case (address)
+      REG_SPILL_BASE_LO: return 32'hFFFF_FFFF;
+      REG_SPILL_BASE_HI: return 32'h0000_0003;
+      REG_GROUP_TIMEOUT: return 32'h0000_00FF;
+      REG_SPILL_THRESHOLD: return 32'h0000_007F;
+      REG_REFILL_THRESHOLD: return 32'h0000_007F;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void shadow_reset();
+    shadow[0] = ID_VALUE;
+    shadow[1] = 32'h0;
+    shadow[2] = 32'h0;
+    shadow[3] = 32'h40;
+    shadow[4] = 32'h4;
+    shadow[5] = 32'h8;
+    shadow[6] = 32'h0;
+  endfunction
+
+  task automatic reg_access(bit write, logic [11:0] address, logic [31:0] data,
+                            output logic [31:0] read_data, input bit expect_error);
+    logic error;
+    u_apb.access(write, address, data, read_data, error);
+    if (error !== expect_error) begin
+      fail($sformatf("APB %s of %03h ended with slverr %b", write ? "write" : "read", address,
+                     error));
+    end
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] read_data;
+    bit writable;
+    writable = register_mask(address) != 0;
+    reg_access(1, address, data, read_data, !writable);
+    if (writable) begin
+      shadow[address >> 2] = data & register_mask(address);
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    reg_access(0, address, 32'h0, data, 0);
+  endtask
+
+  task automatic reg_check(logic [11:0] address);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== shadow[address >> 2]) begin
+      fail($sformatf("register %03h reads %08h, expected %08h", address, data,
+                     shadow[address >> 2]));
+    end
+  endtask
+
+  task automatic reg_check_all();
+    for (int index = 0; index < 6; index++) begin
+      reg_check(12'(index * 4));
+    end
+  endtask
+
+  task automatic read_status(output int free, output int descriptors, output bit in_flight,
+                             output bit valid);
+    logic [31:0] data;
+    reg_read(REG_STATUS, data);
+    if (data[15:7] != 0 || data[29:26] != 0) begin
+      fail($sformatf("STATUS %08h has bits set that are not defined", data));
+    end
+    free = data[6:0];
+    descriptors = data[25:16];
+    in_flight = data[30];
+    valid = data[31];
+    if (free > BINS || descriptors > 512) begin
+      fail($sformatf("STATUS %08h is out of range", data));
+    end
+  endtask
+
+  // Waits for the transfer that the last write started to reach the core.
+  task automatic settle(bit expect_valid = 1);
+    int free;
+    int descriptors;
+    bit in_flight;
+    bit valid;
+    repeat (6) @(posedge pclk);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      read_status(free, descriptors, in_flight, valid);
+      if (!in_flight && valid == expect_valid) begin
+        repeat (2) @(posedge pclk);
+        return;
+      end
+    end
+    fail($sformatf("configuration transfer did not settle (in flight %0d, valid %0d)", in_flight,
+                   valid));
+  endtask
+
+  task automatic set_spill_base(logic [33:0] base);
+    l2.add_base(base);
+    if (shadow[2][1:0] != base[33:32]) begin
+      reg_write(REG_SPILL_BASE_HI, {30'h0, base[33:32]});
+    end
+    reg_write(REG_SPILL_BASE_LO, base[31:0]);
+    spill_base = base;
+  endtask
+
+  task automatic configure(int timeout, int spill_threshold, int refill_threshold);
+    reg_write(REG_GROUP_TIMEOUT, timeout);
+    reg_write(REG_SPILL_THRESHOLD, spill_threshold);
+    reg_write(REG_REFILL_THRESHOLD, refill_threshold);
+    settle(spill_base_programmed);
+  endtask
+
+  function automatic logic [33:0] region(int index);
+    return 34'h0_0010_0000 + 34'(index) * 34'h1000;
+  endfunction
+
+  task automatic program_base(logic [33:0] base);
+    set_spill_base(base);
+    spill_base_programmed = 1;
+    settle(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+
+  // Moves a change of rst_n into the first half of a clk cycle, where the falling edge that
+  // the bench samples on and the next rising edge see the same value.
+  task automatic core_window();
+    real half;
+    real phase;
+    half = period_ns / 2.0;
+    phase = ($realtime - half) - period_ns * $floor(($realtime - half) / period_ns);
+    if (phase < 0.1 || phase > half - 0.15) begin
+      @(posedge clk);
+      #0.3;
+    end
+  endtask
+
+  task automatic core_reset_pulse(real length = RESET_NS);
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_pulse(real length = RESET_NS);
+    @(posedge pclk);
+    #2.0;
+    presetn = 1'b0;
+    #(length);
+    presetn = 1'b1;
+    shadow_reset();
+    spill_base_programmed = 0;
+  endtask
+
+  task automatic both_reset_pulse(real length = RESET_NS);
+    @(posedge pclk);
+    #2.0;
+    core_window();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    shadow_reset();
+    spill_base_programmed = 0;
+  endtask
+
+  task automatic wait_core_open(int limit, string what);
+    longint start;
+    start = cycle;
+    while (!core_running || core_reset_edges > 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: core reset did not end", what));
+      end
+      tick();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Drain and end of run
+  // ------------------------------------------------------------------
+
+  task automatic drain(string phase, int limit = 40000);
+    int free;
+    int descriptors;
+    bit in_flight;
+    bit valid;
+    bit done;
+    wait_input_idle(limit);
+    out_hold = 0;
+    out_ready_percent = 100;
+    write_hold = 0;
+    write_ready_percent = 100;
+    read_hold = 0;
+    read_ready_percent = 100;
+    reg_write(REG_SPILL_THRESHOLD, 0);
+    reg_write(REG_REFILL_THRESHOLD, 0);
+    reg_write(REG_GROUP_TIMEOUT, 1);
+    settle(spill_base_programmed);
+    wait_outstanding(0, limit, {phase, ": drain"});
+    tick(300);
+    if (model.group_open) begin
+      fail({phase, ": a group is still open after the drain"});
+    end
+    if (l2.unread_lines() != 0) begin
+      fail($sformatf("%s: %0d lines in the L2 were never read back", phase, l2.unread_lines()));
+    end
+    if (l2.returns.size() != 0) begin
+      fail($sformatf("%s: %0d read returns pending after the drain", phase, l2.returns.size()));
+    end
+    done = 0;
+    for (int attempt = 0; attempt < 40 && !done; attempt++) begin
+      read_status(free, descriptors, in_flight, valid);
+      done = free == BINS && descriptors == 0;
+    end
+    if (!done) begin
+      fail($sformatf("%s: STATUS shows %0d free bins and %0d descriptors after the drain", phase,
+                     free, descriptors));
+    end
+    $display("DRAINED %s at cycle %0d, %0d input stall cycles since the last drain: %s", phase,
+             cycle, input_stalls - input_stalls_shown, model.summary());
+    input_stalls_shown = input_stalls;
+  endtask
+
+  task automatic finish_run();
+    $display("SUMMARY test %s seed %0d: %s; core resets %0d", test_name, seed, model.summary(),
+             core_resets);
+    $display("SUMMARY records in %0d, groups out %0d, spills %0d, refills %0d", model.records_in,
+             model.groups_out, model.spill_chunks, model.refill_lines);
+    if (failed) begin
+      return;
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Power-on reset, register reset values, then the run's configuration.
+  task automatic start_up();
+    shadow_reset();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #100.0;
+    presetn = 1'b1;
+    #7.3;
+    rst_n = 1'b1;
+    wait_core_open(2000, "power-on reset");
+    repeat (4) @(negedge pclk);
+    reg_check_all();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    logic [23:0] key;
+    int length;
+  } run_t;
+
+  run_t runs[$];
+
+  function automatic void add_runs(logic [23:0] key, int quota);
+    while (quota > 0) begin
+      int length;
+      length = rng.range(1, quota < SLOTS ? quota : SLOTS);
+      runs.push_back('{key, length});
+      quota -= length;
+    end
+  endfunction
+
+  function automatic void push_runs();
+    logic [23:0] keys[$];
+    for (int i = runs.size() - 1; i > 0; i--) begin
+      int j;
+      run_t swap;
+      j = rng.range(0, i);
+      swap = runs[i];
+      runs[i] = runs[j];
+      runs[j] = swap;
+    end
+    foreach (runs[i]) begin
+      repeat (runs[i].length) keys.push_back(runs[i].key);
+    end
+    runs.delete();
+    push_records(keys);
+  endfunction
+
+  // Full groups only; cycles from the input register to the first beat, less busy port cycles.
+  function automatic int worst_latency();
+    int worst;
+    worst = 0;
+    foreach (model.completed[i]) begin
+      group_t group;
+      longint first;
+      longint start;
+      longint busy;
+      int latency;
+      group = model.completed[i];
+      if (group.count != SLOTS) begin
+        continue;
+      end
+      first = group.first_beat_cycle;
+      start = group.last_accept_cycle + 1;
+      busy = busy_prefix[first - 1] - busy_prefix[start - 1];
+      latency = int'(first - start - busy);
+      if (latency > worst) begin
+        worst = latency;
+      end
+    end
+    return worst;
+  endfunction
+
+  task automatic test_workload();
+    logic [23:0] slot_key[32];
+    int slot_fill[32];
+    int total;
+    longint window_start;
+    longint window_end;
+    longint start_cycle;
+    longint end_cycle;
+    longint groups;
+    longint sent;
+    real records_per_cycle;
+    real cycles_per_group;
+
+    program_base(region(1));
+
+    // Each slot's key gets exactly 32 records a period, so the fill at every period
+    // boundary is the same and whole periods give exactly one group per slot.
+    total = 0;
+    for (int slot = 0; slot < 32; slot++) begin
+      slot_key[slot] = new_key();
+      slot_fill[slot] = rng.range(1, SLOTS - 1);
+      total += slot_fill[slot];
+    end
+    slot_fill[0] += (4 - total % 4) % 4;
+    if (slot_fill[0] >= SLOTS) begin
+      slot_fill[0] -= 4;
+    end
+    for (int slot = 0; slot < 32; slot++) begin
+      add_runs(slot_key[slot], slot_fill[slot]);
+    end
+    push_runs();
+    window_start = quad_queue.size() + 2 * 256;
+    window_end = quad_queue.size() + (40 - 1) * 256;
+    quad_accept_cycle.delete();
+    quads_accepted = 0;
+
+    for (int period = 0; period < 40; period++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        if (period > 0 && rng.chance(10)) begin
+          logic [23:0] retired;
+          retired = slot_key[slot];
+          slot_key[slot] = new_key();
+          add_runs(retired, SLOTS - slot_fill[slot]);
+          add_runs(slot_key[slot], slot_fill[slot]);
+        end else begin
+          add_runs(slot_key[slot], SLOTS);
+        end
+      end
+      push_runs();
+    end
+
+    wait_input_idle(4 * 40 * 256);
+    tick(100);
+
+    start_cycle = quad_accept_cycle[window_start];
+    end_cycle = quad_accept_cycle[window_end];
+    groups = 0;
+    sent = 0;
+    foreach (model.completed[i]) begin
+      if (model.completed[i].count != SLOTS) begin
+        continue;
+      end
+      if (model.completed[i].last_accept_cycle >= start_cycle
+          && model.completed[i].last_accept_cycle < end_cycle) begin
+        groups++;
+      end
+      if (model.completed[i].first_beat_cycle >= start_cycle
+          && model.completed[i].first_beat_cycle < end_cycle) begin
+        sent++;
+      end
+    end
+    if (groups == 0) begin
+      fail("no full group in the measured window");
+    end
+    records_per_cycle = real'(4 * (window_end - window_start)) / real'(end_cycle - start_cycle);
+    cycles_per_group = real'(end_cycle - start_cycle) / real'(groups);
+    $display("WINDOW cycles %0d to %0d: %0d records, %0d full groups completed, %0d first beats",
+             start_cycle, end_cycle, 4 * (window_end - window_start), groups, sent);
+    $display("FIGURE records_per_cycle %0.4f", records_per_cycle);
+    $display("FIGURE cycles_per_group %0.4f", cycles_per_group);
+    $display("FIGURE group_latency_cycles %0d", worst_latency());
+    if (model.spill_chunks != 0 || model.partial_groups != 0) begin
+      fail($sformatf("the sustained workload spilled (%0d chunks) or flushed (%0d groups)",
+                     model.spill_chunks, model.partial_groups));
+    end
+    drain("workload");
+  endtask
+
+  task automatic test_interleave(int key_count);
+    logic [23:0] keys[$];
+    logic [23:0] records[$];
+    longint window_start;
+    longint window_end;
+    real records_per_cycle;
+
+    program_base(region(2));
+    for (int i = 0; i < key_count; i++) begin
+      keys.push_back(new_key());
+    end
+    quad_accept_cycle.delete();
+    quads_accepted = 0;
+    for (int i = 0; i < 4 * 2560; i++) begin
+      records.push_back(keys[i % key_count]);
+    end
+    push_records(records);
+    window_start = 512;
+    window_end = 2560 - 256;
+    wait_input_idle(16 * 2560);
+    records_per_cycle = real'(4 * (window_end - window_start))
+                        / real'(quad_accept_cycle[window_end] - quad_accept_cycle[window_start]);
+    $display("FIGURE interleave%0d_records_per_cycle %0.4f", key_count, records_per_cycle);
+    drain($sformatf("interleave%0d", key_count));
+  endtask
+
+  // Every bin taken with new keys arriving, then the two timeout-rule cases and the
+  // on-demand eviction at thresholds 0 to 3.
+  task automatic test_spill();
+    longint target;
+    longint chunks;
+    logic [23:0] keys[$];
+    logic [23:0] victim;
+
+    program_base(region(3));
+    configure(8, 4, 8);
+    read_ready_percent = 80;
+    write_ready_percent = 80;
+    traffic(3000, 160, 6, 3, 5, 5);
+    configure(8, 4, 2);
+    traffic(2000, 120, 10, 3, 5, 5);
+    drain("spill traffic");
+
+    // a quad of four new keys with every bin taken and no timeout
+    for (int threshold = 0; threshold < 4; threshold++) begin
+      configure(0, threshold, 127);
+      repeat (BINS) push_quad(4'b0001, new_key(), 24'h0, 24'h0, 24'h0);
+      push_quad(4'b1111, new_key(), new_key(), new_key(), new_key());
+      target = quads_accepted + quad_queue.size();
+      wait_quads(target, 3000, $sformatf("four new keys at spill threshold %0d", threshold));
+      drain($sformatf("on-demand eviction at threshold %0d", threshold));
+    end
+
+    // one spilled chunk, then idle input: it comes back by the timeout rule alone
+    configure(4, 0, 127);
+    keys.delete();
+    for (int i = 0; i < BINS; i++) begin
+      keys.push_back(new_key());
+    end
+    for (int i = 0; i < BINS; i += 2) begin
+      push_quad(4'b1111, keys[i], keys[i], keys[i + 1], keys[i + 1]);
+    end
+    chunks = l2.chunks_started;
+    push_quad(4'b0001, new_key(), 24'h0, 24'h0, 24'h0);
+    wait_input_idle(3000);
+    wait_chunk(chunks, 500, "one new key with every bin taken");
+    wait_outstanding(0, 1500, "single chunk with idle input");
+
+    // one spilled chunk, then a busy directory: the same bound holds
+    keys.delete();
+    for (int i = 0; i < BINS; i++) begin
+      keys.push_back(new_key());
+    end
+    for (int i = 0; i < BINS; i += 2) begin
+      push_quad(4'b1111, keys[i], keys[i], keys[i + 1], keys[i + 1]);
+    end
+    wait_input_idle(3000);
+    chunks = l2.chunks_started;
+    push_quad(4'b0001, new_key(), 24'h0, 24'h0, 24'h0);
+    wait_chunk(chunks, 500, "one new key with every bin taken");
+    victim = model.chunk_key;
+    begin
+      longint start;
+      start = cycle;
+      while (model.outstanding_of(victim) > 0) begin
+        if (cycle - start > 1500) begin
+          fail($sformatf("spilled chunk of key %06h not back in 1500 busy cycles", victim));
+        end
+        if (quad_queue.size() < 3) begin
+          logic [23:0] lane_key[4];
+          for (int lane = 0; lane < 4; lane++) begin
+            do begin
+              lane_key[lane] = keys[rng.range(0, 47)];
+            end while (lane_key[lane] == victim);
+          end
+          push_quad(4'b1111, lane_key[0], lane_key[1], lane_key[2], lane_key[3]);
+        end
+        tick();
+      end
+    end
+    drain("busy directory");
+  endtask
+
+  // Fills the descriptor table, stalls the output too, then releases both. With the east
+  // port stalled the read sequencer waits inside a group and spill reads stop, so the table
+  // is filled by refusing refill reads instead.
+  task automatic test_descfull();
+    int free;
+    int descriptors;
+    bit in_flight;
+    bit valid;
+    int most;
+    longint start;
+
+    program_base(region(4));
+    configure(0, 4, 8);
+    write_ready_percent = 90;
+    most = 0;
+    start = cycle;
+    while (most < 440) begin
+      traffic(200, 96, 2, 0, 0, 0);
+      read_status(free, descriptors, in_flight, valid);
+      most = descriptors > most ? descriptors : most;
+      if (cycle - start > 30000) begin
+        fail($sformatf("descriptor table reached only %0d entries", most));
+      end
+    end
+
+    read_hold = 1;
+    watchdog_paused = 1;
+    start = cycle;
+    while (descriptors < 512) begin
+      traffic(100, 96, 2, 0, 0, 0);
+      read_status(free, descriptors, in_flight, valid);
+      if (cycle - start > 20000) begin
+        fail($sformatf("descriptor table stuck at %0d entries with refill reads refused",
+                       descriptors));
+      end
+    end
+    $display("NOTE descriptor table full at cycle %0d", cycle);
+    out_hold = 1;
+    traffic(1500, 96, 2, 0, 0, 0);
+    read_hold = 0;
+    traffic(1000, 96, 2, 0, 0, 0);
+    out_hold = 0;
+    watchdog_paused = 0;
+    traffic(2500, 96, 2, 0, 0, 0);
+    drain("descriptor table full");
+  endtask
+
+  // Long l2w_ back-pressure while the key of the held chunk keeps arriving.
+  task automatic test_l2w_stall();
+    longint phase_end;
+    program_base(region(5));
+    configure(16, 4, 0);
+    read_ready_percent = 80;
+    latency_min = 2;
+    latency_max = 40;
+    repeat (8) begin
+      write_hold = 1;
+      phase_end = cycle + rng.range(300, 1200);
+      while (cycle < phase_end) begin
+        if (seen_write_valid && priority_keys.size() == 0) begin
+          logic [23:0] held_key;
+          held_key = seen_write_data[55:32];
+          repeat (rng.range(1, 6)) priority_keys.push_back(held_key);
+        end
+        traffic(1, 80, 4, 2, 5, 10);
+      end
+      write_hold = 0;
+      write_ready_percent = 50;
+      traffic(rng.range(50, 300), 80, 4, 2, 5, 10);
+    end
+    drain("l2w back-pressure");
+  endtask
+
+  // Back-pressure everywhere and configuration changes in mid-traffic.
+  task automatic test_random();
+    logic [31:0] data;
+    logic [33:0] base;
+
+    // register map and errors
+    reg_access(0, 12'h01C, 32'h0, data, 1);
+    reg_access(0, 12'h800, 32'h0, data, 1);
+    reg_access(1, 12'h01C, 32'hFFFF_FFFF, data, 1);
+    reg_access(0, 12'h006, 32'h0, data, 1);
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_SPILL_BASE_HI, 32'hFFFF_FFFF);
+    reg_write(REG_GROUP_TIMEOUT, 32'hFFFF_FFFF);
+    reg_write(REG_SPILL_THRESHOLD, 32'hFFFF_FFFF);
+    reg_write(REG_REFILL_THRESHOLD, 32'hFFFF_FFFF);
+    reg_check_all();
+
+    base = {2'b01, 32'h0020_0000};
+    l2.add_base(base);
+    reg_write(REG_SPILL_BASE_LO, base[31:0]);
+    reg_write(REG_SPILL_BASE_HI, {30'h0, base[33:32]});
+    spill_base = base;
+    spill_base_programmed = 1;
+    configure(3, 4, 8);
+    reg_check_all();
+
+    in_gap_percent = 20;
+    out_ready_percent = 60;
+    write_ready_percent = 50;
+    read_ready_percent = 50;
+    latency_min = 1;
+    latency_max = 60;
+    for (int step = 0; step < 10; step++) begin
+      int timeouts[7] = '{0, 1, 2, 3, 6, 20, 64};
+      int refills[6] = '{0, 1, 4, 8, 16, 127};
+      traffic(800, 90, 12, 3, 15, 10);
+      if (rng.chance(40)) begin
+        base = {2'b01, 32'h0020_0000 + 32'(step + 1) * 32'h1000};
+        l2.add_base(base);
+        reg_write(REG_SPILL_BASE_LO, base[31:0]);
+        spill_base = base;
+      end
+      reg_write(REG_GROUP_TIMEOUT, timeouts[rng.range(0, 6)]);
+      reg_write(REG_SPILL_THRESHOLD, rng.range(0, 8));
+      reg_write(REG_REFILL_THRESHOLD, refills[rng.range(0, 5)]);
+      out_ready_percent = rng.range(30, 100);
+      write_ready_percent = rng.range(20, 100);
+      read_ready_percent = rng.range(20, 100);
+    end
+    in_gap_percent = 0;
+    reg_check_all();
+    drain("random back-pressure");
+  endtask
+
+  // Partial groups leave after the programmed timeout, and not before.
+  task automatic check_timeout_groups(int timeout, longint from_group, longint limit);
+    for (int i = int'(from_group); i < model.completed.size(); i++) begin
+      group_t group;
+      longint wait_cycles;
+      group = model.completed[i];
+      wait_cycles = group.first_beat_cycle - group.last_accept_cycle;
+      if (group.count == SLOTS) begin
+        continue;
+      end
+      if (wait_cycles < longint'(timeout - 1) * 16 || wait_cycles > longint'(timeout) * 16 + limit)
+      begin
+        fail($sformatf("group %06h of %0d records left %0d cycles after its last record, timeout %0d",
+                       group.key, group.count, wait_cycles, timeout));
+      end
+    end
+  endtask
+
+  task automatic timeout_case(int timeout, int key_count);
+    longint first;
+    configure(timeout, 4, 8);
+    first = model.completed.size();
+    for (int i = 0; i < key_count; i++) begin
+      push_key(new_key(), rng.range(1, 40));
+      push_idle(rng.range(0, 20));
+    end
+    wait_input_idle(5000);
+    watchdog_paused = timeout > 200;
+    wait_outstanding(0, timeout * 16 + 600, $sformatf("timeout %0d", timeout));
+    watchdog_paused = 0;
+    check_timeout_groups(timeout, first, 300);
+  endtask
+
+  task automatic test_timeout();
+    longint groups;
+    longint first;
+    logic [23:0] key;
+
+    program_base(region(6));
+    timeout_case(3, 16);
+    timeout_case(1, 8);
+    timeout_case(7, 8);
+    timeout_case(255, 2);
+
+    // records that keep coming refresh the age
+    configure(4, 4, 8);
+    first = model.completed.size();
+    key = new_key();
+    repeat (10) begin
+      push_key(key, 1);
+      push_idle(40);
+    end
+    wait_input_idle(2000);
+    wait_outstanding(0, 600, "refreshed age");
+    check_timeout_groups(4, first, 300);
+    if (model.completed.size() != first + 1) begin
+      fail($sformatf("a bin that got a record every 41 cycles was flushed %0d times at timeout 4",
+                     model.completed.size() - first));
+    end
+
+    // timeout 0 keeps partial bins, a later timeout flushes them
+    configure(0, 4, 8);
+    groups = model.groups_out;
+    for (int i = 0; i < 12; i++) begin
+      push_key(new_key(), rng.range(1, 31));
+    end
+    wait_input_idle(2000);
+    watchdog_paused = 1;
+    tick(4500);
+    watchdog_paused = 0;
+    if (model.groups_out != groups) begin
+      fail($sformatf("%0d groups left with the timeout off", model.groups_out - groups));
+    end
+    reg_write(REG_GROUP_TIMEOUT, 2);
+    wait_outstanding(0, 800, "timeout 2 after timeout 0");
+    drain("timeout");
+  endtask
+
+  // Directed hazards at the directory, reached from the ports by construction.
+  task automatic test_hazards();
+    logic [23:0] keys[$];
+    logic [23:0] previous[2];
+    logic [23:0] lane_key[4];
+
+    program_base(region(7));
+
+    // back-to-back quads of new keys, then the same keys mixed
+    configure(0, 4, 8);
+    keys.delete();
+    for (int i = 0; i < 56; i++) begin
+      keys.push_back(new_key());
+    end
+    push_records(keys);
+    repeat (6) begin
+      for (int i = keys.size() - 1; i > 0; i--) begin
+        int j;
+        logic [23:0] swap;
+        j = rng.range(0, i);
+        swap = keys[i];
+        keys[i] = keys[j];
+        keys[j] = swap;
+      end
+      push_records(keys);
+    end
+    wait_input_idle(5000);
+    repeat (24) push_quad(4'b1111, new_key(), new_key(), new_key(), new_key());
+    drain("new keys back to back");
+
+    // the previous quad's new key beside a new one, over gaps of 0 to 3
+    configure(0, 4, 8);
+    previous[0] = new_key();
+    previous[1] = new_key();
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int i = 0; i < 30; i++) begin
+        logic [23:0] fresh[2];
+        fresh[0] = new_key();
+        fresh[1] = new_key();
+        lane_key[0] = previous[0];
+        lane_key[1] = fresh[0];
+        lane_key[2] = rng.chance(50) ? previous[1] : fresh[0];
+        lane_key[3] = fresh[1];
+        for (int lane = 3; lane > 0; lane--) begin
+          int j;
+          logic [23:0] swap;
+          j = rng.range(0, lane);
+          swap = lane_key[lane];
+          lane_key[lane] = lane_key[j];
+          lane_key[j] = swap;
+        end
+        push_quad(4'b1111, lane_key[0], lane_key[1], lane_key[2], lane_key[3]);
+        push_idle(gap);
+        previous = fresh;
+      end
+    end
+    drain("previous quad's new key");
+
+    // repeated keys inside a quad and overflow across bin boundaries
+    configure(0, 0, 127);
+    keys.delete();
+    for (int i = 0; i < 40; i++) begin
+      keys.push_back(new_key());
+    end
+    for (int i = 0; i < 600; i++) begin
+      logic [3:0] mask;
+      for (int lane = 0; lane < 4; lane++) begin
+        int pick;
+        pick = rng.range(0, keys.size() - 1);
+        // favour keys one to four records short of a full bin
+        for (int attempt = 0; attempt < 6 && fill[keys[pick]] < 28; attempt++) begin
+          pick = rng.range(0, keys.size() - 1);
+        end
+        lane_key[lane] = keys[pick];
+      end
+      if (rng.chance(30)) begin
+        lane_key[1] = lane_key[0];
+      end
+      if (rng.chance(30)) begin
+        lane_key[3] = lane_key[2];
+      end
+      mask = rng.chance(80) ? 4'b1111 : 4'(rng.range(0, 15));
+      push_quad(mask, lane_key[0], lane_key[1], lane_key[2], lane_key[3]);
+      if (rng.chance(15)) begin
+        push_idle(rng.range(1, 3));
+      end
+    end
+    drain("overflow inside a quad");
+
+    // bins evicted as the next record of their key arrives
+    configure(0, 0, 127);
+    hazard_eviction();
+    drain("record after eviction");
+
+    // bins flushed as the next record of their key arrives
+    configure(2, 4, 8);
+    hazard_flush();
+    drain("record after flush");
+
+    // quads held for a bin while bins fill, are evicted and are flushed
+    configure(0, 0, 127);
+    hazard_hold_after_fill();
+    drain("hold after a fill");
+    configure(0, 0, 127);
+    hazard_hold_after_eviction();
+    drain("hold after an eviction");
+    configure(0, 0, 127);
+    hazard_hold_after_flush();
+    drain("hold after a flush");
+  endtask
+
+  // 64 bins: eight keys of one record, the rest of two, so the victims are known.
+  task automatic fill_directory(ref logic [23:0] keys[$], input int light, input int count);
+    keys.delete();
+    for (int i = 0; i < BINS; i++) begin
+      keys.push_back(new_key());
+      push_key(keys[i], i < light ? 1 : count);
+    end
+    wait_input_idle(4000);
+  endtask
+
+  task automatic hazard_eviction();
+    logic [23:0] keys[$];
+    fill_directory(keys, 8, 2);
+    for (int trial = 0; trial < 24; trial++) begin
+      logic [23:0] fresh;
+      fresh = new_key();
+      push_quad(4'b0011, fresh, fresh, 24'h0, 24'h0);
+      push_idle(trial % 8);
+      push_quad(4'b0001, keys[trial % 8], 24'h0, 24'h0, 24'h0);
+      push_idle(rng.range(0, 3));
+      push_quad(4'b0011, keys[trial % 8], keys[(trial + 1) % 8], 24'h0, 24'h0);
+      wait_input_idle(4000);
+    end
+  endtask
+
+  // The next record comes 16 to 56 cycles after the first, around a timeout of 32.
+  task automatic hazard_flush();
+    logic [23:0] keys[$];
+    logic [23:0] due[int][$];
+    int offset;
+    keys.delete();
+    for (int i = 0; i < 48; i++) begin
+      keys.push_back(new_key());
+      due[2 * i].push_back(keys[i]);
+      due[2 * i + 16 + (i % 41)].push_back(keys[i]);
+    end
+    for (offset = 0; offset < 160; offset++) begin
+      if (due.exists(offset)) begin
+        push_records(due[offset]);
+      end else begin
+        push_idle(1);
+      end
+    end
+    wait_input_idle(4000);
+  endtask
+
+  task automatic hazard_hold_after_fill();
+    logic [23:0] keys[$];
+    fill_directory(keys, 0, 31);
+    for (int trial = 0; trial < 24; trial++) begin
+      push_quad(4'b0001, keys[trial], 24'h0, 24'h0, 24'h0);
+      push_idle(trial % 3);
+      push_quad(4'b0011, keys[trial], new_key(), 24'h0, 24'h0);
+      wait_input_idle(4000);
+    end
+  endtask
+
+  task automatic hazard_hold_after_eviction();
+    logic [23:0] keys[$];
+    fill_directory(keys, 16, 3);
+    for (int trial = 0; trial < 16; trial++) begin
+      logic [23:0] fresh;
+      fresh = new_key();
+      push_quad(4'b0111, fresh, fresh, fresh, 24'h0);
+      push_idle(trial % 6);
+      push_quad(4'b0111, keys[trial], new_key(), keys[(trial + 1) % 16], 24'h0);
+      wait_input_idle(4000);
+    end
+  endtask
+
+  // A full directory, a short timeout and a stream of new keys: bins flush while quads
+  // wait for them, and each quad also carries a key whose bin is about to flush.
+  task automatic hazard_hold_after_flush();
+    logic [23:0] keys[$];
+    logic [23:0] recent[$];
+    fill_directory(keys, 0, 2);
+    reg_write(REG_GROUP_TIMEOUT, 2);
+    recent = keys;
+    for (int trial = 0; trial < 160; trial++) begin
+      logic [23:0] fresh[2];
+      fresh[0] = new_key();
+      fresh[1] = new_key();
+      push_quad(4'b1111, fresh[0], recent[0], fresh[1], recent[1]);
+      void'(recent.pop_front());
+      void'(recent.pop_front());
+      recent.push_back(fresh[0]);
+      recent.push_back(fresh[1]);
+      push_idle(trial % 4);
+    end
+    wait_input_idle(6000);
+  endtask
+
+  // Resets in mid-traffic, alone and together, and in each beat of a group.
+  task automatic test_reset();
+    logic [31:0] data;
+    logic error;
+    longint chunks;
+    logic [33:0] base;
+
+    program_base(region(8));
+    configure(8, 4, 8);
+    write_ready_percent = 70;
+    read_ready_percent = 70;
+    out_ready_percent = 80;
+
+    // core reset alone; a quad is offered in the first cycle after it
+    traffic(1500, 100, 6, 2, 5, 5);
+    fork
+      core_reset_pulse();
+      begin
+        #20.0;
+        push_quad(4'b1111, new_key(), new_key(), new_key(), new_key());
+      end
+    join
+    wait_core_open(200, "core reset alone");
+    traffic(800, 100, 6, 2, 5, 5);
+    settle(1);
+    reg_check_all();
+
+    // APB reset alone; ID read in the first pclk cycle after it
+    fork
+      apb_reset_pulse();
+      u_apb.access_after_reset(0, REG_ID, 32'h0, data, error);
+      traffic(400, 100, 6, 2, 5, 5);
+    join
+    if (data !== ID_VALUE || error !== 1'b0) begin
+      fail($sformatf("first APB read after reset gave %08h, slverr %b", data, error));
+    end
+    traffic(150, 100, 6, 2, 5, 5);
+    settle(0);
+    reg_check_all();
+    chunks = l2.chunks_started;
+    traffic(1500, 100, 6, 2, 5, 5);
+    if (l2.chunks_started != chunks) begin
+      fail($sformatf("%0d chunks spilled with the spill base not programmed",
+                     l2.chunks_started - chunks));
+    end
+    program_base(region(9));
+    chunks = l2.chunks_started;
+    traffic(1500, 100, 6, 2, 5, 5);
+    if (l2.chunks_started == chunks) begin
+      fail("no spill after the spill base was written again");
+    end
+
+    // both together; spill base written in the first pclk cycle after
+    base = region(10);
+    l2.add_base(base);
+    l2.strict_pending = 1;
+    l2.strict_pending_base = base;
+    fork
+      both_reset_pulse();
+      u_apb.access_after_reset(1, REG_SPILL_BASE_LO, base[31:0], data, error);
+      begin
+        #20.0;
+        push_quad(4'b1111, new_key(), new_key(), new_key(), new_key());
+      end
+    join
+    if (error !== 1'b0) begin
+      fail("first APB write after both resets ended with slverr");
+    end
+    shadow[1] = base[31:0];
+    spill_base_programmed = 1;
+    wait_core_open(200, "both resets");
+    traffic(1500, 100, 6, 2, 5, 5);
+    l2.strict = 0;
+    configure(8, 4, 8);
+
+    // core released first: no quad until the APB side is out of reset too
+    fork
+      begin
+        @(posedge pclk);
+        #2.0;
+        core_window();
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        #(RESET_NS);
+        rst_n = 1'b1;
+        west_forbidden = 1;
+        #300.0;
+        presetn = 1'b1;
+        repeat (3) @(posedge pclk);
+        west_forbidden = 0;
+        shadow_reset();
+        spill_base_programmed = 0;
+      end
+      begin
+        #20.0;
+        push_quad(4'b1111, new_key(), new_key(), new_key(), new_key());
+      end
+    join
+    program_base(region(11));
+    configure(8, 4, 8);
+    traffic(500, 100, 6, 2, 5, 5);
+
+    // core reset in each beat of a group
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [23:0] key;
+      out_ready_percent = offset % 2 ? 60 : 100;
+      key = new_key();
+      push_key(key, SLOTS);
+      push_key(new_key(), SLOTS);
+      wait_group_start(2000, "reset in a group");
+      tick(offset);
+      fork
+        core_reset_pulse();
+        begin
+          #20.0;
+          push_quad(4'b0001, new_key(), 24'h0, 24'h0, 24'h0);
+        end
+      join
+      wait_core_open(200, "reset in a group");
+      traffic(300, 40, 32, 2, 0, 0);
+    end
+
+    // an APB write during a core reset reaches the core after it
+    base = region(12);
+    l2.add_base(base);
+    l2.strict_pending = 1;
+    l2.strict_pending_base = base;
+    fork
+      core_reset_pulse();
+      begin
+        #10.0;
+        reg_write(REG_SPILL_BASE_LO, base[31:0]);
+        reg_write(REG_SPILL_THRESHOLD, 127);
+      end
+    join
+    chunks = l2.chunks_started;
+    traffic(300, 40, 4, 2, 0, 0);
+    if (l2.chunks_started == chunks) begin
+      fail("no spill after a core reset with threshold 127");
+    end
+    l2.strict = 0;
+    drain("resets");
+  endtask
+
+  // Resets swept over a configuration transfer between the clocks.
+  task automatic test_reset_sweep();
+    logic [31:0] data;
+    logic error;
+    logic [33:0] base;
+    longint chunks;
+    longint target;
+    int free;
+    int descriptors;
+    bit in_flight;
+    bit valid;
+
+    program_base(region(1));
+    configure(1, 127, 8);
+    out_ready_percent = 90;
+
+    // core reset, started in each clk cycle after a write
+    for (int offset = 0; offset < 84; offset++) begin
+      base = region(2 + offset % 2);
+      l2.add_base(base);
+      l2.strict_pending = 1;
+      l2.strict_pending_base = base;
+      reg_write(REG_SPILL_BASE_LO, base[31:0]);
+      repeat (offset) @(posedge clk);
+      fork
+        begin
+          #0.3;
+          rst_n = 1'b0;
+          #(RESET_NS);
+          rst_n = 1'b1;
+        end
+        begin
+          #20.0;
+          push_quad(4'b1111, new_key(), new_key(), new_key(), new_key());
+          target = quads_accepted + quad_queue.size();
+        end
+      join
+      wait_quads(target, 1500, $sformatf("quad after a core reset at offset %0d", offset));
+      chunks = l2.chunks_started;
+      push_quad(4'b0011, new_key(), new_key(), 24'h0, 24'h0);
+      wait_chunk(chunks, 2000, $sformatf("core reset at offset %0d", offset));
+    end
+    l2.strict = 0;
+    drain("core reset sweep");
+
+    // APB reset, started in each pclk cycle after a write
+    for (int offset = 0; offset < 14; offset++) begin
+      base = region(4 + offset % 2);
+      l2.add_base(base);
+      reg_write(REG_GROUP_TIMEOUT, 32'(rng.range(1, 9)));
+      repeat (offset) @(posedge pclk);
+      fork
+        begin
+          #2.0;
+          presetn = 1'b0;
+          #(RESET_NS);
+          presetn = 1'b1;
+        end
+        u_apb.access_after_reset(1, REG_SPILL_BASE_LO, base[31:0], data, error);
+        traffic(200, 30, 4, 2, 0, 0);
+      join
+      if (error !== 1'b0) begin
+        fail("first APB write after an APB reset ended with slverr");
+      end
+      shadow_reset();
+      shadow[1] = base[31:0];
+      spill_base_programmed = 1;
+      settle(1);
+      reg_check_all();
+      read_status(free, descriptors, in_flight, valid);
+      if (!valid || in_flight) begin
+        fail($sformatf("STATUS after an APB reset at offset %0d: valid %0d in flight %0d", offset,
+                       valid, in_flight));
+      end
+    end
+    drain("APB reset sweep");
+
+    // both, started every third clk cycle after a write
+    for (int offset = 0; offset < 60; offset += 3) begin
+      logic [33:0] after;
+      base = region(6 + offset % 2);
+      after = region(8 + offset % 2);
+      l2.add_base(base);
+      l2.add_base(after);
+      l2.strict_pending = 1;
+      l2.strict_pending_base = after;
+      reg_write(REG_SPILL_BASE_LO, base[31:0]);
+      repeat (offset) @(posedge clk);
+      fork
+        begin
+          #0.3;
+          rst_n = 1'b0;
+          #(RESET_NS);
+          rst_n = 1'b1;
+        end
+        begin
+          @(posedge pclk);
+          #2.0;
+          presetn = 1'b0;
+          #(RESET_NS);
+          presetn = 1'b1;
+        end
+        u_apb.access_after_reset(1, REG_SPILL_BASE_LO, after[31:0], data, error);
+        begin
+          #20.0;
+          push_quad(4'b1111, new_key(), new_key(), new_key(), new_key());
+          target = quads_accepted + quad_queue.size();
+        end
+      join
+      if (error !== 1'b0) begin
+        fail("first APB write after both resets ended with slverr");
+      end
+      shadow_reset();
+      shadow[1] = after[31:0];
+      spill_base_programmed = 1;
+      wait_quads(target, 1500, $sformatf("quad after both resets at offset %0d", offset));
+      reg_write(REG_SPILL_THRESHOLD, 127);
+      chunks = l2.chunks_started;
+      push_quad(4'b0011, new_key(), new_key(), 24'h0, 24'h0);
+      wait_chunk(chunks, 2000, $sformatf("both resets at offset %0d", offset));
+    end
+    l2.strict = 0;
+    drain("both resets sweep");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(longint'(seed) * 1000003 + longint'(test_name.len()));
+    case (test_name)
+      "workload": time_limit_ns = 40000.0;
+      "reset_sweep": time_limit_ns = 200000.0;
+      default: time_limit_ns = 150000.0;
+    endcase
+    $display("RUN test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "interleave16": test_interleave(16);
+      "interleave32": test_interleave(32);
+      "spill": test_spill();
+      "descfull": test_descfull();
+      "l2w_stall": test_l2w_stall();
+      "random": test_random();
+      "timeout": test_timeout();
+      "hazards": test_hazards();
+      "reset": test_reset();
+      "reset_sweep": test_reset_sweep();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
