@@ -26,7 +26,7 @@ Sizes and parameters
 =====================  =======  ==========================================
 name                   value    meaning
 =====================  =======  ==========================================
-``BINS``               64       bins in the directory (48 to 64 accepted)
+``BINS``               48       bins in the directory (48 to 64 accepted)
 ``SLOTS``              32       records in a bin, and in a full group
 ``BANKS``              16       bin store banks, fakeram7_128x64
 ``QUEUE_DEPTH``        4        write queue entries in each bank
@@ -573,9 +573,19 @@ fakeram_256x64          2      16.72 x 42.00    1,404
 fakeram7_64x256         2      33.25 x 46.80    3,112
 ======================  =====  ===============  ==========
 
-With the first estimate of 7,300 um2 of cells, the core is 33,850 um2, about
-233 x 145 um. The outline is recomputed by the floorplan script from each
-synthesis and is fixed at RTL freeze.
+The plan's first estimate was 50,000 cells, 10,400 flops and 7,300 um2 of
+cells, which gave a core of 33,850 um2, about 233 x 145 um. The first
+synthesis of the full RTL is more than twice that. At ``BINS`` = 64 it gave
+118,449 cells with 19,299 flops (25,400 um2), and at ``BINS`` = 48 109,315
+cells with 18,550 flops (24,300 um2). ``BINS`` is therefore set to 48, the
+end of the accepted range nearest the estimate, and the size estimate is
+corrected to about 110,000 cells. Most of the difference is in flops that the
+estimate left out: the bank write queues (16 x 4 entries of 71 bits), the
+output FIFOs and port registers (eight beats of 543 bits), the spill line
+buffer (four lines of 512 bits) and the refill line registers. ASAP7 also
+needs an inverter on most flops, whose only output is inverted, and maps
+muxes into several small cells. The outline is recomputed by the floorplan
+script from each synthesis and is fixed at RTL freeze.
 
 Data flows west to east. The input register sits on the west edge and the
 directory in the west centre. The 16 banks fill the east half as four columns

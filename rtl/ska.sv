@@ -1,5 +1,5 @@
 module ska #(
-  parameter int BINS = 64,
+  parameter int BINS = 48,
   parameter int SCAN_CHAINS = 20
 ) (
   // clocks and resets

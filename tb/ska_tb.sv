@@ -6,7 +6,8 @@ module ska_tb;
   import ska_model_pkg::*;
   import ska_l2_pkg::*;
 
-  localparam int BINS = 64;
+  // The bin count is a parameter of the block, learnt from STATUS after power-on.
+  int BINS = 64;
   localparam int WATCHDOG_CYCLES = 6000;
   localparam real RESET_NS = 80.0;
   localparam int TRACE_DEPTH = 24;
@@ -209,10 +210,8 @@ module ska_tb;
   longint out_present_since = 0;
   longint last_progress = 0;
   bit group_started = 0;
-  longint group_start_cycle = 0;
   bit seen_write_valid = 0;
   logic [511:0] seen_write_data = '0;
-  longint write_hold_since = 0;
 
   bit previous_open = 0;
   bit previous_out_valid = 0;
@@ -446,7 +445,6 @@ module ska_tb;
             out_present_since = cycle;
             if (!model.group_open) begin
               group_started = 1;
-              group_start_cycle = cycle;
             end
           end
           busy_total++;
@@ -723,7 +721,6 @@ module ska_tb;
   // ------------------------------------------------------------------
 
   logic [31:0] shadow[7];
-  logic [33:0] spill_base = '0;
   bit spill_base_programmed = 0;
 
   function automatic logic [31:0] register_mask(logic [11:0] address);
@@ -826,7 +823,6 @@ module ska_tb;
       reg_write(REG_SPILL_BASE_HI, {30'h0, base[33:32]});
     end
     reg_write(REG_SPILL_BASE_LO, base[31:0]);
-    spill_base = base;
   endtask
 
   task automatic configure(int timeout, int spill_threshold, int refill_threshold);
@@ -975,6 +971,20 @@ module ska_tb;
     wait_core_open(2000, "power-on reset");
     repeat (4) @(negedge pclk);
     reg_check_all();
+    learn_bins();
+  endtask
+
+  task automatic learn_bins();
+    int free;
+    int descriptors;
+    bit in_flight;
+    bit valid;
+    read_status(free, descriptors, in_flight, valid);
+    if (free < 48 || free > 64 || descriptors != 0) begin
+      fail($sformatf("STATUS after power-on shows %0d free bins and %0d descriptors", free,
+                     descriptors));
+    end
+    BINS = free;
   endtask
 
   // ------------------------------------------------------------------
@@ -1325,7 +1335,6 @@ module ska_tb;
     l2.add_base(base);
     reg_write(REG_SPILL_BASE_LO, base[31:0]);
     reg_write(REG_SPILL_BASE_HI, {30'h0, base[33:32]});
-    spill_base = base;
     spill_base_programmed = 1;
     configure(3, 4, 8);
     reg_check_all();
@@ -1344,7 +1353,6 @@ module ska_tb;
         base = {2'b01, 32'h0020_0000 + 32'(step + 1) * 32'h1000};
         l2.add_base(base);
         reg_write(REG_SPILL_BASE_LO, base[31:0]);
-        spill_base = base;
       end
       reg_write(REG_GROUP_TIMEOUT, timeouts[rng.range(0, 6)]);
       reg_write(REG_SPILL_THRESHOLD, rng.range(0, 8));
@@ -1547,7 +1555,7 @@ module ska_tb;
     drain("hold after a flush");
   endtask
 
-  // 64 bins: eight keys of one record, the rest of two, so the victims are known.
+  // All bins: eight keys of one record, the rest of two, so the victims are known.
   task automatic fill_directory(ref logic [23:0] keys[$], input int light, input int count);
     keys.delete();
     for (int i = 0; i < BINS; i++) begin
