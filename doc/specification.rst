@@ -139,22 +139,37 @@ goes to ``OUT`` in the same cycle. So a quad needs at most four new bins.
 The free list holds the eight lowest-numbered ``FREE`` bins, found a cycle
 ahead from the registered states. D2 skips the bins that the previous quad
 allocated, so when eight bins were free at least four remain and no bin is
-given twice.
+given twice. Because a quad always takes the lowest bins offered to it, the
+skip is a shift of the list by the previous quad's allocations, with a bin
+freed two cycles earlier put first where it falls among them. Assertions
+check that every candidate is ``FREE`` and none was allocated by the previous
+quad.
 
 D2 holds its quad (and D1, and through the skid buffer the input) when a
 record needs a new bin and none is left in the free list, or when the write
-stage cannot take the previous quad's writes. While D2 holds, the stored
-matches of its quad are cleared, every cycle, for each bin that leaves
-``LIVE``, so a held quad never writes into a bin that has gone (a bin
-flushed, filled or evicted while the quad waits is treated as a miss, and the
-key gets a new bin).
+stage cannot take the previous quad's writes.
 
-Bins that the quad in D2 matches are kept out of that cycle's victim choice
-and timeout flush.
+A bin can leave ``LIVE`` in three ways, and each is closed against a stale
+match:
+
+* a bin filled by the quad in D2 is covered by the compare with that quad's
+  keys, so the next quad takes the bin the previous one left for the key and
+  never falls back to its D1 match;
+* a bin evicted or flushed in a cycle is masked out of D1's matches in that
+  same cycle, so a quad never enters D2 with a match on it;
+* bins that the quad in D2 matches or allocated are kept out of the victim
+  search, the victim re-check and the timeout flush for as long as the quad
+  stays in D2, held or not.
+
+So a quad held in D2 keeps valid matches however long it waits, and no
+record is written into a bin that has left. Assertions in the RTL check that
+no bin used by the quad in D2 is evicted or flushed.
 
 The victim is the ``LIVE`` bin with the lowest count, lowest number first on
-a tie, found by a pipelined minimum search and checked again before use (still
-``LIVE`` and not matched by the quad in D2). A bin is evicted when the spill
+a tie, found by a minimum search in four register stages and checked again
+before use (still ``LIVE`` and not used by the quad in D2). The quad's bins
+are left out of the search itself too, because a held quad whose own bin is
+the least full would otherwise block every eviction. A bin is evicted when the spill
 engine is ready and either fewer bins are ``FREE`` than the spill threshold,
 or D2 holds a quad for lack of a bin. The second rule makes eviction happen on
 demand whatever the threshold, including a threshold of 0.
@@ -162,8 +177,10 @@ demand whatever the threshold, including a threshold of 0.
 Each bin's idle age counts ticks of 16 core cycles since a record was last
 added, and saturates at 255. A ``LIVE`` bin whose age has reached the group
 timeout (when the timeout is not 0) is flushed: it goes to ``OUT`` with its
-count, and leaves as a partial group. The timeout scan flushes at most one bin
-a cycle, the lowest-numbered first.
+count, and leaves as a partial group. The timeout scan registers the
+lowest-numbered expired bin and checks it again in the next cycle, so it
+flushes at most one bin a cycle. An age restarts when D2 takes the bin, held
+or not.
 
 The refill engine asks the directory whether a key holds a ``LIVE`` bin
 through a lookup port that compares one key with every entry; the answer is

@@ -111,8 +111,6 @@ module ska_directory
   logic [LANES-1:0]        d1_prev_any;
   logic [LANES-1:0]        d1_leader;
   logic [3:0]              d1_hit_room [LANES];
-  logic [LANES-1:0]        d1_hit_overflow;
-  logic [LANES-1:0]        d1_hit_full;
 
   // D2
   logic                    d2_valid;
@@ -128,8 +126,7 @@ module ska_directory
   logic [2:0]              d2_size [LANES];
   logic [3:0]              d2_prev_match [LANES];
   logic [LANES-1:0]        d2_leader;
-  logic [LANES-1:0]        d2_hit_overflow;
-  logic [LANES-1:0]        d2_hit_full;
+  logic [3:0]              d2_hit_room [LANES];
 
   // previous quad's final bin of each lane's key
   logic [B-1:0]            prev_bin [LANES];
@@ -155,12 +152,10 @@ module ska_directory
   logic [LANES-1:0]        prev_hit;
   logic [LANES-1:0]        prev_overflow;
   logic [LANES-1:0]        prev_full;
-  logic [LANES-1:0]        hit_now;
   logic [LANES-1:0]        fresh;
   logic [LANES-1:0]        overflow;
   logic [LANES-1:0]        full;
   logic [LANES-1:0]        needs_bin;
-  logic [LANES-1:0]        leader;
   logic [LANES-1:0]        need;
   logic [LANES:1]          need_at_least;
   logic [B-1:0]            prev_bin_match [LANES];
@@ -176,7 +171,7 @@ module ska_directory
   logic [B-1:0]            new_bin [LANES];
   logic [1:0]              rank [LANES];
   logic [1:0]              allocation [LANES];
-  logic [KEY_BITS-1:0]     candidate_key [LANES];
+  logic [BINS-1:0]         lane_new_select [LANES];
   logic [COUNT_BITS-1:0]   candidate_value [LANES];
   logic [COUNT_BITS-1:0]   position [LANES];
   logic [B-1:0]            lane_bin [LANES];
@@ -287,9 +282,11 @@ module ska_directory
       d1_hit[lane] = |(d1_match[lane] & ~leaving);
       d1_hit_bin[lane] = '0;
       d1_hit_count[lane] = '0;
+      d1_hit_room[lane] = '0;
       for (int bin = 0; bin < BINS; bin++) begin
         d1_hit_bin[lane] = d1_hit_bin[lane] | ({B{d1_match[lane][bin]}} & B'(bin));
         d1_hit_count[lane] = d1_hit_count[lane] | ({COUNT_BITS{d1_match[lane][bin]}} & entry_count[bin]);
+        d1_hit_room[lane] = d1_hit_room[lane] | ({4{d1_match[lane][bin]}} & room_flags(entry_count[bin]));
       end
     end
   end
@@ -307,9 +304,6 @@ module ska_directory
       for (int other = 0; other < lane; other++) begin
         d1_leader[lane] = d1_leader[lane] && !d1_same[lane][other];
       end
-      d1_hit_room[lane] = room_flags(d1_hit_count[lane]);
-      d1_hit_overflow[lane] = overflows(d1_size[lane], d1_hit_room[lane][3:1]);
-      d1_hit_full[lane] = fills(d1_size[lane], d1_hit_room[lane]);
     end
   end
 
@@ -342,8 +336,7 @@ module ska_directory
     d2_size <= d1_size;
     d2_prev_match <= d1_prev_match;
     d2_leader <= d1_leader;
-    d2_hit_overflow <= d1_hit_overflow;
-    d2_hit_full <= d1_hit_full;
+    d2_hit_room <= d1_hit_room;
   end
 
   // Step 1 is the previous quad's final bin of the key. A key that the
@@ -372,8 +365,7 @@ module ska_directory
   // steps 2 and 3, the D1 hit or a new bin
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      hit_now[lane] = d2_hit[lane];
-      fresh[lane] = !prev_hit[lane] && !hit_now[lane];
+      fresh[lane] = !prev_hit[lane] && !d2_hit[lane];
       hit_select[lane] = '0;
       hit_select[lane][d2_hit_bin[lane]] = 1'b1;
       if (prev_hit[lane]) begin
@@ -382,9 +374,9 @@ module ska_directory
         base_count[lane] = prev_count_match[lane];
         base_bin[lane] = prev_bin_match[lane];
         base_select[lane] = prev_select[lane];
-      end else if (hit_now[lane]) begin
-        overflow[lane] = d2_hit_overflow[lane];
-        full[lane] = d2_hit_full[lane];
+      end else if (d2_hit[lane]) begin
+        overflow[lane] = overflows(d2_size[lane], d2_hit_room[lane][3:1]);
+        full[lane] = fills(d2_size[lane], d2_hit_room[lane]);
         base_count[lane] = d2_hit_count[lane];
         base_bin[lane] = d2_hit_bin[lane];
         base_select[lane] = hit_select[lane];
@@ -406,7 +398,6 @@ module ska_directory
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic ahead_of_key;
-      leader[lane] = d2_leader[lane];
       rank[lane] = '0;
       allocation[lane] = '0;
       ahead_of_key = 1'b1;
@@ -415,10 +406,10 @@ module ska_directory
       end
       for (int other = 0; other < lane; other++) begin
         ahead_of_key = ahead_of_key && !d2_same[lane][other];
-        allocation[lane] = allocation[lane] + 2'(leader[other] && needs_bin[other] && ahead_of_key);
+        allocation[lane] = allocation[lane] + 2'(d2_leader[other] && needs_bin[other] && ahead_of_key);
       end
     end
-    need = leader & needs_bin;
+    need = d2_leader & needs_bin;
     need_at_least[1] = |need;
     need_at_least[2] = (need[0] && (need[1] || need[2] || need[3])) || (need[1] && (need[2] || need[3])) || (need[2] && need[3]);
     need_at_least[3] = (need[0] && need[1] && (need[2] || need[3])) || (need[2] && need[3] && (need[0] || need[1]));
@@ -429,8 +420,8 @@ module ska_directory
   ska_directory_free_list #(
     .BINS (BINS)
   ) u_free_list (
-    .clk        (clk),
-    .rst        (rst),
+    .clk         (clk),
+    .rst         (rst),
     .free        (entry_free),
     .marked      (freed_mark),
     .list_valid  (list_valid),
@@ -492,15 +483,21 @@ module ska_directory
     end
   end
 
-  // key and count that each candidate bin takes
+  // count that each candidate bin takes, and the new bin of each key
   always_comb begin
     for (int index = 0; index < LANES; index++) begin
-      candidate_key[index] = '0;
       candidate_value[index] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (need[lane] && (allocation[lane] == 2'(index))) begin
-          candidate_key[index] = candidate_key[index] | d2_key[lane];
           candidate_value[index] = candidate_value[index] | new_value_lane[lane];
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_new_select[lane] = '0;
+      for (int index = 0; index < LANES; index++) begin
+        if (need[lane] && (allocation[lane] == 2'(index))) begin
+          lane_new_select[lane] = lane_new_select[lane] | candidate_select[index];
         end
       end
     end
@@ -640,7 +637,11 @@ module ska_directory
         if (candidate_select[index][bin]) begin
           new_write[bin] = new_write[bin] | need_at_least[index + 1];
           new_value[bin] = new_value[bin] | candidate_value[index];
-          new_key[bin] = new_key[bin] | candidate_key[index];
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_new_select[lane][bin]) begin
+          new_key[bin] = new_key[bin] | d2_key[lane];
         end
       end
     end
