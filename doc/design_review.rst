@@ -36,7 +36,7 @@ Function
      - A bin is free only once the last read of its records has passed the
        bank port. Eviction runs ahead of need, and D2 holds a quad that finds
        no free bin.
-     - run ``allbins`` (every record out exactly once)
+     - run ``spill`` (every record out exactly once)
    * - 3
      - The quad in D1 matches a bin that the quad in D2 fills, or that is
        evicted or flushed in the same cycle, and its record is written into a
@@ -45,14 +45,14 @@ Function
      - D2 masks D1's matches with the registered vector of bins that left
        in the previous cycle, and bins matched by the quad in D2 are kept out
        of victim choice and timeout flush.
-     - run ``directed``
+     - run ``hazards``
    * - 4
      - The free list, found a cycle ahead, still shows the bins that the
        quad in D2 is allocating, so the next quad is given the same bin.
      - high
      - The eight lowest free bins are found, and D2 skips those that the
        previous quad allocated.
-     - run ``directed`` (back-to-back new keys, a repeated new key)
+     - run ``hazards`` (back-to-back new keys, a repeated new key)
    * - 5
      - With ``l2w_ready`` low, the refill engine reads a chunk whose lines are
        still in the spill buffer and merges stale data.
@@ -60,7 +60,7 @@ Function
      - A third descriptor pointer marks chunks whose last line was accepted.
        Only those can be fetched, and an entry is reused only after all its
        reads were accepted.
-     - run ``l2w_backpressure``; the testbench's L2 model checks the order
+     - run ``l2w_stall``; the testbench's L2 model checks the order
    * - 6
      - All bins taken and 512 descriptors logged: the held quad waits for a
        bin, the eviction for a descriptor and the oldest chunk's merge for
@@ -68,14 +68,14 @@ Function
      - high
      - While the directory holds a quad the refill engine emits instead of
        merging, and it fetches whenever the table is nearly full.
-     - run ``desc_full``
+     - run ``descfull``
    * - 7
      - Registers behind a clock gate that opens only on their load enable
        keep their values through a synchronous reset.
      - medium
      - Every clock gate in front of a group with a reset opens while the
        reset is asserted.
-     - run ``resets``; four-state simulation after reset (open)
+     - runs ``reset`` and ``reset_sweep``; four-state simulation after reset (open)
    * - 8
      - With a synchronous reset the port flops clear one edge after the logic,
        so a quad or a beat moves in the first reset cycle.
@@ -83,7 +83,7 @@ Function
      - The port handshake flops are reset one stage earlier and released
        with the logic. The interface document says what the east port shows
        when a reset cuts a group.
-     - run ``resets`` (a reset in each beat of a group)
+     - runs ``reset`` and ``reset_sweep`` (a reset in each beat of a group)
    * - 9
      - After a core reset the input opens before the configuration returns
        from the APB side, and a spill can go to a base that was never
@@ -91,16 +91,18 @@ Function
      - medium
      - A configuration-valid bit, ``in_ready`` held low after a core reset
        until the registers arrive, and no spill while the bit is clear.
-     - run ``resets`` (first access after each reset, APB reset alone)
+     - runs ``reset`` and ``reset_sweep`` (first access after each reset, APB reset alone)
    * - 13
      - A quad held in D2 for lack of a bin keeps its stored match on a bin
        that leaves while it waits. Once the registered vector no longer
        names that bin, the match counts again and the record is written into
        a bin that has left.
      - high
-     - While D2 holds, its stored matches are cleared every cycle for each
-       bin that leaves ``LIVE``.
-     - run ``directed`` (holds starting one cycle after a fill, an eviction
+     - Bins evicted or flushed are masked out of D1's matches in the same
+       cycle, and bins used by the quad in D2 stay out of victim choice and
+       flush while it waits, so a held quad's matches stay valid. RTL
+       assertions check the second rule.
+     - run ``hazards`` (holds starting one cycle after a fill, an eviction
        and a flush)
    * - 14
      - A single spilled chunk waits in the L2 for ever once input stops,
@@ -109,14 +111,14 @@ Function
      - high
      - The refill threshold is defined on free bins, and the oldest chunk is
        fetched once it has waited one group timeout, whatever the threshold.
-     - run ``allbins`` (a single chunk, then idle input, then a busy
+     - run ``spill`` (a single chunk, then idle input, then a busy
        directory)
    * - 15
      - With a spill threshold of 0 to 3 a quad that needs new bins can wait
        for ever, because eviction starts only below the threshold.
      - high
      - Eviction also runs whenever D2 holds a quad for lack of a bin.
-     - run ``allbins`` (thresholds 0 to 3, four new keys, timeout off)
+     - run ``spill`` (thresholds 0 to 3, four new keys, timeout off)
 
 Budgets
 -------

@@ -4,7 +4,7 @@ Moray-SKA test plan
 The top-level testbench ``ska_tb`` drives the block through its ports only and
 checks every transfer against a reference model written from the
 specification and the interface document. It instantiates ``ska`` once, as
-``dut``, with its default parameters (64 bins), and never looks inside it. The
+``dut``, with its default parameters, and never looks inside it. The
 same bench gives the throughput figures and the activity for the power
 analysis.
 
@@ -92,8 +92,8 @@ APB                                ``apb_ready`` not exactly in the second
                                    ``apb_slverr``, a register that reads back
                                    wrong
 STATUS                             undefined bits set, a count out of range,
-                                   free bins other than 64 or descriptors
-                                   other than 0 after a drain
+                                   free bins other than ``BINS`` or
+                                   descriptors other than 0 after a drain
 watchdog                           no transfer at any port for 6000 cycles
                                    while records are inside or a quad is
                                    offered, outside an intended stall
@@ -114,7 +114,7 @@ with spilled records may be in any order.
 The drain at the end of each run stops the input, opens every port, and
 programs a timeout of 1, a refill threshold of 0 and a spill threshold of 0.
 The run then waits until the model holds no record, the L2 holds no unread
-line, no read return is pending and ``STATUS`` shows 64 free bins and no
+line, no read return is pending and ``STATUS`` shows every bin free and no
 descriptor.
 
 Runs
@@ -149,9 +149,10 @@ reset values first.
      - 5000 cycles from pools of 160 and 120 keys in short runs with every
        bin taken, random back-pressure on ``l2w_`` and ``l2r_``, refill
        thresholds 8 and 2. Then, at spill thresholds 0 to 3 with the timeout
-       off, 64 bins of one new key each and a quad of four new keys. Then 64
-       bins of two records and one new key, with idle input, and again with a
-       busy directory (48 of the keys in every cycle).
+       off, every bin taken by one new key each and a quad of four new keys.
+       Then every bin given two records and one new key, with idle input, and
+       again with a busy directory (three quarters of the keys in every
+       cycle).
      - Exactly once under spill and refill. The quad of four new keys must be
        accepted within 3000 cycles by on-demand eviction. The single spilled
        chunk must be back out within 1500 cycles, with the refill threshold
@@ -211,3 +212,233 @@ reset values first.
        written last, ``STATUS`` shows the spill base programmed and no
        transfer in flight, and the registers read back their reset values
        and the write made after the reset.
+
+Directed hazards
+----------------
+
+The directory's hazards cannot be seen at the ports, so the ``hazards`` run
+makes them likely by construction and lets the model judge the result. Bins
+are handed out lowest number first, so bins filled from an empty directory
+one key at a time hold their keys in order, and the victim (lowest count,
+lowest number) can be chosen by giving a few keys fewer records. Each case
+ends with a drain, and the run prints the number of cycles in which
+``in_ready`` held a quad, as evidence that holds took place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - hazard
+     - how it is reached
+   * - back-to-back quads of new keys
+     - 14 quads of four new keys in consecutive cycles, then six shuffles of
+       the same 56 keys, then 24 more quads of four new keys, which runs the
+       bins out and forces holds and evictions. A bin given twice puts two
+       keys' records in one group.
+   * - the previous quad's new key beside a new one
+     - 120 quads, each with two new keys and one or two keys that were new
+       in the quad before, sometimes with a new key repeated. Gaps of 0, 1, 2
+       and 3 idle cycles are swept, 30 quads each.
+   * - repeated keys in a quad, overflow across a bin boundary
+     - 40 keys with the timeout and the spill threshold at 0, so the bench
+       knows every key's fill. 600 quads favour keys one to four records
+       short of 32, often repeat a key in two lanes, and use random masks,
+       including zero masks. Several keys fill in one quad, and a key fills
+       in one quad and comes back in the next.
+   * - a key whose bin is filled one cycle before its next record
+     - Covered by the previous case, whose quads follow each other without a
+       gap.
+   * - a key whose bin is evicted one cycle before its next record
+     - Every bin taken, eight of them with one record. Each of 24 trials sends a new
+       key with two records (a hold and an on-demand eviction of a one-record
+       bin), then that bin's key after a gap of 0 to 7 cycles.
+   * - a key whose bin is flushed one cycle before its next record
+     - Timeout 2 (32 cycles). 48 keys get one record two cycles apart, and
+       each gets its second record 16 to 56 cycles later, one delay per key,
+       which sweeps every phase of the 16-cycle tick.
+   * - a quad held while bins leave, starting one cycle after a fill
+     - Every bin holds 31 records. Each of 24 trials fills one bin, then after 0
+       to 2 cycles sends that key with a new key, which finds no free bin.
+   * - held, starting one cycle after an eviction
+     - Every bin taken, 16 of them with one record. Each trial sends a new key with
+       three records (held, then a bin is evicted), then after 0 to 5 cycles
+       a quad with the evicted bin's key, a new key and the next victim's key.
+   * - held, starting one cycle after a flush
+     - Every bin holds two records, then timeout 2 and 160 quads, each with two
+       new keys and the two keys that were new 32 quads earlier, whose bins
+       are about to flush, with gaps of 0 to 3 cycles.
+
+Figures
+-------
+
+The ``workload`` run prints three figures, measured over a window from the
+first quad of its third period to the first quad of its last period (9472
+cycles with no stall).
+
+=======================================  ====================================
+line                                     meaning
+=======================================  ====================================
+``FIGURE records_per_cycle X``           records accepted in the window over
+                                         the window's cycles
+``FIGURE cycles_per_group X``            the window's cycles over the full
+                                         groups whose last record was accepted
+                                         in it
+``FIGURE group_latency_cycles N``        the worst, over every full group of
+                                         the run, of the cycles from the one
+                                         in which its last record is in the
+                                         input register to the one in which
+                                         its first beat is on the port, less
+                                         the cycles in which the port showed
+                                         another group's beat
+=======================================  ====================================
+
+Groups are counted by the cycle of their last record, not of their first
+beat. The workload gives every key the same fill at each period boundary, so
+a window of whole periods completes exactly one group per 32 records, and the
+count does not depend on how many groups wait in the output FIFO at either
+end. Every one of these groups is sent before the run ends, which the
+exactly-once check confirms. The run also prints how many first beats fell in
+the window. Note that the latency counts from the input register (cycle 0 of
+the pipeline table in the specification), which is the cycle after the quad
+was accepted at the port.
+
+The interleaved runs print ``interleave16_records_per_cycle`` and
+``interleave32_records_per_cycle`` over quads 512 to 2304.
+
+Review findings
+---------------
+
+Each high finding of the design review has a case that fails without its fix.
+
+==========================================  =================================
+finding                                     run and what fails without the fix
+==========================================  =================================
+keys in step pile onto one bank             ``interleave16`` and
+                                            ``interleave32``: records per
+                                            cycle fall towards one
+a victim reused before its read             ``spill``, ``descfull``: records
+                                            of two keys in one group or chunk,
+                                            records lost or sent twice
+a record lands in a bin its key no longer   ``hazards`` (evicted, flushed and
+holds                                       filled bins, holds after each):
+                                            a record in a group of another
+                                            key, a record lost or sent twice
+a bin given twice                           ``hazards`` (back-to-back new
+                                            keys, the previous quad's new
+                                            key): two keys in one group
+a refill overtaking its spill write         ``l2w_stall``: the L2 model fails
+                                            the read of an unwritten line
+a full descriptor table deadlocking         ``descfull``: the watchdog fires
+against a held quad                         after the release
+held quad keeps a stale match               ``hazards`` (holds after a fill,
+                                            an eviction and a flush)
+single chunk never fetched                  ``spill``: the chunk is not back
+                                            within 1500 cycles
+no eviction below a threshold of 4          ``spill``: the quad of four new
+                                            keys is not accepted
+gated registers miss the reset              ``reset``, ``reset_sweep``:
+                                            records from before the reset
+                                            leave after it
+ports open in the first reset cycle         ``reset``, ``reset_sweep``: the
+                                            port closure check
+default configuration after a reset         ``reset``, ``reset_sweep``: a
+                                            chunk outside the latest spill
+                                            base, a quad accepted before the
+                                            configuration can have arrived
+==========================================  =================================
+
+Results
+-------
+
+All eleven runs were run against the integrated RTL (default ``BINS`` of 48)
+with Verilator 5.046 (``--binary --timing``, seed 1, ``+period_ns=1.176``).
+Together they take about 5 s.
+
+================  ======  =========  ==========================================
+run               result  run time   figures and notes
+================  ======  =========  ==========================================
+``workload``      pass    0.6 s      records per cycle 4.0000, cycles per
+                                     group 8.0000, group latency 7
+``interleave16``  pass    0.2 s      records per cycle 4.0000
+``interleave32``  pass    0.2 s      records per cycle 3.2303, 81 chunks
+                                     spilled
+``spill``         pass    0.4 s      722 chunks spilled and refilled
+``descfull``      pass    0.5 s      table full (512), 7471 input stall cycles
+``l2w_stall``     pass    0.4 s
+``random``        pass    0.4 s
+``timeout``       pass    0.3 s
+``hazards``       pass    0.5 s      holds in every hold case (83 to 851
+                                     stall cycles)
+``reset``         pass    0.7 s      17 core resets, 6 groups cut
+``reset_sweep``   pass    0.9 s      105 core resets
+================  ======  =========  ==========================================
+
+Each check was seen to fail on a bad input: a behavioural model of the block,
+kept outside the repository, was run with one planted fault at a time.
+
+==========================================  ==================================
+planted fault                               check that failed
+==========================================  ==================================
+a record written twice                      record identity (left again)
+lanes of a quad taken in reverse            order
+refill reads issued before the write        read after write (L2 model)
+chunk indices reused while still unread     chunk rewritten before its reads
+a record of another bin in a spill line     spill lines (two keys in a chunk)
+ports not closed by the port reset          ports closed in reset
+spill with the base not programmed          spill region
+old spill base kept after a core reset      spill region (latest base)
+flush two ticks early                       timeout lower bound
+a lane beyond the count not zero            group format (zero lanes)
+``out_last`` on the wrong beat              group format (``out_last``)
+output stops after 40 groups                watchdog
+``out_valid`` dropped before ready          valid/ready (east)
+``l2w_valid`` dropped before ready          valid/ready (``l2w_``)
+no ``apb_slverr`` on a write to ``ID``      APB error response
+two wait states                             APB wait state
+a register write lost as a transfer starts  configuration settle (``STATUS``)
+records dropped when bins run out           exactly once (at the drain)
+descriptor queue full taken as empty        watchdog (deadlock)
+==========================================  ==================================
+
+The checks not yet seen to fail are the ``l2r_`` valid/ready check, the
+``STATUS`` range check, the unknown-value checks and the time limit.
+
+Limits
+------
+
+* The bench sees only the ports, so it cannot tell a merge from an emit, cannot
+  confirm that a particular hazard took place in the directory, and cannot
+  see the spill or refill thresholds act except through their effect on
+  traffic. The hazard cases are made likely by construction and the holds are
+  counted, but no case is proven to hit an exact cycle.
+* Verilator simulates two states, so the unknown-value checks do nothing in
+  these runs. They act in a four-state simulation of the same bench.
+* The spill region check accepts any region programmed in the run, because
+  chunks keep the base they were written with. Only after a core reset is
+  the latest base required.
+* The L2 model requires line 0 of a chunk to be written first. The
+  specification gives the line address of each line but not the order.
+* ``SPILL_BASE_HI`` and ``SPILL_BASE_LO`` are separate writes, each of which
+  starts a transfer, so a base that changes in both halves passes through a
+  mixed value. The ``random`` run changes only the low half in mid-traffic.
+* A reset cut by an APB access in flight is not driven. The bench ends an
+  access before it asserts ``presetn``.
+* With the east port stalled, the read sequencer waits inside a group for
+  FIFO credit and spill reads stop, so the ``descfull`` run fills the table by
+  refusing refill reads rather than by the output stall alone.
+* The bench runs with the default ``BINS`` only. It reads the bin count from
+  ``STATUS`` after the power-on reset and accepts 48 to 64.
+
+Running
+-------
+
+The bench is built once and run for each plusargs entry, from the project's
+root::
+
+    verilator --binary --timing -Irtl rtl/ska_pkg.sv rtl/*.sv sim/*.sv \
+        tb/ska_l2_model.sv tb/ska_apb_master.sv tb/ska_model.sv tb/ska_tb.sv \
+        --top-module ska_tb -Mdir build/tb/obj -o ska_tb
+    build/tb/obj/ska_tb +test=workload +seed=1 +period_ns=1.176
+
+A run passes when its last line is ``BENCH PASS``. It ends with ``BENCH
+FAIL`` and the reason otherwise.

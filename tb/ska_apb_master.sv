@@ -20,8 +20,6 @@ module ska_apb_master (
   bit checks_on = 0;
   int reset_edges = 0;
   int release_edges = 0;
-  longint edges = 0;
-  longint last_access_edge = 0;
 
   initial begin
     apb_addr = '0;
@@ -33,7 +31,6 @@ module ska_apb_master (
 
   // Sampled and driven on the falling edge, so the slave's flops see stable inputs.
   always @(negedge pclk) begin
-    edges++;
     if (!presetn) begin
       reset_edges++;
       release_edges = 0;
@@ -109,7 +106,6 @@ module ska_apb_master (
     apb_enable = 1'b0;
     apb_write = 1'b0;
     accesses++;
-    last_access_edge = edges;
     busy = 0;
   endtask
 

@@ -1229,7 +1229,7 @@ module ska_tb;
           logic [23:0] lane_key[4];
           for (int lane = 0; lane < 4; lane++) begin
             do begin
-              lane_key[lane] = keys[rng.range(0, 47)];
+              lane_key[lane] = keys[rng.range(0, BINS * 3 / 4 - 1)];
             end while (lane_key[lane] == victim);
           end
           push_quad(4'b1111, lane_key[0], lane_key[1], lane_key[2], lane_key[3]);
