@@ -442,3 +442,32 @@ root::
 
 A run passes when its last line is ``BENCH PASS``. It ends with ``BENCH
 FAIL`` and the reason otherwise.
+
+Directed bench for mutants
+--------------------------
+
+A second bench of the same top, ``ska_extra_tb``, holds five directed runs
+that the mutants check draws on together with the main bench:
+
+=============  ==============================================================
+run            what it checks
+=============  ==============================================================
+``victim``     every bin live with a known count, ties across the victim
+               search's groups; each forced eviction spills the least-full
+               key, lowest bin first on a tie
+``free_list``  quads that need exactly one bin more than is free, for 0 to 7
+               free bins, and continuous eviction past descriptor 256 with a
+               spill base that sets line-address bit 18
+``age``        flush within the timeout window while other keys keep the
+               directory busy, a bin topped up to exactly 32 by two quads,
+               and ages saturating at 255
+``merge``      merges cut by a directory hold after an odd number of quads,
+               so the remainder starts in the upper half of a line
+``resets``     STATUS across core resets, and ``apb_ready`` low from the
+               first cycle of a synchronised APB reset
+=============  ==============================================================
+
+With both benches the mutants check catches 30 of 30 over all modules and 18
+of 20 in control logic. An extra bench does not count at a release; the main
+bench alone catches 25 of 30 and 15 of 20, so these runs must move into the
+main bench before a release.
