@@ -1,0 +1,83 @@
+Runs
+====
+
+Each run is ``make -f flow/flow.mk place`` on the full design, from synthesis to the placed database
+``build/flow/3_place.odb``. Timing is read at SS (0.63 V, 100 C, RVT and LVT cells) with the placement
+parasitic estimate and ideal clocks, with the SDC's 5% derates (10% on the SRAMs) and its uncertainty. Hold is
+read at SS only, because no stage loads the FF libraries yet. No run has been routed, so there is no DRC count,
+and overflow is the global placer's share of overflowed tiles, or the total overflow of a trial global route
+(``make -f flow/flow.mk place-congestion``, three extra rounds) where one was run.
+
+The RTL of a run is named by its commit, or by the first 12 digits of ``cat rtl/*.sv | sha256sum`` (sorted by
+name) where the working tree was ahead of the last commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - place-1
+     - tree ``aecc0382c360``
+     - placed
+     - -1856.7
+     - -15790.5
+     - +19.7
+     - 1.72% of tiles (placer)
+     - not routed
+     - 28311 (55%)
+   * - place-2
+     - tree ``168ef9c34e42``
+     - placed
+     - -551.4
+     - -1095.5
+     - +19.1
+     - 1.44% of tiles (placer)
+     - not routed
+     - 28143 (55%)
+   * - place-3
+     - ``2bf86f1``
+     - placed
+     - -336.7
+     - -306.0
+     - +20.2
+     - 1.50% of tiles (placer), 178,178 (trial route)
+     - not routed
+     - 28426 (54%)
+   * - place-4
+     - tree ``400817feb00f``
+     - placed
+     - -352.1
+     - -490.1
+     - +18.1
+     - 1.54% of tiles (placer), 141,303 (trial route)
+     - not routed
+     - 28449 (54%)
+   * - place-5
+     - ``b2ed93a``
+     - placed
+     - -396.6
+     - -334.2
+     - +19.4
+     - 0.76% of tiles (placer), trial route stopped (GRT-0228)
+     - not routed
+     - 27069 (54%)
+
+Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
+
+Records
+-------
+
+* ``place-1.rst``: the first placement at full size. The scan enable tree, not the logic, set the worst slack.
+* ``place-3.rst``: the first placement of a committed RTL, its worst paths, congestion, the floorplan check and
+  the flow's own checks.
+* ``place-4.rst``: tie cells spread over the die, with place-5 as the run after the fix.
+
+``place-5.png`` shows the placed layout of place-5: SRAMs in dark blue, scan flops in green, other cells in grey,
+the M6 and M7 feedthrough groups in orange and the M9 supply straps in red.
