@@ -74,6 +74,7 @@ Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation
 Records
 -------
 
+* ``synth-bins.rst``: the first cell count at BINS 64 and 48, and why BINS is 48.
 * ``place-1.rst``: the first placement at full size. The scan enable tree, not the logic, set the worst slack.
 * ``place-3.rst``: the first placement of a committed RTL, its worst paths, congestion, the floorplan check and
   the flow's own checks.

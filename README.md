@@ -7,15 +7,63 @@ four 536-bit beats. When every bin is taken, the least-full bin is spilled to
 the L2 and fetched back later. The block is one flat level, `ska`, on ASAP7 at
 850 MHz, with about 50,000 cells and 20 SRAM macros.
 
-![placed layout](runs/placed.png)
+![placed layout of run place-5](runs/place-5.png)
 
 ## Targets and results
 
-FIGURES_TABLE
+The figures come from commit `b2ed93a` (RTL, bench and constraints as they
+stand at this commit; the flow scripts were committed in the next commit
+unchanged). Bench figures are from `signoff run signoff/ska.toml --only
+lock,design,bench`; layout figures from run place-5 (`runs/README.rst`),
+which stops at detailed placement with ideal clocks.
+
+| target | limit | measured | status |
+|---|---|---|---|
+| records per cycle, sustained workload | at least 4.0 | 4.0 | met (bench) |
+| cycles per group | at most 8.0 | 8.0 | met (bench) |
+| group latency, cycles | at most 8 | 7 | met (bench) |
+| mutants caught, all modules / control | 85% / 70% | 30 of 30 / 18 of 20 | met, with the extra bench |
+| cells | about 50,000 | 109,315 after synthesis (BINS = 48) | estimate corrected, see `runs/synth-bins.rst` |
+| setup at SS with OCV, 1.176 ns | slack at least 0 | -396.6 ps placed (ideal clocks) | open |
+| hold at SS and FF | slack at least 0 | +19.4 ps at SS placed; FF not run | open |
+| utilisation at floorplan, scan flops counted | 52% | 52.2% | met |
+| aspect ratio | 1.6 | 1.600 (core 283.392 x 177.120 um) | met |
+| scan chains of about 600 flops | about 600 | 969 on 19 clk chains | open (pending) |
+| clock insertion / skew | 350 ps / 80 ps | no tree yet | open |
+| SLVT share | at most 32% | 0% (none used) | met at placement |
+| static IR drop | at most 2% | not run | open |
+| manufacturability rules | zero violations | feedthrough groups and padding in place; no routed check | open |
+| sign-off | SIGNOFF PASS | lock, design, bench, mutants and the early run pass | not signed off |
+
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off. What is closed and what is open at this
+commit:
+
+- Closed: the specification, interface and review table (`doc/`), the full
+  RTL at BINS = 48, the reference model and the self-checking bench with the
+  workload goals met, mutants above both bars, the constraints for both
+  modes, and the flow through detailed placement on the designed floorplan,
+  with the floorplan check and the early sign-off run passing.
+- Open: placed setup at SS misses by 397 ps (the directory's D2 loop and
+  ABC's buffer chains on the key fan-out), and a trial global route of the
+  earlier placements overflowed, mostly on M2 and M4; the scan chains are
+  969 flops long because the 20 scan ports give 19 clk chains (listed in
+  `signoff/pending`); there is no clock tree, routing, GDS or full sign-off
+  run yet; the extra bench that brings the mutant score over the bar does not
+  count at a release until its runs move into the main bench.
+- The size is about 110,000 cells rather than the estimated 50,000;
+  `runs/synth-bins.rst` says where the cells go.
+- The SRAM timing rests on the fakeram typical-only views, so every figure
+  that includes a macro is an estimate.
+
+CI (`.ci/run`) runs `make test`: the lock, design and bench checks, the
+mutants check, the flow from synthesis through detailed placement (which
+fails on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply), `signoff run --early` on the placed
+database, and the floorplan check with its planted failing case. It takes
+about 45 minutes on eight threads.
 
 ## Layout of the repository
 
