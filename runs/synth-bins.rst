@@ -1,7 +1,7 @@
 synth-bins: cell count and the choice of BINS
 =============================================
 
-The issue of size was settled at the first synthesis of the full RTL. We ran
+The size was settled at the first synthesis of the full RTL. We ran
 ORFS synthesis (WC corner, RVT and LVT, ABC area script, 1176 ps) on the same
 RTL (tree of commit ``e83000d``) at both ends of the accepted range of
 ``BINS``, the 48 case with ``VERILOG_TOP_PARAMS="BINS 48"``.
