@@ -63,7 +63,7 @@ mutants check, the flow from synthesis through detailed placement (which
 fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its planted failing case. It takes
-about 45 minutes on eight threads.
+about 40 minutes on eight threads (a clean-checkout run of `.ci/run` at commit 81e4d74 passed in 38 minutes).
 
 ## Layout of the repository
 
