@@ -89,23 +89,26 @@ set_output_delay {*}$apb -max [dict get $budget apb] $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # north, scan
-# Chains 0 to 18 shift on clk and chain 19 on pclk. In our flow's own mode the scan ports keep the 40% share of
+# Chains 0 to 30 shift on clk and chain 31 on pclk. In our flow's own mode the scan ports keep the 40% share of
 # the period that shift gives them, so the ends of every chain stay near their pins.
 set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
     scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
-    scan_in[16] scan_in[17] scan_in[18]}]
-set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
-    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
-    scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
+    scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24]
+    scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+    scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]
+    scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29]
+    scan_out[30]}]
 if {$mode ne "func"} {
     set_input_delay {*}$core -max [dict get $budget scan] $scan_core_in
     set_input_delay {*}$core -min 0 $scan_core_in
     set_output_delay {*}$core -max [dict get $budget scan] $scan_core_out
     set_output_delay {*}$core -min 0 $scan_core_out
-    set_input_delay {*}$apb -max [dict get $budget scan_apb] [get_ports {scan_in[19]}]
-    set_input_delay {*}$apb -min 0 [get_ports {scan_in[19]}]
-    set_output_delay {*}$apb -max [dict get $budget scan_apb] [get_ports {scan_out[19]}]
-    set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]
+    set_input_delay {*}$apb -max [dict get $budget scan_apb] [get_ports {scan_in[31]}]
+    set_input_delay {*}$apb -min 0 [get_ports {scan_in[31]}]
+    set_output_delay {*}$apb -max [dict get $budget scan_apb] [get_ports {scan_out[31]}]
+    set_output_delay {*}$apb -min 0 [get_ports {scan_out[31]}]
 }
 if {$mode eq "shift"} {
     set_input_delay {*}$core -max 4000 [get_ports scan_en]

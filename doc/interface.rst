@@ -21,9 +21,9 @@ port                   dir  width  meaning
 ``pclk``               in   1      APB clock, 10 ns, unrelated to ``clk``
 ``presetn``            in   1      APB reset, active low, asynchronous
 ``scan_en``            in   1      scan shift enable, low in functional mode
-``scan_in``            in   20     chain inputs, 0 to 18 on ``clk``, 19 on
+``scan_in``            in   32     chain inputs, 0 to 30 on ``clk``, 31 on
                                    ``pclk``
-``scan_out``           out  20     chain outputs
+``scan_out``           out  32     chain outputs
 =====================  ===  =====  =========================================
 
 Continuation input (west edge)

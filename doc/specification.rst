@@ -34,7 +34,7 @@ name                   value    meaning
 ``CHUNK_SLOTS``        16       chunks of four lines in the refill buffer
 ``STORE_FIFO_DEPTH``   4        beats of the group FIFO in the output unit
 ``EMIT_FIFO_DEPTH``    2        beats of the emit FIFO in the output unit
-``SCAN_CHAINS``        20       19 chains on ``clk``, one on ``pclk``
+``SCAN_CHAINS``        32       31 chains on ``clk``, one on ``pclk``
 =====================  =======  ==========================================
 
 The constants live in ``ska_pkg``. ``BINS`` is a parameter of ``ska`` and of
@@ -198,8 +198,11 @@ into slot order. The rotation by bin number spreads keys that fill in step:
 bins 0 to 15 at one slot use all 16 banks.
 
 Each bank has a write queue of four entries that takes up to four writes a
-cycle. The write stage takes the whole quad's writes in one cycle or none; it
-refuses them when any bank would overflow, and the directory then holds. A
+cycle. The write stage puts the whole quad's writes into the queues in one
+cycle or none. When any bank would overflow, the quad moves into a one-quad
+skid register in the store, which goes first in the next cycles, and the
+directory holds while the skid register is full. The directory sees only that
+registered state, so the queue fit check stays inside the store. A
 read has priority over a write at its bank. A read whose address is in the
 bank's queue takes the data from the queue and removes that entry, because
 the read ends that slot's life.
@@ -207,7 +210,7 @@ the read ends that slot's life.
 The read sequencer picks one leaving bin at a time, ``SPILL`` first, then
 ``OUT`` by lowest number, and reads it one beat a cycle: four beats for a full
 group, ``ceil(count/8)`` for a partial one. It does not pick a bin whose writes
-are still waiting in the write stage. A group beat is issued only when the
+are still waiting in the write stage or the skid register. A group beat is issued only when the
 group FIFO has a free entry counting beats in flight, and a spill beat always
 has room because the spill engine takes one chunk at a time. After the last
 beat's read, the sequencer frees the bin. Lanes at or beyond the count are
@@ -402,9 +405,9 @@ signal                     dir     meaning
 Directory to store
 ~~~~~~~~~~~~~~~~~~
 
-The write stage register is the directory's D2 output. The store decides in
-the same cycle whether it takes the whole quad (``wr_accept``); until it does,
-the register holds and D2 holds.
+The write stage register is the directory's D2 output. While ``wr_ready`` is
+high the store takes the quad in that register at the edge, into the queues or
+into its skid register. While it is low, the register holds and D2 holds.
 
 ===============================  ======  ======================================
 signal                           dir     meaning
@@ -415,8 +418,8 @@ signal                           dir     meaning
 ``wr_bank[15:0]``                d>st    bank of each write, 4 bits each
 ``wr_address[27:0]``             d>st    bank address, 7 bits each
 ``wr_payload[255:0]``            d>st    payload of each write
-``wr_accept``                    st>d    combinational: the writes enter the
-                                         queues at this edge
+``wr_ready``                     st>d    registered: the skid register is
+                                         empty, so the store takes the quad
 ``leave_out[BINS-1:0]``          d>st    bins in ``OUT``
 ``leave_spill[BINS-1:0]``        d>st    bins in ``SPILL``
 ``bin_key[24*BINS-1:0]``         d>st    every entry's key
@@ -527,7 +530,7 @@ cut.
 In mode ``func`` ``scan_en`` is low. In mode ``shift`` both clocks run at
 10 ns and ``scan_en`` is high. Every flop becomes a scan flop after synthesis
 and is stitched by placement into chains of one clock each, about 600 flops
-long, with the APB flops on chain 19 of their own. No chain ends on the first
+long, with the APB flops on chain 31 of their own. No chain ends on the first
 stage of a synchroniser. Clock gates are ICGx1 cells behind
 ``ska_clock_gate``, with their test enable on ``scan_en``, in front of every
 wide register group that loads only on an enable: directory keys, bank write

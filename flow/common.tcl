@@ -9,7 +9,11 @@ if {[info exists ::env(SKA_BUILD)]} {
     set build_dir $::env(SKA_BUILD)
 }
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set_thread_count 8
+set thread_count 8
+if {[info exists ::env(SKA_THREADS)]} {
+    set thread_count $::env(SKA_THREADS)
+}
+set_thread_count $thread_count
 
 # Liberty at SS, the sign-off setup corner
 proc read_slow_libraries {} {

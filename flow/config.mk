@@ -18,9 +18,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # corner and threshold voltages
-# We map at the slow corner with RVT and LVT only, and leave SLVT out until placed timing shows where it is needed.
+# We map at the slow corner with LVT and RVT only, and leave SLVT out until placed timing shows where it is needed.
+# LVT comes first, so flops and clock buffers are LVT. With RVT first, place-5 had 83% RVT cells and missed the
+# directory paths by up to 150 ps, where LVT is about 15% faster.
 export CORNER = WC
-export ASAP7_USE_VT = RVT LVT
+export ASAP7_USE_VT = LVT RVT
 
 # mapping
 # ABC's area script after a plain synth pass, with no adder map. The stock delay script has not been compared

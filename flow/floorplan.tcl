@@ -4,6 +4,14 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage $::env(SKA_SYNTH_ODB)
 set block [ord::get_db_block]
+
+# ABC's buffers
+# ABC buffers the key and payload fan-out without knowing where the loads will sit, and place-5 had 12,400 of
+# them, many in chains on the worst paths. We remove them before the outline is sized and let repair_design
+# buffer the placed nets.
+set cells_before [llength [$block getInsts]]
+remove_buffers
+puts "remove_buffers: [expr {$cells_before - [llength [$block getInsts]]}] buffers removed"
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -100,15 +108,18 @@ proc macro_size {inst} {
 
 # bank columns
 # Four columns of four banks, in two pairs whose pins face a channel (MY west of it, R0 east of it). The inner
-# columns stand back to back. Banks 0 to 7 form the west pair, and each column leaves a gap under its second bank.
+# columns stand back to back, and each column leaves a gap under its second bank. A beat's lane l comes from bank
+# l or bank l + 8, so those two banks share a channel and the OR of the two halves stays inside it. The west pair
+# holds banks 0 to 3 and 8 to 11, and each channel sends four lanes to the read crossbar instead of eight.
 lassign [macro_size [dict get $banks 0]] bank_width bank_height
+set bank_columns {0 0 0 0 2 2 2 2 1 1 1 1 3 3 3 3}
 set column_x(3) [snap [expr {$core_right - $east_strip_width - $bank_width}] $site_width]
 set column_x(2) [snap [expr {$column_x(3) - $bank_channel_width - $bank_width}] $site_width]
 set column_x(1) [snap [expr {$column_x(2) - $bank_width}] $site_width]
 set column_x(0) [snap [expr {$column_x(1) - $bank_channel_width - $bank_width}] $site_width]
 set column_top [snap $core_top $macro_grid_y]
 for {set bank 0} {$bank < 16} {incr bank} {
-    set column [expr {$bank / 4}]
+    set column [lindex $bank_columns $bank]
     set row [expr {$bank % 4}]
     set y [expr {$column_top - ($row + 1) * $bank_height - ($row >= 2 ? $bank_gap : 0)}]
     set orient [expr {$column % 2 == 0 ? "MY" : "R0"}]
@@ -117,23 +128,26 @@ for {set bank 0} {$bank < 16} {incr bank} {
 set column_bottom [expr {$column_top - 4 * $bank_height - $bank_gap}]
 
 # refill buffer on the south edge of the west half, a facing pair around its channel
+# The pair stands at the east end of the west half. Centred, it left room east of it where the placer put the
+# refill line registers, and their 512 bits then crossed the east macro on M6 (place-7).
 lassign [macro_size [dict get $refills 0]] refill_width refill_height
 set west_width [expr {$column_x(0) - $macro_halo - $core_left}]
 set pair_width [expr {2 * $refill_width + $refill_channel_width}]
 if {$west_width < $pair_width} {
     error [format "the west half is %.1f um wide and the refill pair needs %.1f um" $west_width $pair_width]
 }
-set refill_x(0) [snap [expr {$core_left + ($west_width - $pair_width) / 2}] $site_width]
+set refill_x(0) [snap [expr {$core_left + $west_width - $macro_halo - $pair_width}] $site_width]
 set refill_x(1) [snap [expr {$refill_x(0) + $refill_width + $refill_channel_width}] $site_width]
 set refill_y [snap $core_bottom $macro_grid_y]
 place_at [dict get $refills 0] $refill_x(0) $refill_y MY
 place_at [dict get $refills 1] $refill_x(1) $refill_y R0
 set refill_top [expr {$refill_y + $refill_height}]
 
-# descriptor table above the refill row, a second facing pair, flush with the refill row's east end
+# descriptor table above the refill row, a second facing pair, flush with the east edge of the west refill macro
+# The refill channel's north end stays open, because the 512 bits of the refill buffer's read data leave there.
 lassign [macro_size [dict get $descriptors 0]] descriptor_width descriptor_height
 set descriptor_y [expr {ceil(($refill_top + 2 * $macro_halo) / $macro_grid_y - 1e-6) * $macro_grid_y}]
-set descriptor_x(1) [snap [expr {$refill_x(1) + $refill_width - $descriptor_width}] $site_width]
+set descriptor_x(1) [snap [expr {$refill_x(0) + $refill_width - $descriptor_width}] $site_width]
 set descriptor_x(0) [snap [expr {$descriptor_x(1) - $descriptor_channel_width - $descriptor_width}] $site_width]
 place_at [dict get $descriptors 0] $descriptor_x(0) $descriptor_y MY
 place_at [dict get $descriptors 1] $descriptor_x(1) $descriptor_y R0
@@ -196,7 +210,9 @@ set apb_ports [concat [ports_matching apb_*] pclk presetn]
 set_io_pin_constraint -pin_names $west_ports -region left:[expr {$refill_top + $macro_halo}]-$core_top
 set_io_pin_constraint -pin_names $east_ports -region right:$core_bottom-$core_top
 set_io_pin_constraint -pin_names $spill_ports -region bottom:$column_x(0)-$core_right
-set_io_pin_constraint -pin_names $refill_ports -region bottom:$refill_x(0)-[expr {$refill_x(1) + $refill_width}]
+# The l2r_ pins stay below the refill channel, so their wires go straight up into it rather than over a macro.
+set_io_pin_constraint -pin_names $refill_ports \
+    -region bottom:[expr {$refill_x(0) + $refill_width - $refill_pin_overhang}]-[expr {$refill_x(1) + $refill_pin_overhang}]
 set_io_pin_constraint -pin_names $apb_ports -region top:$core_left-[expr {$core_left + $core_width / 4}]
 set_io_pin_constraint -pin_names {clk} -region top:[expr {$die_mid_x - 1}]-[expr {$die_mid_x + 1}]
 set_io_pin_constraint -pin_names {rst_n scan_en} -region top:[expr {$die_mid_x - 8}]-[expr {$die_mid_x + 8}]

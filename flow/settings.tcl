@@ -8,9 +8,13 @@ set macro_halo 2.16
 # Macros sit on an 8-row grid, where their M4 pins fall on the M4 tracks.
 set macro_grid_y 2.16
 set east_strip_width 10.8
-set bank_channel_width 18.36
+# The bank channels hold eight write queues each (about 2,300 flops). At 18.36 um they spilled over the columns'
+# west side in place-6, so they are wider.
+set bank_channel_width 23.976
 set bank_gap 19.44
 set refill_channel_width 40.014
+# l2r_ pins may reach this far under each refill macro, enough for 548 pins at two M5 tracks each
+set refill_pin_overhang 10.0
 set descriptor_channel_width 9.558
 set tap_distance 25
 
@@ -33,12 +37,20 @@ set signal_layers {M1 M7}
 set supply_only_layers {M8 M9}
 
 # placement
-set place_density 0.62
+# Cells and padding take about 45% of the area beside the macros. At 0.62 the placer left bands empty while
+# the directory and the bank channels overflowed in the trial route of place-5, so we spread the cells further.
+set place_density 0.55
 set padding_sites 1
 set padding_min_signal_pins 5
 set setup_repair_passes 5
 
 # scan
-set scan_chains 20
-set scan_apb_chain 19
+set scan_chains 32
+set scan_apb_chain 31
 set scan_chain_target 600
+
+# manufacturability rule check
+# Clock trunk wires below M6 must stay this close to a buffer pin. A buffer under an M6 feedthrough group reaches the
+# nearest open track on M5, up to half a group (1.02 um) away, and the via enclosures add a little.
+set clock_pin_access_length 1.2
+set slvt_share_limit 0.32

@@ -1,6 +1,6 @@
 module ska #(
   parameter int BINS = 48,
-  parameter int SCAN_CHAINS = 20
+  parameter int SCAN_CHAINS = 32
 ) (
   // clocks and resets
   input  logic                   clk,
@@ -132,7 +132,7 @@ module ska #(
   logic [15:0]            wr_bank;
   logic [27:0]            wr_address;
   logic [255:0]           wr_payload;
-  logic                   wr_accept;
+  logic                   wr_ready;
   logic [BINS-1:0]        leave_out;
   logic [BINS-1:0]        leave_spill;
   logic [24*BINS-1:0]     bin_key;
@@ -219,7 +219,7 @@ module ska #(
     .wr_bank             (wr_bank),
     .wr_address          (wr_address),
     .wr_payload          (wr_payload),
-    .wr_accept           (wr_accept),
+    .wr_ready            (wr_ready),
     .leave_out           (leave_out),
     .leave_spill         (leave_spill),
     .bin_key             (bin_key),
@@ -244,7 +244,7 @@ module ska #(
     .wr_bank          (wr_bank),
     .wr_address       (wr_address),
     .wr_payload       (wr_payload),
-    .wr_accept        (wr_accept),
+    .wr_ready         (wr_ready),
     .leave_out        (leave_out),
     .leave_spill      (leave_spill),
     .bin_key          (bin_key),

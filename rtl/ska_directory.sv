@@ -42,7 +42,7 @@ module ska_directory
   output logic [15:0]        wr_bank,
   output logic [27:0]        wr_address,
   output logic [255:0]       wr_payload,
-  input  logic               wr_accept,
+  input  logic               wr_ready,
   output logic [BINS-1:0]    leave_out,
   output logic [BINS-1:0]    leave_spill,
   output logic [24*BINS-1:0] bin_key,
@@ -327,16 +327,18 @@ module ska_directory
 
   always_ff @(posedge d2_clk) begin
     d2_mask <= d1_mask;
-    d2_key <= d1_key;
-    d2_payload <= d1_payload;
     d2_hit <= d1_hit & ~d1_prev_any;
-    d2_hit_bin <= d1_hit_bin;
-    d2_hit_count <= d1_hit_count;
-    d2_same <= d1_same;
-    d2_size <= d1_size;
-    d2_prev_match <= d1_prev_match;
     d2_leader <= d1_leader;
-    d2_hit_room <= d1_hit_room;
+    for (int lane = 0; lane < LANES; lane++) begin
+      d2_key[lane] <= d1_key[lane];
+      d2_payload[lane] <= d1_payload[lane];
+      d2_hit_bin[lane] <= d1_hit_bin[lane];
+      d2_hit_count[lane] <= d1_hit_count[lane];
+      d2_same[lane] <= d1_same[lane];
+      d2_size[lane] <= d1_size[lane];
+      d2_prev_match[lane] <= d1_prev_match[lane];
+      d2_hit_room[lane] <= d1_hit_room[lane];
+    end
   end
 
   // Step 1 is the previous quad's final bin of the key. A key that the
@@ -511,7 +513,7 @@ module ska_directory
     end
   end
 
-  assign write_blocked = wr_valid && !wr_accept;
+  assign write_blocked = wr_valid && !wr_ready;
   assign advance = d2_valid && !short_of_bins && !write_blocked;
 
   // bin, slot, bank and address of each record
@@ -536,7 +538,7 @@ module ska_directory
       wr_valid <= 1'b0;
     end else if (advance) begin
       wr_valid <= 1'b1;
-    end else if (wr_accept) begin
+    end else if (wr_ready) begin
       wr_valid <= 1'b0;
     end
   end
@@ -550,11 +552,11 @@ module ska_directory
 
   always_ff @(posedge advance_clk) begin
     wr_mask <= d2_mask;
-    wr_lane_bin <= lane_bin;
-    wr_lane_bank <= lane_bank;
-    wr_lane_address <= lane_address;
-    wr_lane_payload <= d2_payload;
     for (int lane = 0; lane < LANES; lane++) begin
+      wr_lane_bin[lane] <= lane_bin[lane];
+      wr_lane_bank[lane] <= lane_bank[lane];
+      wr_lane_address[lane] <= lane_address[lane];
+      wr_lane_payload[lane] <= d2_payload[lane];
       if (needs_bin[lane]) begin
         prev_bin[lane] <= new_bin[lane];
         prev_count[lane] <= new_value_lane[lane];
@@ -592,7 +594,9 @@ module ska_directory
   end
 
   always_ff @(posedge clk) begin
-    allocated_bin <= candidate_bin;
+    for (int lane = 0; lane < LANES; lane++) begin
+      allocated_bin[lane] <= candidate_bin[lane];
+    end
   end
 
   // Bins in use by the quad in D2 stay out of the victim choice and the

@@ -142,7 +142,9 @@ module ska_directory_free_list #(
   end
 
   always_ff @(posedge clk) begin
-    list_bin <= next_bin;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      list_bin[entry] <= next_bin[entry];
+    end
     list_marked <= next_marked;
   end
 

@@ -11,28 +11,26 @@ module ska_directory_victim #(
   output logic [B-1:0]      victim_bin
 );
 
-  // Bit 5 of a value marks "no candidate", so it loses every compare. A
-  // candidate is LIVE, so its count fits in bits 4:0.
-  typedef struct packed {
-    logic [5:0] value;
-    logic [5:0] bin;
-  } entry_t;
-
-  function automatic entry_t lower(input entry_t first, input entry_t second);
-    return (first.value <= second.value) ? first : second;
+  // An entry is a value above a bin number. Bit 5 of a value marks "no
+  // candidate", so it loses every compare. A candidate is LIVE, so its count
+  // fits in bits 4:0.
+  function automatic logic [11:0] lower(input logic [11:0] first, input logic [11:0] second);
+    return (first[11:6] <= second[11:6]) ? first : second;
   endfunction
 
-  function automatic entry_t lowest_of_four(input entry_t first, input entry_t second, input entry_t third, input entry_t fourth);
+  function automatic logic [11:0] lowest_of_four(input logic [11:0] first, input logic [11:0] second, input logic [11:0] third, input logic [11:0] fourth);
     return lower(lower(first, second), lower(third, fourth));
   endfunction
 
   logic [63:0] candidate_stage;
-  entry_t      leaf [64];
-  entry_t      quarter [16];
-  entry_t      next_quarter [16];
-  entry_t      sixteenth [4];
-  entry_t      next_sixteenth [4];
-  entry_t      best;
+  logic [11:0] leaf [64];
+  logic [11:0] next_quarter [16];
+  logic [5:0]  quarter_value [16];
+  logic [5:0]  quarter_bin [16];
+  logic [11:0] next_sixteenth [4];
+  logic [5:0]  sixteenth_value [4];
+  logic [5:0]  sixteenth_bin [4];
+  logic [11:0] best;
 
   // stage 1, candidates
   always_ff @(posedge clk) begin
@@ -45,11 +43,10 @@ module ska_directory_victim #(
 
   always_comb begin
     for (int bin = 0; bin < 64; bin++) begin
-      leaf[bin].bin = 6'(bin);
       if (bin < BINS) begin
-        leaf[bin].value = {!candidate_stage[bin], count[6*bin +: 5]};
+        leaf[bin] = {!candidate_stage[bin], count[6*bin +: 5], 6'(bin)};
       end else begin
-        leaf[bin].value = 6'h20;
+        leaf[bin] = {6'h20, 6'(bin)};
       end
     end
     for (int group = 0; group < 16; group++) begin
@@ -61,24 +58,27 @@ module ska_directory_victim #(
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int group = 0; group < 16; group++) begin
-        quarter[group].value <= 6'h20;
+        quarter_value[group] <= 6'h20;
       end
     end else begin
       for (int group = 0; group < 16; group++) begin
-        quarter[group].value <= next_quarter[group].value;
+        quarter_value[group] <= next_quarter[group][11:6];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int group = 0; group < 16; group++) begin
-      quarter[group].bin <= next_quarter[group].bin;
+      quarter_bin[group] <= next_quarter[group][5:0];
     end
   end
 
   always_comb begin
     for (int group = 0; group < 4; group++) begin
-      next_sixteenth[group] = lowest_of_four(quarter[4*group], quarter[4*group + 1], quarter[4*group + 2], quarter[4*group + 3]);
+      next_sixteenth[group] = lowest_of_four({quarter_value[4*group], quarter_bin[4*group]},
+                                             {quarter_value[4*group + 1], quarter_bin[4*group + 1]},
+                                             {quarter_value[4*group + 2], quarter_bin[4*group + 2]},
+                                             {quarter_value[4*group + 3], quarter_bin[4*group + 3]});
     end
   end
 
@@ -86,22 +86,23 @@ module ska_directory_victim #(
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int group = 0; group < 4; group++) begin
-        sixteenth[group].value <= 6'h20;
+        sixteenth_value[group] <= 6'h20;
       end
     end else begin
       for (int group = 0; group < 4; group++) begin
-        sixteenth[group].value <= next_sixteenth[group].value;
+        sixteenth_value[group] <= next_sixteenth[group][11:6];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int group = 0; group < 4; group++) begin
-      sixteenth[group].bin <= next_sixteenth[group].bin;
+      sixteenth_bin[group] <= next_sixteenth[group][5:0];
     end
   end
 
-  assign best = lowest_of_four(sixteenth[0], sixteenth[1], sixteenth[2], sixteenth[3]);
+  assign best = lowest_of_four({sixteenth_value[0], sixteenth_bin[0]}, {sixteenth_value[1], sixteenth_bin[1]},
+                               {sixteenth_value[2], sixteenth_bin[2]}, {sixteenth_value[3], sixteenth_bin[3]});
 
   // stage 4, the victim
   always_ff @(posedge clk) begin
@@ -109,8 +110,8 @@ module ska_directory_victim #(
       victim_valid <= 1'b0;
       victim_bin <= '0;
     end else begin
-      victim_valid <= !best.value[5];
-      victim_bin <= B'(best.bin);
+      victim_valid <= !best[11];
+      victim_bin <= B'(best[5:0]);
     end
   end
 

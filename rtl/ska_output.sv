@@ -159,6 +159,21 @@ module ska_output
     port_beat <= skid_valid ? skid_beat : upstream_beat;
   end
 
+  // out_last and out_count are control outputs, so they reset with out_valid
+  // and never show an unknown, while out_data loads only on a beat.
+  logic       port_last;
+  logic [5:0] port_count;
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      port_last <= 1'b0;
+      port_count <= '0;
+    end else if (port_load) begin
+      port_last <= skid_valid ? skid_beat[BEAT_BITS-1] : upstream_beat[BEAT_BITS-1];
+      port_count <= skid_valid ? skid_beat[BEAT_BITS-2 -: 6] : upstream_beat[BEAT_BITS-2 -: 6];
+    end
+  end
+
   ska_clock_gate u_skid_gate (
     .clk         (clk),
     .enable      (skid_load),
@@ -170,8 +185,8 @@ module ska_output
     skid_beat <= upstream_beat;
   end
 
-  assign out_last = port_beat[BEAT_BITS-1];
-  assign out_count = port_beat[BEAT_BITS-2 -: 6];
+  assign out_last = port_last;
+  assign out_count = port_count;
   assign out_data = port_beat[KEY_BITS+LINE_BITS-1:0];
 
 endmodule

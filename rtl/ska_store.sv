@@ -20,7 +20,7 @@ module ska_store
   input  logic [15:0]                  wr_bank,
   input  logic [27:0]                  wr_address,
   input  logic [255:0]                 wr_payload,
-  output logic                         wr_accept,
+  output logic                         wr_ready,
 
   // directory state
   input  logic [BINS-1:0]              leave_out,
@@ -51,29 +51,103 @@ module ska_store
   localparam int GROUPS = CHOICES / 8;
   localparam int LANES = 8;
 
-  // bank hits of the write stage
+  // write skid register
+  // A write that does not fit in its queues moves here, and the directory
+  // sees a registered ready, so the fit check never reaches back into D2.
+  // The skid entry is older than the write register and goes first.
+  logic                  skid_valid;
+  logic [3:0]            skid_mask;
+  logic [4*BIN_BITS-1:0] skid_bin;
+  logic [15:0]           skid_bank;
+  logic [27:0]           skid_address;
+  logic [255:0]          skid_payload;
+  logic                  skid_clock;
+
+  logic                  source_valid;
+  logic [3:0]            source_mask;
+  logic [4*BIN_BITS-1:0] source_bin;
+  logic [15:0]           source_bank;
+  logic [27:0]           source_address;
+  logic [255:0]          source_payload;
+  logic                  source_go;
+  logic                  skid_load;
+
+  assign wr_ready = !skid_valid;
+
+  always_comb begin
+    if (skid_valid) begin
+      source_valid = 1'b1;
+      source_mask = skid_mask;
+      source_bin = skid_bin;
+      source_bank = skid_bank;
+      source_address = skid_address;
+      source_payload = skid_payload;
+    end else begin
+      source_valid = wr_valid;
+      source_mask = wr_mask;
+      source_bin = wr_bin;
+      source_bank = wr_bank;
+      source_address = wr_address;
+      source_payload = wr_payload;
+    end
+  end
+
+  // bank hits of the write source
   logic [4*BANKS-1:0] write_hit;
   logic [BANKS-1:0]  write_fits;
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
       for (int i = 0; i < 4; i++) begin
-        write_hit[4*k+i] = wr_valid && wr_mask[i] && (wr_bank[4*i +: 4] == 4'(k));
+        write_hit[4*k+i] = source_valid && source_mask[i] && (source_bank[4*i +: 4] == 4'(k));
       end
     end
   end
 
-  assign wr_accept = wr_valid && (&write_fits);
+  assign source_go = source_valid && (&write_fits);
+  assign skid_load = !skid_valid && wr_valid && !source_go;
 
-  // bins with writes in the write stage
-  logic [BINS-1:0] written_bins;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= !source_go;
+    end else begin
+      skid_valid <= skid_load;
+    end
+  end
+
+  ska_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_mask <= wr_mask;
+    skid_bin <= wr_bin;
+    skid_bank <= wr_bank;
+    skid_address <= wr_address;
+    skid_payload <= wr_payload;
+  end
+
+  // bins with writes waiting
+  // The source's bins can be read once its writes are in the queues. The
+  // write register's bins wait behind a skid entry.
+  logic [BINS-1:0] source_bins;
+  logic [BINS-1:0] queued_bins;
 
   always_comb begin
-    written_bins = '0;
+    source_bins = '0;
+    queued_bins = '0;
     for (int i = 0; i < 4; i++) begin
       for (int b = 0; b < BINS; b++) begin
-        if (wr_valid && wr_mask[i] && (wr_bin[BIN_BITS*i +: BIN_BITS] == BIN_BITS'(b))) begin
-          written_bins[b] = 1'b1;
+        if (source_valid && source_mask[i] && (source_bin[BIN_BITS*i +: BIN_BITS] == BIN_BITS'(b))) begin
+          source_bins[b] = 1'b1;
+        end
+        if (skid_valid && wr_valid && wr_mask[i] && (wr_bin[BIN_BITS*i +: BIN_BITS] == BIN_BITS'(b))) begin
+          queued_bins[b] = 1'b1;
         end
       end
     end
@@ -160,7 +234,7 @@ module ska_store
   end
 
   // pick candidates
-  // Both variants of the pick are worked out in full and wr_accept chooses
+  // Both variants of the pick are worked out in full and source_go chooses
   // between them at the end, because it arrives late from the queues.
   logic [BINS-1:0]      spill_bins;
   logic [BINS-1:0]      out_bins;
@@ -172,10 +246,10 @@ module ska_store
 
   always_comb begin
     credit_available = (credit != '0);
-    spill_bins = leave_spill & ~reading;
-    out_bins = leave_out & ~reading;
-    spill_waiting = spill_bins & ~written_bins;
-    out_waiting = out_bins & ~written_bins;
+    spill_bins = leave_spill & ~reading & ~queued_bins;
+    out_bins = leave_out & ~reading & ~queued_bins;
+    spill_waiting = spill_bins & ~source_bins;
+    out_waiting = out_bins & ~source_bins;
     choices_accepted = '0;
     choices_accepted[BINS-1:0] = spill_bins;
     choices_accepted[CHOICES/2 +: BINS] = out_bins & {BINS{credit_available}};
@@ -214,10 +288,10 @@ module ska_store
     bin_accepted = lowest_bin_number(choices_accepted);
     bin_waiting = lowest_bin_number(choices_waiting);
 
-    pick = wr_accept ? pick_accepted : pick_waiting;
-    pick_spill = wr_accept ? (|spill_bins) : (|spill_waiting);
-    pick_onehot = wr_accept ? onehot_accepted : onehot_waiting;
-    pick_bin = wr_accept ? bin_accepted : bin_waiting;
+    pick = source_go ? pick_accepted : pick_waiting;
+    pick_spill = source_go ? (|spill_bins) : (|spill_waiting);
+    pick_onehot = source_go ? onehot_accepted : onehot_waiting;
+    pick_bin = source_go ? bin_accepted : bin_waiting;
 
     issue = continue_beat || pick;
     issue_group = (continue_beat && !spill_mode) || (pick && !pick_spill);
@@ -302,9 +376,9 @@ module ska_store
       .rst            (rst),
       .test_en        (test_en),
       .write_hit      (write_hit[4*k +: 4]),
-      .write_address  (wr_address),
-      .write_payload  (wr_payload),
-      .write_accept   (wr_accept),
+      .write_address  (source_address),
+      .write_payload  (source_payload),
+      .write_accept   (source_go),
       .write_fits     (write_fits[k]),
       .read_request   (read_valid && (read_half == 1'(k / LANES))),
       .read_address   (read_address),

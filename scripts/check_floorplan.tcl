@@ -4,7 +4,7 @@
 
 set targets [dict create utilisation 0.52 utilisation_tolerance 0.03 aspect 1.6 aspect_tolerance 0.02 \
     feedthrough_share 0.25 feedthrough_tolerance 0.01 top_signal_layer M7 chain_length 600 chain_tolerance 0.15 \
-    chains 20 apb_chain 19 min_halo 1.0]
+    chains 32 apb_chain 31 min_halo 1.0]
 
 if {![info exists ::env(CHECK_DATABASE)] || ![info exists ::env(CHECK_SETTINGS)]} {
     puts "ERROR set CHECK_DATABASE and CHECK_SETTINGS"
