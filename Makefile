@@ -11,9 +11,11 @@ all: place
 
 # flow stages: synth, floorplan, place
 -include flow/flow.mk
+# own simulations: scan shift and four-state reset
+-include flow/sims.mk
 
 # the README's test command: what CI runs
-test: check-bench check-mutants check-early check-floorplan
+test: check-bench check-mutants reset-x check-early check-floorplan
 
 check-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-bench
