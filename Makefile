@@ -13,6 +13,8 @@ all: place
 -include flow/flow.mk
 # own simulations: scan shift and four-state reset
 -include flow/sims.mk
+# own checks: manufacturability rules and SLVT share
+-include flow/checks.mk
 
 # the README's test command: what CI runs
 test: check-bench check-mutants reset-x check-early check-floorplan

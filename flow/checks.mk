@@ -1,0 +1,59 @@
+# manufacturability rule and Vt share checks on a database, with their planted failing cases
+
+CHECK_ODB ?= build/flow/final.odb
+CHECKS_BUILD ?= build/checks
+CHECKS_OPENROAD := openroad -exit -no_init -threads 2
+
+.PHONY: check-rules check-rules-fails vt-share vt-share-fails
+
+check-rules:
+	@mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/check_rules.rpt
+	@CHECK_DATABASE=$(CHECK_ODB) CHECK_SETTINGS=flow/settings.tcl CHECK_REPORT=$(CHECKS_BUILD)/check_rules.rpt \
+		$(CHECKS_OPENROAD) scripts/check_rules.tcl > $(CHECKS_BUILD)/check_rules.log 2>&1; status=$$?; \
+	if [ -f $(CHECKS_BUILD)/check_rules.rpt ]; then cat $(CHECKS_BUILD)/check_rules.rpt; else tail -n 30 $(CHECKS_BUILD)/check_rules.log; fi; \
+	exit $$status
+
+# The plant adds one breach of each rule to a copy of the database. Each rule must count more violations on the
+# copy than on the database itself, or this target fails.
+check-rules-fails:
+	@mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/rules_plant.odb $(CHECKS_BUILD)/check_rules_base.rpt $(CHECKS_BUILD)/check_rules_plant.rpt
+	@PLANT_DATABASE=$(CHECK_ODB) PLANT_OUTPUT=$(CHECKS_BUILD)/rules_plant.odb \
+		$(CHECKS_OPENROAD) tests/cases/rules_plant.tcl > $(CHECKS_BUILD)/rules_plant.log 2>&1 || \
+		{ tail -n 30 $(CHECKS_BUILD)/rules_plant.log; echo "rules_plant.tcl failed"; exit 1; }
+	@grep "^rules_plant:" $(CHECKS_BUILD)/rules_plant.log
+	@CHECK_DATABASE=$(CHECK_ODB) CHECK_SETTINGS=flow/settings.tcl CHECK_REPORT=$(CHECKS_BUILD)/check_rules_base.rpt \
+		$(CHECKS_OPENROAD) scripts/check_rules.tcl > $(CHECKS_BUILD)/check_rules_base.log 2>&1; \
+	CHECK_DATABASE=$(CHECKS_BUILD)/rules_plant.odb CHECK_SETTINGS=flow/settings.tcl CHECK_REPORT=$(CHECKS_BUILD)/check_rules_plant.rpt \
+		$(CHECKS_OPENROAD) scripts/check_rules.tcl > $(CHECKS_BUILD)/check_rules_plant.log 2>&1; \
+	if [ $$? -ne 1 ]; then tail -n 30 $(CHECKS_BUILD)/check_rules_plant.log; echo "check_rules did not fail on the planted case"; exit 1; fi
+	@for rule in clock_trunk padding feedthrough; do \
+		base=$$(sed -n "s/^$$rule: \([0-9]*\) violations* .*/\1/p" $(CHECKS_BUILD)/check_rules_base.rpt); \
+		planted=$$(sed -n "s/^$$rule: \([0-9]*\) violations* .*/\1/p" $(CHECKS_BUILD)/check_rules_plant.rpt); \
+		if [ -z "$$base" ] || [ -z "$$planted" ] || [ "$$planted" -le "$$base" ]; then \
+			cat $(CHECKS_BUILD)/check_rules_plant.rpt; echo "check_rules missed the planted $$rule breach ($${base:-?} before, $${planted:-?} after)"; exit 1; \
+		fi; \
+		echo "$$rule: $$base violations before the plant, $$planted after"; \
+	done
+	@echo "check_rules rejected the planted breach of every rule, as it must"
+
+vt-share:
+	@mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/vt_share.rpt
+	@CHECK_DATABASE=$(CHECK_ODB) CHECK_SETTINGS=flow/settings.tcl CHECK_REPORT=$(CHECKS_BUILD)/vt_share.rpt \
+		$(CHECKS_OPENROAD) scripts/vt_share.tcl > $(CHECKS_BUILD)/vt_share.log 2>&1; status=$$?; \
+	if [ -f $(CHECKS_BUILD)/vt_share.rpt ]; then cat $(CHECKS_BUILD)/vt_share.rpt; else tail -n 30 $(CHECKS_BUILD)/vt_share.log; fi; \
+	exit $$status
+
+# The plant swaps two in five cells of a copy to SLVT, and the check must fail on it.
+vt-share-fails:
+	@mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/vt_share_plant.odb $(CHECKS_BUILD)/vt_share_plant.rpt
+	@PLANT_DATABASE=$(CHECK_ODB) PLANT_OUTPUT=$(CHECKS_BUILD)/vt_share_plant.odb \
+		$(CHECKS_OPENROAD) tests/cases/vt_share_plant.tcl > $(CHECKS_BUILD)/vt_share_plant.log 2>&1 || \
+		{ tail -n 30 $(CHECKS_BUILD)/vt_share_plant.log; echo "vt_share_plant.tcl failed"; exit 1; }
+	@grep "^vt_share_plant:" $(CHECKS_BUILD)/vt_share_plant.log
+	@CHECK_DATABASE=$(CHECKS_BUILD)/vt_share_plant.odb CHECK_SETTINGS=flow/settings.tcl CHECK_REPORT=$(CHECKS_BUILD)/vt_share_plant.rpt \
+		$(CHECKS_OPENROAD) scripts/vt_share.tcl > $(CHECKS_BUILD)/vt_share_plant_check.log 2>&1; \
+	if [ $$? -ne 1 ] || ! grep -q "^vt_share: SLVT .*, FAIL$$" $(CHECKS_BUILD)/vt_share_plant.rpt; then \
+		tail -n 30 $(CHECKS_BUILD)/vt_share_plant_check.log; echo "vt_share did not fail on the planted case"; exit 1; \
+	fi
+	@tail -n 1 $(CHECKS_BUILD)/vt_share_plant.rpt
+	@echo "vt_share rejected the planted SLVT share, as it must"
