@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before the RTL was written, by reading it against the
 requirements and working concrete cases through it. A second reading of the
-plan later added three cases (13 to 15). Each row gives the failing case, its
+plan later added three cases (13 to 15), and a review of two later changes
+(the store's write skid register and the bank columns' arrangement) added
+cases 16 to 19. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the run or check
 that covers it. A run named in the last column is a run of the top-level
 testbench (see the test plan); "open" means no run covers it yet.
@@ -83,7 +85,8 @@ Function
      - The port handshake flops are reset one stage earlier and released
        with the logic. The interface document says what the east port shows
        when a reset cuts a group.
-     - runs ``reset`` and ``reset_sweep`` (a reset in each beat of a group)
+     - runs ``reset`` and ``reset_sweep`` (a reset in each beat of a group,
+       APB resets at four phases of ``pclk`` with a read in flight)
    * - 9
      - After a core reset the input opens before the configuration returns
        from the APB side, and a spill can go to a base that was never
@@ -91,7 +94,8 @@ Function
      - medium
      - A configuration-valid bit, ``in_ready`` held low after a core reset
        until the registers arrive, and no spill while the bit is clear.
-     - runs ``reset`` and ``reset_sweep`` (first access after each reset, APB reset alone)
+     - runs ``reset`` and ``reset_sweep`` (first access after each reset, APB reset alone,
+       ``STATUS`` read through core resets with the spill base not programmed)
    * - 13
      - A quad held in D2 for lack of a bin keeps its stored match on a bin
        that leaves while it waits. Once the registered vector no longer
@@ -119,6 +123,41 @@ Function
      - high
      - Eviction also runs whenever D2 holds a quad for lack of a bin.
      - run ``spill`` (thresholds 0 to 3, four new keys, timeout off)
+   * - 16
+     - The pick rule read "not a bin whose writes wait in the write stage or
+       the skid register". Read strictly, the normal pick moves a cycle and
+       the latency becomes eight; read as "only while ``wr_ready`` is low",
+       a bin whose last write goes into the skid register is read before
+       its write reaches the queue, and slot 31 comes from the SRAM.
+     - low (text)
+     - The specification states the rule by where the writes are after the
+       edge: a bin can be picked in the cycle its last writes enter the
+       queues. The RTL already chose among the three cases this way.
+     - run ``hazards`` (a bin filled behind a refused write, every bin and
+       lane)
+   * - 17
+     - A quad that waits two or more cycles in the skid register for a bank
+       queue pushes its group's first beat past eight cycles, with no port
+       back-pressure, spill or refill.
+     - low (text)
+     - The specification counts skid holds as contention, like port
+       back-pressure, and says the bound of eight holds for a hold of one
+       cycle. The combinational hold before the skid register gave the same
+       figure.
+     - run ``workload`` (no bank stalls, latency 7); not measured with holds
+   * - 18
+     - The interface table said D2 holds whenever ``wr_ready`` is low, while
+       the directory holds only when its write register is also full.
+     - low (text)
+     - The specification says D2 holds if the register is full.
+     - run ``hazards``
+   * - 19
+     - The east strip of 10.8 um cannot hold the output FIFOs' 4,300 flops
+       that the plan put there.
+     - low
+     - The specification says the FIFOs spread into the east channel, the
+       column gaps and the area south of the columns, as run place-9 shows.
+     - runs place-7 and place-9 (trial global route without overflow)
 
 Budgets
 -------

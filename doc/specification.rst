@@ -75,8 +75,10 @@ cycle  stage                 work
                              keys of the quad in D2, and with each other
 2      D2                    bin chosen for each record, slots ranked,
                              counts written back, full bins marked
-3      write stage           writes enter the bank queues, the read
-                             sequencer may pick a bin marked full in cycle 2
+3      write stage           writes enter the bank queues, or the skid
+                             register; the read sequencer may pick a bin
+                             marked full in cycle 2 whose writes enter the
+                             queues at this edge
 4      bank read             SRAM read, or data taken from a bank queue
 5      read crossbar         lanes rotated into slot order, lanes beyond
                              the count cleared, beat into the group FIFO
@@ -85,6 +87,9 @@ cycle  stage                 work
 
 So a group's first beat can appear on the port seven cycles after its last
 record was in the input register, one cycle inside the requirement of eight.
+A bank queue that refuses the quad adds a cycle for each cycle that the quad
+waits in the skid register, so the bound of eight holds for a hold of one
+cycle and is exceeded by longer ones, which are contention.
 
 Input stage
 ~~~~~~~~~~~
@@ -209,8 +214,10 @@ the read ends that slot's life.
 
 The read sequencer picks one leaving bin at a time, ``SPILL`` first, then
 ``OUT`` by lowest number, and reads it one beat a cycle: four beats for a full
-group, ``ceil(count/8)`` for a partial one. It does not pick a bin whose writes
-are still waiting in the write stage or the skid register. A group beat is issued only when the
+group, ``ceil(count/8)`` for a partial one. A bin can be picked in the cycle
+in which its last writes enter the queues. The write register's bins are kept
+out while that quad is refused or waits behind a skid entry, and the skid
+register's bins while the skid entry does not fit. A group beat is issued only when the
 group FIFO has a free entry counting beats in flight, and a spill beat always
 has room because the spill engine takes one chunk at a time. After the last
 beat's read, the sequencer frees the bin. Lanes at or beyond the count are
@@ -344,7 +351,9 @@ The testbench measures over a window of the sustained workload:
   it;
 * group latency: for each full group, the cycles from its last record in the
   input register to its first beat on the port, less any cycles in which the
-  port was busy with another group's beats; the figure is the worst.
+  port was busy with another group's beats; the figure is the worst. Cycles
+in which the quad waits in the store's skid register for a bank queue are
+contention as well, and the workload's key runs do not cause them.
 
 Internal interfaces
 -------------------
@@ -407,7 +416,8 @@ Directory to store
 
 The write stage register is the directory's D2 output. While ``wr_ready`` is
 high the store takes the quad in that register at the edge, into the queues or
-into its skid register. While it is low, the register holds and D2 holds.
+into its skid register. While it is low, a quad in the register stays there,
+and D2 holds if the register is full.
 
 ===============================  ======  ======================================
 signal                           dir     meaning
@@ -607,25 +617,43 @@ needs an inverter on most flops, whose only output is inverted, and maps
 muxes into several small cells. The outline is recomputed by the floorplan
 script from each synthesis and is fixed at RTL freeze.
 
+Synthesis now maps LVT first and the store has its write skid register, which
+gives 112,859 cells (24,644 um2) with 18,855 flops (run place-9). Of these,
+12,687 are buffers that ABC inserts without knowing where the loads will sit.
+The floorplan removes them before it sizes the outline, so the outline is
+sized from about 100,000 cells, and repair_design buffers the placed nets
+again. The core is then 279.936 x 174.960 um, at 52.4 % after the scan swap.
+
 Data flows west to east. The input register sits on the west edge and the
 directory in the west centre. The 16 banks fill the east half as four columns
-of four banks, in two pairs of columns whose pins face a channel between
-them (banks 0 to 7 and banks 8 to 15), so one column of each pair is placed
-in R0 and the other in MY. Each channel holds its banks' write queues,
-address registers and first read mux. A strip along the east edge holds the
-output FIFOs, the output register and the ``out_`` pins. Over the bank
-columns only M6 runs east to west, because the macros block M1 to M4 and M8
-is power only. About 1,350 signals must cross them, so each column has a gap
-of about 19 um between its second and third bank and stands about 105 um
-tall.
+of four banks, in two pairs of columns whose pins face a channel of 24 um
+between them, so one column of each pair is placed in R0 and the other in MY.
+Lane ``l`` of a beat is read from bank ``l`` or bank ``l + 8``, so those two
+banks share a channel: the west pair holds banks 0 to 3 and 8 to 11, the east
+pair banks 4 to 7 and 12 to 15. The OR of the two halves then stays inside a
+channel, and each channel sends four lanes (256 bits) to the read crossbar
+rather than eight. With the halves in separate pairs, as first planned, 1,024
+read bits crossed the inner columns and the trial route of run place-6
+overflowed there. Each channel holds its banks' write queues, address
+registers and first read mux. A strip of 10.8 um along the east edge holds
+the output register and the ``out_`` pins. The output FIFOs (eight beats of
+543 bits, about 4,300 scan flops, some 1,700 um2 with padding) do not fit in
+it, so the placer spreads them into the east bank channel, the gap under the
+second bank of each column and the area south of the columns. Over the bank columns only
+M6 runs east to west, because the macros block M1 to M4 and M8 is power only.
+About 1,350 signals must cross them, so each column has a gap of about 19 um
+between its second and third bank and stands about 105 um tall.
 
 The spill line buffer and the ``l2w_`` registers sit south of the bank
 columns beside the ``l2w_`` pins, fed from the read crossbar, so spill data
 never goes west. Victim choice, spill control and the descriptor table stay
 in the west. The two refill buffer macros stand on the south edge of the west
-half as a facing pair around a channel of about 40 um (106.5 um in all), with
-the ``l2r_`` pins below. The two descriptor macros form a second facing pair,
-about 43 um wide and 42 um tall, above the refill row. The APB slave and the
+half as a facing pair around a channel of about 40 um (106.5 um in all). The
+``l2r_`` pins sit below the channel, reaching at most 10 um under each macro,
+so their wires go straight up into it. The two descriptor macros form a
+second facing pair, about 43 um wide and 42 um tall, above the west refill
+macro, which leaves the north end of the refill channel open for the 512 bits
+of the refill buffer's read data. The APB slave and the
 synchronisers sit in the north-west corner, with the ``apb_`` and ``scan_``
 pins and the clock pins on the north edge. Macros are placed by script from
 their instance names, in R0 or MY, on the placement grid and with halos for

@@ -19,7 +19,8 @@ file                       contents
                            returns, with the checks below
 ``tb/ska_l2_model.sv``     line memory behind ``l2w_`` and ``l2r_``, with the
                            spill region rules
-``tb/ska_apb_master.sv``   APB master, wait-state and ``apb_slverr`` checks
+``tb/ska_apb_master.sv``   APB master, wait-state, ``apb_slverr`` and APB
+                           reset checks
 ``tb/ska_tb.sv``           clocks, resets, port engine, stimulus and runs
 =========================  ==================================================
 
@@ -84,7 +85,9 @@ ports closed in reset              ``in_ready``, ``out_valid``, ``l2w_valid``
                                    ``clk`` cycle with ``rst_n`` low until the
                                    third cycle after it rises, or
                                    ``apb_ready`` high in the same window of
-                                   ``presetn`` on ``pclk``
+                                   ``presetn`` on ``pclk`` or after the third
+                                   rising ``pclk`` edge that samples
+                                   ``presetn`` low
 unknown values                     X or Z on a handshake output after reset,
                                    or on data that is offered
 APB                                ``apb_ready`` not exactly in the second
@@ -104,7 +107,10 @@ The port closure window follows from the reset scheme: two synchroniser flops,
 then the port handshake flops a cycle before the rest of the logic. The model
 drops every record inside the block in the cycle the logic enters reset (the
 fourth), and discards a group cut without ``out_last``. Transfers before that
-cycle are checked as usual.
+cycle are checked as usual. On the APB side the port flop is reset by the
+synchroniser output, so ``apb_ready`` must be low after the third rising edge
+that samples ``presetn`` low, whatever the phase of the reset. The ``reset``
+run checks this with a read in flight.
 
 The model checks order only for groups none of whose records was ever
 spilled. Such a group cannot have merged a chunk, and its bin held an
@@ -152,11 +158,17 @@ reset values first.
        off, every bin taken by one new key each and a quad of four new keys.
        Then every bin given two records and one new key, with idle input, and
        again with a busy directory (three quarters of the keys in every
-       cycle).
+       cycle). Then every bin live with a known count (ties of two bins
+       across the victim search's groups of four) and 16 new keys, each
+       forcing one eviction. Last, 300 new keys of one record at spill
+       threshold 127, with a spill base that sets line-address bit 18.
      - Exactly once under spill and refill. The quad of four new keys must be
        accepted within 3000 cycles by on-demand eviction. The single spilled
        chunk must be back out within 1500 cycles, with the refill threshold
-       at 127, so only the timeout rule can fetch it.
+       at 127, so only the timeout rule can fetch it. Each forced eviction
+       must spill the least-full key, lowest bin first on a tie. The last
+       part must spill at least 256 chunks in one stretch, so both
+       descriptor table macros hold entries with the high address bit.
    * - ``descfull``
      - 96 keys in runs of 1 or 2, timeout off. Once 440 descriptors are in
        use, ``l2r_req_ready`` is held low until ``STATUS`` shows 512, then
@@ -168,9 +180,12 @@ reset values first.
      - Eight periods of ``l2w_ready`` held low for 300 to 1200 cycles, with
        the key of the held chunk sent again in the next quads, refill
        threshold 0 so chunks are fetched at once, random read latency 2 to
-       40 cycles.
+       40 cycles. Then every bin with 28 records and one new key while
+       ``l2w_ready`` is held low for 150 cycles, so a chunk of four lines
+       waits whole in the line buffer.
      - A refill read must not overtake its spill write (L2 model), exactly
-       once.
+       once. The held chunk leaves its four lines back to back, and only one
+       chunk is spilled for the new key.
    * - ``random``
      - Register map and error responses first. Then 8000 cycles from 90 keys
        with random masks, input gaps, back-pressure on every port, read
@@ -183,10 +198,20 @@ reset values first.
    * - ``timeout``
      - Partial bins at timeouts 3, 1, 7 and 255, a key refreshed every 41
        cycles at timeout 4, then twelve partial bins at timeout 0 for 4500
-       cycles, then timeout 2.
+       cycles, then timeout 2. Then, at timeout 4, twelve keys of one to
+       three records left idle while 16 other keys arrive in every cycle for
+       400 quads, two bins filled to exactly 32 by a last quad of four and of
+       three records right behind the key's previous quad, and one record in
+       every bin left for 280 ticks with the timeout off before a timeout of
+       200 is set.
      - A partial group leaves no earlier than ``16 x (timeout - 1)`` cycles
        and no later than ``16 x timeout + 300`` cycles after its last record.
        Nothing leaves with the timeout off. The refreshed key leaves once.
+       The idle keys leave with all their records between 48 and 120 cycles
+       after their last record although the directory is busy. The filled
+       bins leave as full groups within 20 cycles. Every bin left for 280
+       ticks flushes at once under the timeout of 200, which it only can if
+       its age stopped at 255.
    * - ``hazards``
      - The directed directory cases below.
      - See the next section.
@@ -194,14 +219,23 @@ reset values first.
      - Core reset alone, APB reset alone and both together in mid-traffic,
        core released 300 ns before the APB side, a core reset started 0 to
        11 cycles after a group's first beat, and an APB write during a core
-       reset. Each reset is held exactly 80 ns.
+       reset. Then 24 APB resets that each cut a ``STATUS`` read, started 1 to
+       58.5 ns after a falling ``pclk`` edge in steps of 2.5 ns (four phases
+       of ``pclk``, none on an edge), and six core resets
+       with ``STATUS`` read back to back, started 3.7 ns apart against
+       ``pclk``, while the spill base is not programmed. Each reset is held
+       exactly 80 ns.
      - Port closure, dropped and cut groups, a quad offered in the first
        cycle after each core reset, an APB access in the first ``pclk``
        cycle after each APB reset, register values after each reset, no new
        chunk while the spill base is not programmed and spills again once it
        is, no quad accepted while the APB side cannot have sent the
        configuration, the base written during the core reset used by every
-       chunk after it.
+       chunk after it. ``apb_ready`` low from the third rising edge of every
+       APB reset, even with an access in flight, the registers at their
+       reset values afterwards, configuration-valid clear in every
+       ``STATUS`` read through the core resets, and ``in_ready`` back within
+       2000 cycles of each.
    * - ``reset_sweep``
      - A write of ``SPILL_BASE_LO`` followed by a core reset started 0 to 83
        ``clk`` cycles after the write (every cycle of the transfer and the
@@ -222,7 +256,9 @@ are handed out lowest number first, so bins filled from an empty directory
 one key at a time hold their keys in order, and the victim (lowest count,
 lowest number) can be chosen by giving a few keys fewer records. Each case
 ends with a drain, and the run prints the number of cycles in which
-``in_ready`` held a quad, as evidence that holds took place.
+``in_ready`` held a quad, as evidence that holds took place. The holds of the
+free list and refused write cases last a few cycles and are taken up by the
+input skid buffer, so they do not show in that count.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +303,35 @@ ends with a drain, and the run prints the number of cycles in which
      - Every bin holds two records, then timeout 2 and 160 quads, each with two
        new keys and the two keys that were new 32 quads earlier, whose bins
        are about to flush, with gaps of 0 to 3 cycles.
+   * - a quad that needs one bin more than the free list holds
+     - With 0 to 7 bins free and every other bin holding four records, a
+       quad of new keys that needs one bin more than are free, and behind
+       it a second quad of new keys once four or more are free. Timeout and
+       spill threshold are 0, so only an on-demand eviction ends the hold.
+   * - a merge cut by a hold
+     - A chunk of 20 records of key K is spilled, K takes a new bin of four
+       records, and the full group of another key frees one bin, which
+       starts the fetch at refill threshold 1, so the chunk is merged. A
+       quad of four new keys follows that group after 25 to 34 empty quads
+       and holds D2 in the middle of the merge, so the rest of the chunk
+       leaves as a partial group, after an odd number of merge quads in some
+       of the trials. Read latency is fixed at 10 cycles.
+   * - a bin filled behind a refused write
+     - Two quads of four writes to one bank in consecutive cycles, so the
+       second does not fit the bank's queues and waits in the write stage,
+       then a quad that fills up to four bins held at 31 records. These must
+       not be read before their writes are queued. The bank conflict comes
+       from the slot-to-bank map: slot ``s`` of bins ``c``, ``c + 16`` and
+       ``c + 32``, slot ``s + 8`` of bin ``c + 1``, slot ``s - 1`` of bins
+       ``c + 2``, ``c + 18`` and ``c + 34`` and slot ``s + 7`` of bin
+       ``c + 3`` share a bank. Every bin is filled from every lane.
+   * - a bin filled from one lane of the previous quad
+     - A key holding 27 or 28 records gets one record in a single lane, and
+       the next quad fills its bin with four or three records, so the fill
+       is found from that one lane of the previous quad. The key comes again
+       in the quad after, and must take a new bin. Every lane of the
+       single-record quad and every lane left out of the quad of three is
+       tried.
 
 Figures
 -------
@@ -350,9 +415,11 @@ default configuration after a reset         ``reset``, ``reset_sweep``: a
 Results
 -------
 
-All eleven runs were run against the integrated RTL (default ``BINS`` of 48)
-with Verilator 5.046 (``--binary --timing``, seed 1, ``+period_ns=1.176``).
-Together they take about 5 s.
+The eleven runs were run by ``signoff run signoff/ska.toml --only
+lock,design,bench -j 4`` (Verilator 5.046, seed 1, ``+period_ns=1.176``),
+which passed, on the RTL of commit ``b4a2929`` with the store's write skid
+register as it then stood in the working tree, not yet committed. The RTL
+uses the default ``BINS`` of 48. The runs take 8.8 s together.
 
 ================  ======  =========  ==========================================
 run               result  run time   figures and notes
@@ -362,15 +429,19 @@ run               result  run time   figures and notes
 ``interleave16``  pass    0.2 s      records per cycle 4.0000
 ``interleave32``  pass    0.2 s      records per cycle 3.2303, 81 chunks
                                      spilled
-``spill``         pass    0.4 s      722 chunks spilled and refilled
+``spill``         pass    1.0 s      1027 chunks spilled and refilled, 16
+                                     evictions in the expected order, 289
+                                     chunks in the last stretch
 ``descfull``      pass    0.5 s      table full (512), 7471 input stall cycles
-``l2w_stall``     pass    0.4 s
-``random``        pass    0.4 s
-``timeout``       pass    0.3 s
-``hazards``       pass    0.5 s      holds in every hold case (83 to 851
-                                     stall cycles)
-``reset``         pass    0.7 s      17 core resets, 6 groups cut
-``reset_sweep``   pass    0.9 s      105 core resets
+``l2w_stall``     pass    0.7 s      254 chunks spilled
+``random``        pass    0.5 s
+``timeout``       pass    0.7 s
+``hazards``       pass    2.0 s      holds in every hold case (83 to 851
+                                     stall cycles), 8 stall cycles in each
+                                     cut merge
+``reset``         pass    1.0 s      23 core resets, 7 groups cut, 24 APB
+                                     resets with a read in flight
+``reset_sweep``   pass    1.3 s      105 core resets
 ================  ======  =========  ==========================================
 
 Each check was seen to fail on a bad input: a behavioural model of the block,
@@ -400,6 +471,27 @@ records dropped when bins run out           exactly once (at the drain)
 descriptor queue full taken as empty        watchdog (deadlock)
 ==========================================  ==================================
 
+Five of the directed cases added to ``spill``, ``timeout``, ``hazards`` and
+``reset`` were also run on a copy of the RTL with one fault, switched on by a
+plusarg, and each failed in the run named with the check shown. The faulty
+copies are not kept in the repository.
+
+========================================  ===========  ======================================
+fault                                     run          check that failed
+========================================  ===========  ======================================
+the APB port flop reset by the second     ``reset``    ``apb_ready`` high at the third rising
+reset stage only                                       edge of an APB reset
+configuration-valid reset to 1            ``reset``    configuration-valid in ``STATUS``
+                                                       through a core reset
+lane 0 of bin 39 left out of the bins     ``hazards``  record identity (a record in a group
+whose writes wait behind the skid                      of another key)
+register
+ties in the victim search won by the      ``spill``    victim order
+higher bin
+ages that do not stop at 255              ``timeout``  a bin left for 280 ticks not
+                                                       flushed
+========================================  ===========  ======================================
+
 The checks not yet seen to fail are the ``l2r_`` valid/ready check, the
 ``STATUS`` range check, the unknown-value checks and the time limit.
 
@@ -428,6 +520,11 @@ Limits
   refusing refill reads rather than by the output stall alone.
 * The bench runs with the default ``BINS`` only. It reads the bin count from
   ``STATUS`` after the power-on reset and accepts 48 to 64.
+* Several directed cases rest on the block's inner timing and on bins being
+  handed out lowest first. The refused write case builds its bank conflict
+  from the slot-to-bank map, and the cut merges depend on a read latency of
+  10 cycles and on the pipeline depth. If these change, a case can stop
+  reaching its hazard and still pass, and the bench cannot tell.
 
 Running
 -------
@@ -443,31 +540,87 @@ root::
 A run passes when its last line is ``BENCH PASS``. It ends with ``BENCH
 FAIL`` and the reason otherwise.
 
-Directed bench for mutants
---------------------------
+Coverage and mutants
+--------------------
 
-A second bench of the same top, ``ska_extra_tb``, holds five directed runs
-that the mutants check draws on together with the main bench:
+Both figures come from the main bench alone, on the same RTL as the results
+above. Coverage is from ``signoff run signoff/ska.toml --only coverage -j 4``,
+which passed.
 
-=============  ==============================================================
-run            what it checks
-=============  ==============================================================
-``victim``     every bin live with a known count, ties across the victim
-               search's groups; each forced eviction spills the least-full
-               key, lowest bin first on a tie
-``free_list``  quads that need exactly one bin more than is free, for 0 to 7
-               free bins, and continuous eviction past descriptor 256 with a
-               spill base that sets line-address bit 18
-``age``        flush within the timeout window while other keys keep the
-               directory busy, a bin topped up to exactly 32 by two quads,
-               and ages saturating at 255
-``merge``      merges cut by a directory hold after an odd number of quads,
-               so the remainder starts in the upper half of a line
-``resets``     STATUS across core resets, and ``apb_ready`` low from the
-               first cycle of a synchronised APB reset
-=============  ==============================================================
+==========  ==================  =======  =====
+measure     covered             share    bar
+==========  ==================  =======  =====
+lines       1278 of 1285        99.5 %   90 %
+branches    355 of 358          99.2 %   90 %
+==========  ==================  =======  =====
 
-With both benches the mutants check catches 30 of 30 over all modules and 18
-of 20 in control logic. An extra bench does not count at a release; the main
-bench alone catches 25 of 30 and 15 of 20, so these runs must move into the
-main bench before a release.
+There are no exclusions. The points not reached are these.
+
+==========================  ==================================================
+place                       why
+==========================  ==================================================
+``ska_apb``, default arm    a write reaches it only if ``apb_addr`` changes
+of the register write case  between the cycle that decides ``apb_slverr`` and
+                            the end of the access, which APB forbids and the
+                            bench never does
+``ska_refill``,             a merge line read refused because the merge
+``line_reject`` branch      register is not free; no run reaches it, and we
+                            have not shown whether any input can
+``ska_refill``, default     state codes that the handle state machine never
+arm of the handle state     takes; no input reaches it
+==========================  ==================================================
+
+Mutants are from ``signoff run signoff/ska.toml --only mutants -j 4``,
+which passed.
+
+============  ================  =========  ==================================
+draw          caught            bar        notes
+============  ================  =========  ==================================
+all modules   27 of 30 (90 %)   26 of 30   one more was proved equivalent
+control       19 of 20 (95 %)   14 of 20
+============  ================  =========  ==================================
+
+We read each survivor and found no input that shows it at the ports. None of
+these readings is a proof.
+
+==================================  ==========================================
+survivor                            our reading
+==================================  ==========================================
+``ska_directory_victim``, bit 4 of  with 48 bins that group holds no bin, and
+the fourth group of sixteen stuck   its value already has bit 5 set, which
+at 1                                loses every compare; only a larger
+                                    ``BINS`` could show it
+``ska_store_queue`` of bank 11,     the drain order then follows the entry
+order bit set instead of cleared    number rather than the age; the entries
+when a lower entry loads alone      of a queue have distinct addresses, so the
+                                    order of the RAM writes does not show
+``ska_store``, ``!lower`` stuck at  it changes the bin number only when two
+1 in the pick of spill bins 40 to   ``SPILL`` bins wait at once, and the spill
+47                                  engine takes no eviction until the
+                                    previous chunk is done
+``ska_refill``, the case match of   ``shifted`` is then also cleared in the
+``HANDLE_DECIDE`` stuck at 1 for    idle and lookup states, where no read is
+``shifted``                         issued, and the decide state clears it
+                                    before every merge or emit anyway
+==================================  ==========================================
+
+The cases added to ``spill``, ``l2w_stall``, ``timeout`` and ``hazards``
+catch seven mutants of this draw, each failing its run inside one of these
+cases before anything else in the run had failed.
+
+=============  ===================================  =================================
+run            mutant                               failed check
+=============  ===================================  =================================
+``spill``      a stuck read bit of the upper        spill region (a read address
+               descriptor macro                     outside every region)
+``hazards``    a stuck lane select of a cut         record identity (a payload that
+               merge's remainder                    differs from its record)
+``hazards``    a bin filled from one lane of the    watchdog (the 33rd record of a
+               previous quad left live              key still inside)
+``timeout``    ages that never stop at 255          a bin left for 280 ticks not
+                                                    flushed
+``timeout``    an inverted age restart              an idle key flushed late
+``l2w_stall``  a stuck line-buffer enable           record identity (a record
+                                                    spilled twice)
+``l2w_stall``  a stuck removal in a bank queue      watchdog
+=============  ===================================  =================================

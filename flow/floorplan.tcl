@@ -128,15 +128,13 @@ for {set bank 0} {$bank < 16} {incr bank} {
 set column_bottom [expr {$column_top - 4 * $bank_height - $bank_gap}]
 
 # refill buffer on the south edge of the west half, a facing pair around its channel
-# The pair stands at the east end of the west half. Centred, it left room east of it where the placer put the
-# refill line registers, and their 512 bits then crossed the east macro on M6 (place-7).
 lassign [macro_size [dict get $refills 0]] refill_width refill_height
 set west_width [expr {$column_x(0) - $macro_halo - $core_left}]
 set pair_width [expr {2 * $refill_width + $refill_channel_width}]
 if {$west_width < $pair_width} {
     error [format "the west half is %.1f um wide and the refill pair needs %.1f um" $west_width $pair_width]
 }
-set refill_x(0) [snap [expr {$core_left + $west_width - $macro_halo - $pair_width}] $site_width]
+set refill_x(0) [snap [expr {$core_left + ($west_width - $pair_width) / 2}] $site_width]
 set refill_x(1) [snap [expr {$refill_x(0) + $refill_width + $refill_channel_width}] $site_width]
 set refill_y [snap $core_bottom $macro_grid_y]
 place_at [dict get $refills 0] $refill_x(0) $refill_y MY

@@ -63,10 +63,6 @@ module ska_store
   logic [255:0]          skid_payload;
   logic                  skid_clock;
 
-  logic                  source_valid;
-  logic [3:0]            source_mask;
-  logic [4*BIN_BITS-1:0] source_bin;
-  logic [15:0]           source_bank;
   logic [27:0]           source_address;
   logic [255:0]          source_payload;
   logic                  source_go;
@@ -76,36 +72,47 @@ module ska_store
 
   always_comb begin
     if (skid_valid) begin
-      source_valid = 1'b1;
-      source_mask = skid_mask;
-      source_bin = skid_bin;
-      source_bank = skid_bank;
       source_address = skid_address;
       source_payload = skid_payload;
     end else begin
-      source_valid = wr_valid;
-      source_mask = wr_mask;
-      source_bin = wr_bin;
-      source_bank = wr_bank;
       source_address = wr_address;
       source_payload = wr_payload;
     end
   end
 
-  // bank hits of the write source
+  // bank hits and fit of both write sources
+  // Each source is checked against the queues' free entries, not counting
+  // this cycle's removals, and skid_valid only picks one of the answers, so
+  // its fan-out to the source mux stays off the fit path.
+  logic [4*BANKS-1:0] skid_hit;
+  logic [4*BANKS-1:0] register_hit;
   logic [4*BANKS-1:0] write_hit;
-  logic [BANKS-1:0]  write_fits;
+  logic [3*BANKS-1:0] free_count;
+  logic [BANKS-1:0]   skid_fits;
+  logic [BANKS-1:0]   register_fits;
+  logic               skid_go;
+  logic               register_go;
+
+  function automatic logic [2:0] hit_count(input logic [3:0] hits);
+    return 3'(hits[0]) + 3'(hits[1]) + 3'(hits[2]) + 3'(hits[3]);
+  endfunction
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
       for (int i = 0; i < 4; i++) begin
-        write_hit[4*k+i] = source_valid && source_mask[i] && (source_bank[4*i +: 4] == 4'(k));
+        skid_hit[4*k+i] = skid_mask[i] && (skid_bank[4*i +: 4] == 4'(k));
+        register_hit[4*k+i] = wr_mask[i] && (wr_bank[4*i +: 4] == 4'(k));
       end
+      skid_fits[k] = hit_count(skid_hit[4*k +: 4]) <= free_count[3*k +: 3];
+      register_fits[k] = hit_count(register_hit[4*k +: 4]) <= free_count[3*k +: 3];
     end
+    write_hit = skid_valid ? skid_hit : (register_hit & {4*BANKS{wr_valid}});
   end
 
-  assign source_go = source_valid && (&write_fits);
-  assign skid_load = !skid_valid && wr_valid && !source_go;
+  assign skid_go = &skid_fits;
+  assign register_go = wr_valid && (&register_fits);
+  assign source_go = skid_valid ? skid_go : register_go;
+  assign skid_load = !skid_valid && wr_valid && !register_go;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -133,21 +140,21 @@ module ska_store
   end
 
   // bins with writes waiting
-  // The source's bins can be read once its writes are in the queues. The
+  // A source's bins can be read once its writes are in the queues. The
   // write register's bins wait behind a skid entry.
-  logic [BINS-1:0] source_bins;
-  logic [BINS-1:0] queued_bins;
+  logic [BINS-1:0] skid_bins;
+  logic [BINS-1:0] register_bins;
 
   always_comb begin
-    source_bins = '0;
-    queued_bins = '0;
+    skid_bins = '0;
+    register_bins = '0;
     for (int i = 0; i < 4; i++) begin
       for (int b = 0; b < BINS; b++) begin
-        if (source_valid && source_mask[i] && (source_bin[BIN_BITS*i +: BIN_BITS] == BIN_BITS'(b))) begin
-          source_bins[b] = 1'b1;
+        if (skid_mask[i] && (skid_bin[BIN_BITS*i +: BIN_BITS] == BIN_BITS'(b))) begin
+          skid_bins[b] = 1'b1;
         end
-        if (skid_valid && wr_valid && wr_mask[i] && (wr_bin[BIN_BITS*i +: BIN_BITS] == BIN_BITS'(b))) begin
-          queued_bins[b] = 1'b1;
+        if (wr_valid && wr_mask[i] && (wr_bin[BIN_BITS*i +: BIN_BITS] == BIN_BITS'(b))) begin
+          register_bins[b] = 1'b1;
         end
       end
     end
@@ -234,40 +241,41 @@ module ska_store
   end
 
   // pick candidates
-  // Both variants of the pick are worked out in full and source_go chooses
-  // between them at the end, because it arrives late from the queues.
-  logic [BINS-1:0]      spill_bins;
-  logic [BINS-1:0]      out_bins;
-  logic [BINS-1:0]      spill_waiting;
-  logic [BINS-1:0]      out_waiting;
-  logic [CHOICES-1:0]   choices_accepted;
-  logic [CHOICES-1:0]   choices_waiting;
+  // The pick keeps out bins whose writes have not reached the queues. Which
+  // bins those are depends on skid_valid and on the late source_go, so the
+  // three possible sets are worked out in full and chosen at the end:
+  // reading bins only (the register's writes go), also the register's bins
+  // (they wait, or a skid entry goes ahead of them), also the skid's bins
+  // (the skid entry waits).
+  logic [BINS-1:0]      spill_open [3];
+  logic [BINS-1:0]      out_open [3];
+  logic [CHOICES-1:0]   choices [3];
   logic                 credit_available;
 
   always_comb begin
     credit_available = (credit != '0);
-    spill_bins = leave_spill & ~reading & ~queued_bins;
-    out_bins = leave_out & ~reading & ~queued_bins;
-    spill_waiting = spill_bins & ~source_bins;
-    out_waiting = out_bins & ~source_bins;
-    choices_accepted = '0;
-    choices_accepted[BINS-1:0] = spill_bins;
-    choices_accepted[CHOICES/2 +: BINS] = out_bins & {BINS{credit_available}};
-    choices_waiting = '0;
-    choices_waiting[BINS-1:0] = spill_waiting;
-    choices_waiting[CHOICES/2 +: BINS] = out_waiting & {BINS{credit_available}};
+    spill_open[0] = leave_spill & ~reading;
+    out_open[0] = leave_out & ~reading;
+    spill_open[1] = spill_open[0] & ~register_bins;
+    out_open[1] = out_open[0] & ~register_bins;
+    spill_open[2] = spill_open[1] & ~skid_bins;
+    out_open[2] = out_open[1] & ~skid_bins;
+    for (int set = 0; set < 3; set++) begin
+      choices[set] = '0;
+      choices[set][BINS-1:0] = spill_open[set];
+      choices[set][CHOICES/2 +: BINS] = out_open[set] & {BINS{credit_available}};
+    end
   end
 
   // issue
   logic                  finished;
   logic                  continue_beat;
   logic                  pick_enable;
-  logic                  pick_accepted;
-  logic                  pick_waiting;
-  logic [BINS-1:0]       onehot_accepted;
-  logic [BINS-1:0]       onehot_waiting;
-  logic [BIN_BITS-1:0]   bin_accepted;
-  logic [BIN_BITS-1:0]   bin_waiting;
+  logic [2:0]            set_pick;
+  logic [2:0]            set_spill;
+  logic [BINS-1:0]       set_onehot [3];
+  logic [BIN_BITS-1:0]   set_bin [3];
+  logic [1:0]            set_chosen;
   logic                  pick;
   logic                  pick_spill;
   logic [BINS-1:0]       pick_onehot;
@@ -281,17 +289,22 @@ module ska_store
     continue_beat = active && !finished && (spill_mode || credit_available);
     pick_enable = !active || finished;
 
-    pick_accepted = pick_enable && ((|spill_bins) || ((|out_bins) && credit_available));
-    pick_waiting = pick_enable && ((|spill_waiting) || ((|out_waiting) && credit_available));
-    onehot_accepted = lowest_bin(choices_accepted) & {BINS{pick_enable}};
-    onehot_waiting = lowest_bin(choices_waiting) & {BINS{pick_enable}};
-    bin_accepted = lowest_bin_number(choices_accepted);
-    bin_waiting = lowest_bin_number(choices_waiting);
+    for (int set = 0; set < 3; set++) begin
+      set_pick[set] = pick_enable && ((|spill_open[set]) || ((|out_open[set]) && credit_available));
+      set_spill[set] = |spill_open[set];
+      set_onehot[set] = lowest_bin(choices[set]) & {BINS{pick_enable}};
+      set_bin[set] = lowest_bin_number(choices[set]);
+    end
 
-    pick = source_go ? pick_accepted : pick_waiting;
-    pick_spill = source_go ? (|spill_bins) : (|spill_waiting);
-    pick_onehot = source_go ? onehot_accepted : onehot_waiting;
-    pick_bin = source_go ? bin_accepted : bin_waiting;
+    if (skid_valid) begin
+      set_chosen = skid_go ? 2'd1 : 2'd2;
+    end else begin
+      set_chosen = register_go ? 2'd0 : 2'd1;
+    end
+    pick = set_pick[set_chosen];
+    pick_spill = set_spill[set_chosen];
+    pick_onehot = set_onehot[set_chosen];
+    pick_bin = set_bin[set_chosen];
 
     issue = continue_beat || pick;
     issue_group = (continue_beat && !spill_mode) || (pick && !pick_spill);
@@ -379,7 +392,7 @@ module ska_store
       .write_address  (source_address),
       .write_payload  (source_payload),
       .write_accept   (source_go),
-      .write_fits     (write_fits[k]),
+      .free_count     (free_count[3*k +: 3]),
       .read_request   (read_valid && (read_half == 1'(k / LANES))),
       .read_address   (read_address),
       .ram_enable     (ram_enable),

@@ -11,7 +11,7 @@ module ska_store_queue
   input  logic [4*BANK_ADDRESS_BITS-1:0]  write_address,
   input  logic [4*PAYLOAD_BITS-1:0]       write_payload,
   input  logic                            write_accept,
-  output logic                            write_fits,
+  output logic [2:0]                      free_count,
 
   // bank port
   input  logic                            read_request,
@@ -34,7 +34,6 @@ module ska_store_queue
   logic [QUEUE_DEPTH*QUEUE_DEPTH-1:0]    older;
 
   logic [2*QUEUE_DEPTH-1:0]              free_rank;
-  logic [2:0]                            free_count;
   logic [7:0]                            write_rank;
   logic [2:0]                            write_count;
   logic [4*QUEUE_DEPTH-1:0]              select;
@@ -69,9 +68,6 @@ module ska_store_queue
       write_count = write_count + {2'b00, write_hit[i]};
     end
   end
-
-  // room for this bank's share, not counting this cycle's removals
-  assign write_fits = (write_count <= free_count);
 
   // the write of rank r goes to the free entry of rank r
   always_comb begin

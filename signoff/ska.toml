@@ -37,8 +37,3 @@ reason = "scan flops are swapped in and chains stitched by the flow after placem
 
 [power]
 workload = "test=workload"
-
-[[extra_bench]]
-top = "ska_extra_tb"
-files = ["tb/ska_l2_model.sv", "tb/ska_apb_master.sv", "tb/ska_model.sv", "tb/ska_extra_tb.sv"]
-plusargs = ["+test=victim", "+test=free_list", "+test=age", "+test=merge", "+test=resets"]

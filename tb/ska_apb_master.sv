@@ -20,6 +20,7 @@ module ska_apb_master (
   bit checks_on = 0;
   int reset_edges = 0;
   int release_edges = 0;
+  int reset_samples = 0;
 
   initial begin
     apb_addr = '0;
@@ -27,6 +28,11 @@ module ska_apb_master (
     apb_enable = 1'b0;
     apb_write = 1'b0;
     apb_wdata = '0;
+  end
+
+  // The synchronised reset closes the port at the third rising edge that samples presetn low.
+  always @(posedge pclk) begin
+    reset_samples = presetn ? 0 : reset_samples + 1;
   end
 
   // Sampled and driven on the falling edge, so the slave's flops see stable inputs.
@@ -47,6 +53,10 @@ module ska_apb_master (
     if (checks_on && (reset_edges >= 4 || (reset_edges > 0 && presetn)) && apb_ready !== 1'b0) begin
       failures.push_back($sformatf("apb_ready is %b in an APB reset (edge %0d of the reset)",
                                    apb_ready, reset_edges));
+    end
+    if (checks_on && reset_samples >= 3 && apb_ready !== 1'b0) begin
+      failures.push_back($sformatf("apb_ready is %b at rising edge %0d of an APB reset",
+                                   apb_ready, reset_samples));
     end
     if (checks_on && presetn && reset_edges == 0 && $isunknown(apb_ready)) begin
       failures.push_back("apb_ready is unknown after reset");
@@ -106,6 +116,29 @@ module ska_apb_master (
     apb_enable = 1'b0;
     apb_write = 1'b0;
     accesses++;
+    busy = 0;
+  endtask
+
+  // A read that an APB reset may cut. Nothing about its response is checked, and it gives up
+  // after 14 cycles without apb_ready.
+  task automatic access_across_reset(input logic [11:0] address);
+    while (busy) begin
+      @(negedge pclk);
+    end
+    busy = 1;
+    @(negedge pclk);
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = address;
+    apb_wdata = 32'h0;
+    @(negedge pclk);
+    apb_enable = 1'b1;
+    for (int wait_cycles = 0; wait_cycles < 14 && apb_ready !== 1'b1; wait_cycles++) begin
+      @(negedge pclk);
+    end
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
     busy = 0;
   endtask
 

@@ -66,8 +66,6 @@ module ska_tb;
   logic apb_slverr;
 
   logic scan_en = 1'b0;
-  logic [19:0] scan_in = '0;
-  logic [19:0] scan_out;
 
   ska dut (
     .clk           (clk),
@@ -102,8 +100,8 @@ module ska_tb;
     .apb_ready     (apb_ready),
     .apb_slverr    (apb_slverr),
     .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
+    .scan_in       ('0),
+    .scan_out      ()
   );
 
   ska_apb_master u_apb (
@@ -212,6 +210,7 @@ module ska_tb;
   bit group_started = 0;
   bit seen_write_valid = 0;
   logic [511:0] seen_write_data = '0;
+  logic [23:0] spilled_keys[$];
 
   bit previous_open = 0;
   bit previous_out_valid = 0;
@@ -460,6 +459,9 @@ module ska_tb;
         if (write_fire) begin
           int line;
           line = l2.write_line(l2w_addr, l2w_data);
+          if (line == 0) begin
+            spilled_keys.push_back(l2w_data[55:32]);
+          end
           if (line >= 0) begin
             model.spill_line(line, l2w_data);
           end
@@ -659,6 +661,16 @@ module ska_tb;
       tick();
     end
   endtask
+
+  // The first group of a key among the groups from number from on, or -1.
+  function automatic int find_group(logic [23:0] key, int from);
+    for (int i = from; i < model.completed.size(); i++) begin
+      if (model.completed[i].key == key) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
 
   task automatic wait_group_start(int limit, string what);
     longint start;
@@ -896,6 +908,17 @@ module ska_tb;
     while (!core_running || core_reset_edges > 0) begin
       if (cycle - start > limit) begin
         fail($sformatf("%s: core reset did not end", what));
+      end
+      tick();
+    end
+  endtask
+
+  task automatic wait_in_ready(int limit, string what);
+    longint start;
+    start = cycle;
+    while (in_ready !== 1'b1) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: in_ready did not rise in %0d cycles", what, limit));
       end
       tick();
     end
@@ -1238,6 +1261,90 @@ module ska_tb;
       end
     end
     drain("busy directory");
+
+    spill_victim_order();
+    spill_descriptor_wrap();
+  endtask
+
+  // Every bin live with a known count, then each new key forces one eviction. The victim is
+  // the least-full bin, lowest number on a tie, so the order of the spilled keys is known. The
+  // ties sit across the boundary of a group of four bins in the victim search.
+  task automatic spill_victim_order();
+    logic [23:0] bin_key[$];
+    int bin_count[$];
+    int spilled;
+
+    program_base(34'h2_A5A4_0800);
+    configure(0, 0, 127);
+
+    // bins fill in number order when each quad needs exactly one new bin
+    for (int bin = 0; bin < BINS; bin++) begin
+      bin_key.push_back(new_key());
+      case (bin % 16)
+        3, 4: bin_count.push_back(2);
+        11, 12: bin_count.push_back(5);
+        default: bin_count.push_back(6 + (bin * 7) % 20);
+      endcase
+    end
+    for (int bin = 0; bin < BINS; bin++) begin
+      push_key(bin_key[bin], bin_count[bin] < 4 ? bin_count[bin] : 4);
+    end
+    for (int bin = 0; bin < BINS; bin++) begin
+      if (bin_count[bin] > 4) begin
+        push_key(bin_key[bin], bin_count[bin] - 4);
+      end
+    end
+    wait_input_idle();
+    tick(40);
+
+    // one new key of four records for each eviction
+    spilled = spilled_keys.size();
+    for (int round = 0; round < 16; round++) begin
+      int victim;
+      logic [23:0] expected;
+      longint start;
+      victim = 0;
+      for (int bin = 1; bin < BINS; bin++) begin
+        if (bin_count[bin] < bin_count[victim]) begin
+          victim = bin;
+        end
+      end
+      expected = bin_key[victim];
+      bin_key[victim] = new_key();
+      bin_count[victim] = 4;
+      push_key(bin_key[victim], 4);
+      start = cycle;
+      while (spilled_keys.size() <= spilled + round) begin
+        if (cycle - start > 4000) begin
+          fail($sformatf("eviction %0d did not come", round));
+        end
+        tick();
+      end
+      if (spilled_keys[spilled + round] != expected) begin
+        fail($sformatf("eviction %0d spilled key %06h, expected %06h (least-full bin first)",
+                       round, spilled_keys[spilled + round], expected));
+      end
+      wait_input_idle();
+      tick(60);
+    end
+    drain("victim order");
+  endtask
+
+  // More than half the descriptor table in one stretch of evictions, so entries of both
+  // table macros are used, with a base that sets line address bit 18.
+  task automatic spill_descriptor_wrap();
+    longint chunks;
+    program_base(34'h1_5A5C_1000);
+    configure(0, 127, 127);
+    chunks = l2.chunks_started;
+    repeat (300) push_quad(4'b0001, new_key(), 24'h0, 24'h0, 24'h0);
+    wait_input_idle();
+    tick(200);
+    if (l2.chunks_started - chunks < 256) begin
+      fail($sformatf("only %0d chunks spilled, so one table macro may be unused",
+                     l2.chunks_started - chunks));
+    end
+    drain("descriptor table wrap");
   endtask
 
   // Fills the descriptor table, stalls the output too, then releases both. With the east
@@ -1311,6 +1418,30 @@ module ska_tb;
       traffic(rng.range(50, 300), 80, 4, 2, 5, 10);
     end
     drain("l2w back-pressure");
+
+    l2w_held_chunk();
+  endtask
+
+  // Every bin holds 28 records, so an eviction spills a chunk of four lines. With l2w_ready
+  // held low the whole chunk waits in the line buffer, then leaves back to back.
+  task automatic l2w_held_chunk();
+    longint chunks;
+    program_base(34'h3_C3C4_5800);
+    configure(0, 0, 127);
+    for (int bin = 0; bin < BINS; bin++) begin
+      push_key(new_key(), 28);
+    end
+    wait_input_idle();
+    tick(40);
+    write_hold = 1;
+    chunks = l2.chunks_started;
+    push_key(new_key(), 4);
+    tick(150);
+    write_hold = 0;
+    drain("four-line chunk held");
+    if (l2.chunks_started != chunks + 1) begin
+      fail($sformatf("%0d chunks spilled for one new key", l2.chunks_started - chunks));
+    end
   endtask
 
   // Back-pressure everywhere and configuration changes in mid-traffic.
@@ -1442,6 +1573,91 @@ module ska_tb;
     reg_write(REG_GROUP_TIMEOUT, 2);
     wait_outstanding(0, 800, "timeout 2 after timeout 0");
     drain("timeout");
+
+    timeout_age();
+  endtask
+
+  // Idle bins flush on time while other keys keep the directory busy in every cycle, a bin
+  // topped up to exactly 32 by a second quad leaves at once, and ages stop at 255 ticks.
+  task automatic timeout_age();
+    localparam int TIMEOUT = 4;
+    logic [23:0] idle_keys[12];
+    logic [23:0] busy_keys[16];
+    logic [23:0] saturated_keys[$];
+    logic [23:0] full_keys[2];
+    int first;
+
+    program_base(34'h0_0040_0000);
+    configure(TIMEOUT, 0, 127);
+    first = model.completed.size();
+    foreach (idle_keys[i]) begin
+      idle_keys[i] = new_key();
+      push_key(idle_keys[i], 1 + i % 3);
+    end
+    foreach (busy_keys[i]) begin
+      busy_keys[i] = new_key();
+    end
+    for (int round = 0; round < 400; round++) begin
+      push_key(busy_keys[round % 16], 4);
+    end
+    wait_input_idle();
+    tick(100);
+    foreach (idle_keys[i]) begin
+      int index;
+      longint delay;
+      index = find_group(idle_keys[i], first);
+      if (index < 0) begin
+        fail($sformatf("idle key %06h was not flushed while the input was busy", idle_keys[i]));
+        return;
+      end
+      delay = model.completed[index].first_beat_cycle - model.completed[index].last_accept_cycle;
+      if (model.completed[index].count != 1 + i % 3 || delay < (TIMEOUT - 1) * 16
+          || delay > (TIMEOUT + 1) * 16 + 40) begin
+        fail($sformatf("idle key %06h left with %0d records %0d cycles after its last record",
+                       idle_keys[i], model.completed[index].count, delay));
+      end
+    end
+
+    // a quad that tops up the bin the previous quad left, with four or three records
+    first = model.completed.size();
+    full_keys[0] = new_key();
+    full_keys[1] = new_key();
+    push_key(full_keys[0], 32);
+    push_key(full_keys[1], 29);
+    push_quad(4'b0111, full_keys[1], full_keys[1], full_keys[1], 24'h0);
+    wait_input_idle();
+    tick(40);
+    foreach (full_keys[i]) begin
+      int index;
+      index = find_group(full_keys[i], first);
+      if (index < 0 || model.completed[index].count != SLOTS
+          || model.completed[index].first_beat_cycle - model.completed[index].last_accept_cycle
+             > 20) begin
+        fail($sformatf("key %06h filled its bin but no full group followed", full_keys[i]));
+      end
+    end
+
+    // an age stops at 255 ticks, so a timeout set later flushes every bin at once
+    configure(0, 0, 127);
+    tick(300);
+    first = model.completed.size();
+    for (int bin = 0; bin < BINS; bin++) begin
+      saturated_keys.push_back(new_key());
+      push_key(saturated_keys[bin], 1);
+    end
+    wait_input_idle();
+    watchdog_paused = 1;
+    tick(280 * 16);
+    watchdog_paused = 0;
+    configure(200, 0, 127);
+    tick(300 + BINS);
+    foreach (saturated_keys[i]) begin
+      if (find_group(saturated_keys[i], first) < 0) begin
+        fail($sformatf("key %06h idle for 280 ticks was not flushed by a timeout of 200",
+                       saturated_keys[i]));
+      end
+    end
+    drain("age");
   endtask
 
   // Directed hazards at the directory, reached from the ports by construction.
@@ -1553,6 +1769,182 @@ module ska_tb;
     configure(0, 0, 127);
     hazard_hold_after_flush();
     drain("hold after a flush");
+
+    // a quad that needs one bin more than the free list holds
+    hazard_free_list();
+
+    // merges cut by a directory hold after an odd number of quads
+    program_base(34'h3_C3C4_5800);
+    latency_min = 10;
+    latency_max = 10;
+    for (int delay = 25; delay < 35; delay++) begin
+      hazard_cut_merge(delay);
+    end
+    latency_min = 4;
+    latency_max = 24;
+
+    // a bin filled by the quad behind a refused write, or from one lane of the previous quad
+    hazard_fill_behind_refused_write();
+    hazard_fill_after_one_lane();
+  endtask
+
+  // Two quads of four writes to one bank in consecutive cycles, so the second does not fit
+  // the bank's queue and waits in the write stage. The quad behind it fills up to four bins,
+  // which must not be read before its writes are queued. Bins fill in number order, and slot
+  // s of bins c, c + 16 and c + 32, slot s + 8 of bin c + 1, slot s - 1 of bins c + 2, c + 18
+  // and c + 34 and slot s + 7 of bin c + 3 all lie in one bank. Each trial moves s on by one,
+  // and every bin is filled from every lane.
+  task automatic hazard_fill_behind_refused_write();
+    for (int rotation = 0; rotation < 4; rotation++) begin
+      refused_write_trials(0, rotation);
+      refused_write_trials(4, rotation);
+    end
+  endtask
+
+  task automatic refused_write_trials(int first_bin, int rotation);
+    logic [23:0] keys[$];
+    int conflict[8];
+    int role[int];
+    int targets[$];
+    int slot;
+
+    // bins of the two conflicting quads, and the bins to fill
+    conflict = '{first_bin, first_bin + 16, first_bin + 32, first_bin + 1, first_bin + 2,
+                 first_bin + 18, first_bin + 34, first_bin + 3};
+    foreach (conflict[i]) begin
+      role[conflict[i]] = i < 3 ? 0 : i == 3 ? 8 : i < 7 ? -1 : 7;
+    end
+    for (int bin = 0; bin < BINS; bin++) begin
+      if (!role.exists(bin) && (first_bin == 0 || bin inside {0, 1, 2, 3, 16, 18, 32, 34})) begin
+        targets.push_back(bin);
+      end
+    end
+
+    configure(0, 0, 127);
+    slot = 2;
+    for (int bin = 0; bin < BINS; bin++) begin
+      keys.push_back(new_key());
+      if (role.exists(bin)) begin
+        push_key(keys[bin], slot + role[bin]);
+      end else begin
+        push_key(keys[bin], bin inside {targets} ? SLOTS - 1 : 1);
+      end
+    end
+    wait_input_idle();
+    tick(40);
+
+    for (int first = 0; first < targets.size(); ) begin
+      push_quad(4'b1111, keys[conflict[0]], keys[conflict[1]], keys[conflict[2]],
+                keys[conflict[3]]);
+      push_quad(4'b1111, keys[conflict[4]], keys[conflict[5]], keys[conflict[6]],
+                keys[conflict[7]]);
+      // the pattern breaks where slot s - 1 lies in the other half, so that step only moves s on
+      if (slot % 8 != 0) begin
+        logic [3:0] mask;
+        logic [23:0] lane_key[4];
+        for (int lane = 0; lane < 4; lane++) begin
+          int index;
+          index = first + (lane + rotation) % 4;
+          mask[lane] = index < targets.size();
+          lane_key[lane] = mask[lane] ? keys[targets[index]] : 24'h0;
+        end
+        push_quad(mask, lane_key[0], lane_key[1], lane_key[2], lane_key[3]);
+        first += 4;
+      end
+      wait_input_idle();
+      tick(100);
+      slot++;
+    end
+    drain($sformatf("bins filled behind a refused write, lanes rotated by %0d", rotation));
+  endtask
+
+  // A bin filled by three or four records of a key that the previous quad held in one lane
+  // only, then the key again in the next quad, which must take a new bin. Every lane of the
+  // previous quad and every lane left out of a fill of three is tried.
+  task automatic hazard_fill_after_one_lane();
+    configure(0, 0, 127);
+    for (int other = 0; other < 4; other++) begin
+      for (int skip = 0; skip < 5; skip++) begin
+        logic [23:0] key;
+        logic [3:0] mask;
+        mask = skip < 4 ? 4'b1111 & ~4'(1 << skip) : 4'b1111;
+        key = new_key();
+        push_key(key, SLOTS - 1 - $countones(mask));
+        push_quad(4'(1 << other), key, key, key, key);
+        push_quad(mask, key, key, key, key);
+        push_quad(4'b0001, key, 24'h0, 24'h0, 24'h0);
+        push_idle(4);
+      end
+    end
+    wait_input_idle();
+    tick(100);
+    drain("bin filled after one lane of the previous quad");
+  endtask
+
+  // The free list has eight entries, so every count of free bins from 0 to 7 is tried, with
+  // a second quad of new keys behind the first once four or more are free.
+  task automatic hazard_free_list();
+    for (int free_bins = 0; free_bins < 8; free_bins++) begin
+      logic [23:0] keys[8];
+      configure(0, 0, 127);
+      for (int bin = 0; bin < BINS - free_bins; bin++) begin
+        push_key(new_key(), 4);
+      end
+      wait_input_idle();
+      tick(40);
+      foreach (keys[i]) begin
+        keys[i] = new_key();
+      end
+      if (free_bins < 4) begin
+        push_quad(4'((1 << (free_bins + 1)) - 1), keys[0], keys[1], keys[2], keys[3]);
+      end else begin
+        push_quad(4'b1111, keys[0], keys[1], keys[2], keys[3]);
+        push_quad(4'((1 << (free_bins - 3)) - 1), keys[4], keys[5], keys[6], keys[7]);
+      end
+      wait_input_idle();
+      tick(200);
+      drain($sformatf("free list with %0d bins free", free_bins));
+    end
+  endtask
+
+  // A chunk of key K is fetched while K holds a small bin and one bin is free, so the chunk
+  // is merged. A quad of four new keys then makes D2 hold for lack of bins in the middle of
+  // the merge, and the rest of the chunk leaves as a partial group. The delay of that quad
+  // sets how many merge quads went in first.
+  task automatic hazard_cut_merge(int delay);
+    logic [23:0] key;
+    logic [23:0] last_key;
+    int spilled;
+
+    configure(0, 0, 127);
+    key = new_key();
+    push_key(key, 20);
+    for (int bin = 1; bin < BINS; bin++) begin
+      last_key = new_key();
+      push_key(last_key, 28);
+    end
+    wait_input_idle();
+    tick(40);
+
+    spilled = spilled_keys.size();
+    push_key(new_key(), 30);
+    wait_input_idle();
+    tick(60);
+    if (spilled_keys.size() != spilled + 1 || spilled_keys[spilled] != key) begin
+      fail("the least-full bin was not the one spilled");
+    end
+    push_key(key, 4);
+    wait_input_idle();
+    tick(60);
+
+    // the full group of the last key frees one bin, which starts the fetch
+    configure(0, 0, 1);
+    push_key(last_key, 4);
+    repeat (delay) push_quad(4'b0000, 24'h0, 24'h0, 24'h0, 24'h0);
+    push_quad(4'b1111, new_key(), new_key(), new_key(), new_key());
+    wait_input_idle();
+    tick(200);
+    drain($sformatf("merge cut by a quad %0d cycles after the trigger", delay));
   endtask
 
   // All bins: eight keys of one record, the rest of two, so the victims are known.
@@ -1789,6 +2181,54 @@ module ska_tb;
     end
     l2.strict = 0;
     drain("resets");
+
+    // APB resets that cut a read at every phase of pclk, in steps of 2.5 ns
+    for (int step = 0; step < 24; step++) begin
+      @(negedge pclk);
+      fork
+        u_apb.access_across_reset(REG_STATUS);
+        begin
+          #(1.0 + 2.5 * step);
+          presetn = 1'b0;
+          #(RESET_NS);
+          presetn = 1'b1;
+        end
+      join
+      shadow_reset();
+      spill_base_programmed = 0;
+      repeat (8) @(negedge pclk);
+    end
+    settle(0);
+    reg_check_all();
+
+    // configuration-valid stays clear through core resets while the base is not programmed
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      fork
+        poll_status_invalid(40);
+        begin
+          #(50.0 + 3.7 * pulse);
+          core_window();
+          rst_n = 1'b0;
+          #(RESET_NS);
+          rst_n = 1'b1;
+          wait_in_ready(2000, "core reset with STATUS polled");
+        end
+      join
+    end
+    reg_check_all();
+  endtask
+
+  task automatic poll_status_invalid(int reads);
+    int free;
+    int descriptors;
+    bit in_flight;
+    bit valid;
+    for (int i = 0; i < reads; i++) begin
+      read_status(free, descriptors, in_flight, valid);
+      if (valid) begin
+        fail("STATUS shows configuration-valid with the spill base not programmed");
+      end
+    end
   endtask
 
   // Resets swept over a configuration transfer between the clocks.
