@@ -6,7 +6,9 @@ Each run is ``make -f flow/flow.mk place`` on the full design, from synthesis to
 parasitic estimate and ideal clocks, with the SDC's 5% derates (10% on the SRAMs) and its uncertainty. Hold is
 read at SS only, because no stage loads the FF libraries yet. No run has been routed, so there is no DRC count,
 and overflow is the global placer's share of overflowed tiles, or the total overflow of a trial global route
-(``make -f flow/flow.mk place-congestion``, three extra rounds) where one was run.
+(``make -f flow/flow.mk place-congestion``, three extra rounds) where one was run. From place-6 on, the trial route
+is run twice: with no extra rounds, which compares placements, and with 30 rounds, which is the overflow that the
+routing stage would meet.
 
 The RTL of a run is named by its commit, or by the first 12 digits of ``cat rtl/*.sv | sha256sum`` (sorted by
 name) where the working tree was ahead of the last commit.
@@ -68,6 +70,42 @@ name) where the working tree was ahead of the last commit.
      - 0.76% of tiles (placer), trial route stopped (GRT-0228)
      - not routed
      - 27069 (54%)
+   * - place-6
+     - tree after ``1f59105`` (RTL of ``793c31b``)
+     - placed
+     - -25.9
+     - -0.24
+     - +13.8
+     - 70,540 (trial route, no extra rounds)
+     - not routed
+     - 26,662 (54%)
+   * - place-7
+     - RTL of place-6
+     - placed
+     - -26.5
+     - -0.81
+     - +16.6
+     - 26,208 (no extra rounds); 0 after 30 rounds
+     - not routed
+     - 26,666 (54%)
+   * - place-8
+     - tree ``793c31b``
+     - placed
+     - -112.5
+     - -21.68
+     - +15.3
+     - 49,463 (no extra rounds)
+     - not routed
+     - 26,817 (55%)
+   * - place-9
+     - ``6f985d8``
+     - placed
+     - -3.6
+     - -0.005
+     - +16.0
+     - 0 after 29 rounds (trial route)
+     - not routed
+     - 27,030 (55%)
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
 
@@ -79,6 +117,12 @@ Records
 * ``place-3.rst``: the first placement of a committed RTL, its worst paths, congestion, the floorplan check and
   the flow's own checks.
 * ``place-4.rst``: tie cells spread over the die, with place-5 as the run after the fix.
+* ``place-6.rst``: the write skid register, LVT first and ABC's buffers removed; setup from -396.6 to -25.9 ps.
+* ``place-7.rst``: banks of one lane in one channel, and the ``l2r_`` pins under the refill channel; the trial
+  route overflow fell to zero after its rounds.
+* ``place-8.rst``: the refill pair moved east, which made both timing and congestion worse and was reverted.
+* ``place-9.rst``: the fit check of both write sources in parallel, placed at -3.6 ps; the clock tree stage starts
+  from it.
 
-``place-5.png`` shows the placed layout of place-5: SRAMs in dark blue, scan flops in green, other cells in grey,
+``place-9.png`` shows the placed layout of place-9: SRAMs in dark blue, scan flops in green, other cells in grey,
 the M6 and M7 feedthrough groups in orange and the M9 supply straps in red.
