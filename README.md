@@ -67,7 +67,7 @@ mutants and coverage checks, the four-state reset simulation, the flow from
 synthesis through detailed placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the
-floorplan check with its planted failing case. It took 38 minutes on eight threads at commit 81e4d74; the coverage check and the reset simulation add about three.
+floorplan check with its planted failing case. A clean-checkout run of `.ci/run` at commit c72cb2e passed in 29 minutes on eight threads.
 
 ## Layout of the repository
 
