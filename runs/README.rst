@@ -106,6 +106,15 @@ name) where the working tree was ahead of the last commit.
      - 0 after 29 rounds (trial route)
      - not routed
      - 27,030 (55%)
+   * - route-1
+     - ``6f985d8``
+     - clock tree and global route (trial)
+     - -36.8
+     - -0.11
+     - +22.2 SS, +4.0 FF
+     - 0 (global route)
+     - not routed
+     - 29,949 (61%)
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
 
@@ -123,6 +132,8 @@ Records
 * ``place-8.rst``: the refill pair moved east, which made both timing and congestion worse and was reverted.
 * ``place-9.rst``: the fit check of both write sources in parallel, placed at -3.6 ps; the clock tree stage starts
   from it.
+* ``route-1.rst``: a first clock tree and global route of place-9. No overflow, setup -36.8 ps at SS on clock gate
+  enables, hold met at SS and FF; the tree's insertion is over its limit.
 
 ``place-9.png`` shows the placed layout of place-9: SRAMs in dark blue, scan flops in green, other cells in grey,
 the M6 and M7 feedthrough groups in orange and the M9 supply straps in red.

@@ -1,0 +1,21 @@
+# ska detailed route
+
+source [file join [file dirname [info script]] common.tcl]
+
+set clock_tree_built 1
+open_stage $build_dir/5_1_global_route.odb
+if {![grt::have_routes]} {
+    error "5_1_global_route.odb holds no global route"
+}
+file mkdir $build_dir/reports
+
+# The router's thread count sets its memory, about 1 GB a thread at this size, so it stays at the flow's count.
+set_thread_count $thread_count
+detailed_route -bottom_routing_layer M2 -top_routing_layer [lindex $signal_layers 1] \
+    -output_drc $build_dir/reports/detail_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "detail route: $violations violations"
+
+check_antennas -report_file $build_dir/reports/detail_route_antennas.rpt
+report_design_area
+save_stage $build_dir/5_2_detail_route.odb

@@ -1,0 +1,116 @@
+# ska global route, antenna check and timing repair on global-route parasitics
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+
+# The SDC's port budgets count from the mean clock arrival once the tree is built.
+set clock_tree_built 1
+open_corner_stage $build_dir/4_cts.odb {ss ff}
+set_padding
+file mkdir $build_dir/reports
+
+# Run global_route and return the total overflow from the last summary table that it prints.
+proc route_overflow {args} {
+    utl::teeStringBegin
+    set failed [catch {global_route {*}$args -allow_congestion -verbose} message]
+    set text [utl::teeStringEnd]
+    if {$failed} {
+        error $message
+    }
+    set overflow ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> total]} {
+            set overflow $total
+        }
+    }
+    if {$overflow eq ""} {
+        error "global_route printed no overflow summary"
+    }
+    return $overflow
+}
+
+# Legalise what a repair moved or added, route again only the nets that changed, and stop on new overflow.
+proc reroute_changes {step} {
+    global_route -start_incremental
+    detailed_placement
+    set overflow [route_overflow -end_incremental \
+        -congestion_report_file $::build_dir/reports/global_route_congestion_$step.rpt]
+    puts "global route after $step: total overflow $overflow"
+    if {$overflow > 0} {
+        error "global route overflows by $overflow after $step"
+    }
+}
+
+# layers
+# The SRAMs block M1 to M4, so over them M6 is the only layer that runs east-west, and most of the overflow sits
+# there. M6 and M7 already give a quarter of their tracks to the feedthrough groups, and M5 and M7 carry little.
+# So we keep the platform's reserve of 0.25 only on M2, where the pins are reached, and lower it going up.
+set top_layer [lindex $signal_layers 1]
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5 0.1
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0
+
+# clock trunks on M6 and M7
+# HOOK for the clock tree stage: clock_layers.tcl holds the trunk nets (root to last-level buffers) to M6 and M7.
+# Without it the trunks may take any clock layer, which breaks the rule on trunk layers.
+if {[file exists $flow_dir/clock_layers.tcl]} {
+    source $flow_dir/clock_layers.tcl
+} else {
+    puts "clock trunks: flow/clock_layers.tcl is missing, so the trunks are not held to M6 and M7"
+}
+
+# route
+set overflow [route_overflow -congestion_report_file $build_dir/reports/global_route_congestion.rpt]
+puts "global route: total overflow $overflow"
+if {$overflow > 0} {
+    error "global route overflows by $overflow, see $build_dir/reports/global_route_congestion.rpt"
+}
+
+# electrical repair
+estimate_parasitics -global_routing
+repair_design
+reroute_changes repair_design
+
+# timing repair
+# Both scenes are loaded, so setup is repaired at SS and hold at SS and FF together. A move costs seconds with
+# global-route parasitics at this size, so this is a touch-up after the tree stage's repair. Setup works on the
+# worst paths only, and hold stops at 1% of the cells in buffers, with the violations left counted below.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 0 -skip_last_gasp
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
+    if {![string match *RSZ-0060* $message]} {
+        error $message
+    }
+    puts "hold repair: stopped at its limit of 1% of the cells in buffers"
+}
+reroute_changes repair_timing
+
+# antennas
+# The kit's technology LEF has no antenna rules and its library no diode cell (GRT-0246), so both steps find
+# nothing today. They stay, so that rules added to the LEF get repaired and checked here.
+repair_antennas -iterations 3
+set antenna_nets [check_antennas -report_file $build_dir/reports/global_route_antennas.rpt]
+if {$antenna_nets > 0} {
+    error "$antenna_nets nets break antenna rules after repair"
+}
+
+global_connect
+check_placement -verbose
+check_constrained
+
+# reports
+estimate_parasitics -global_routing
+set report $build_dir/reports/global_route_timing.rpt
+report_checks -scenes ss -path_delay max -fields {slew cap fanout} -digits 1 > $report
+report_checks -scenes ss -path_delay min -digits 1 >> $report
+report_checks -scenes ff -path_delay min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew -digits 1 >> $report
+report_scene_slacks "global route"
+puts "setup violations: [sta::endpoint_violation_count max], hold violations: [sta::endpoint_violation_count min]"
+report_design_area
+save_stage $build_dir/5_1_global_route.odb

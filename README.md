@@ -25,13 +25,13 @@ which stops at detailed placement with ideal clocks.
 | group latency, cycles | at most 8 | 7 | met (bench) |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20, main bench alone | met |
 | cells | about 50,000 | 112,859 after synthesis (BINS = 48) | estimate corrected, see `runs/synth-bins.rst` |
-| setup at SS with OCV, 1.176 ns | slack at least 0 | -3.6 ps placed (ideal clocks) | open (no clock tree yet) |
-| hold at SS and FF | slack at least 0 | +16.0 ps at SS placed; FF not run | open |
+| setup at SS with OCV, 1.176 ns | slack at least 0 | -3.6 ps placed (ideal clocks); -36.8 ps at global route (trial run route-1) | open |
+| hold at SS and FF | slack at least 0 | +22.2 ps at SS, +4.0 ps at FF at global route (route-1) | met at global route; not routed |
 | utilisation at floorplan, scan flops counted | 52% | 52.4% | met |
 | aspect ratio | 1.6 | 1.600 (core 279.936 x 174.960 um) | met |
 | global route overflow | none | 0 after 29 rounds of a trial global route of place-9 (34 minutes) | met at placement |
 | scan chains of about 600 flops | about 600 | 31 clk chains of 603 or 604, APB chain of 153 | met at placement |
-| clock insertion / skew | 350 ps / 80 ps | no tree yet | open |
+| clock insertion / skew | 350 ps / 80 ps | 392.4 ps max, 74.5 ps skew (route-1 tree, placement parasitics) | open (insertion over) |
 | SLVT share | at most 32% | 0% (`make vt-share` on place-9) | met at placement |
 | static IR drop | at most 2% | not run | open |
 | manufacturability rules | zero violations | 0 on the placed database (`make check-rules`); no routed database | open |
@@ -53,9 +53,13 @@ commit:
   early sign-off run; the project's own scripts: the manufacturability rule
   check, the SLVT share, the four-state reset simulation and the scan shift
   simulation, each seen to fail on a planted case.
-- Open: the clock tree, routing, GDS, the hand-off views and a full
-  sign-off run; the rule check has not yet read a routed database; the RTL
-  is not frozen.
+- Open: a first clock tree and global route (run route-1, a trial of
+  first versions of `flow/cts.tcl` and `flow/global_route.tcl`) route
+  without overflow, meet hold at SS and FF and miss setup by 36.8 ps on
+  clock gate enables, but the tree's insertion is over its limit. Detailed
+  routing, GDS, the hand-off views and a full sign-off run have not been
+  done; the rule check has not yet read a routed database; the RTL is not
+  frozen.
 - The size is about 113,000 cells after synthesis rather than the estimated
   50,000; `runs/synth-bins.rst` and the specification's floorplan section say
   where the cells go.
@@ -101,5 +105,7 @@ Debian packages that the project's own scripts need.
 | `make reset-x` | four-state simulation of the RTL after both resets, and its planted failure |
 | `make scan-shift` | scan shift simulation of the placed netlist (`SCAN_DATABASE`), and its planted breaks |
 | `make check-rules vt-share` | manufacturability rules and SLVT share of a database (`CHECK_ODB`), with `-fails` targets for the planted cases |
+| `make -f flow/flow.mk -f flow/cts.mk cts clock-report` | clock tree stage and its insertion and skew report (first version, run once as route-1) |
+| `make -f flow/route.mk global_route detail_route final gds views` | routing, finishing, GDS and views (first versions; only global routing has run on the full design) |
 
 `build/` is scratch; every result can be rebuilt from the committed files.
