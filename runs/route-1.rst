@@ -62,6 +62,18 @@ down to the limit, for instance with gates nearer their loads and clusters that 
 Not done
 --------
 
-Detailed routing was started on this database with a scratch copy of ``flow/detail_route.tcl`` whose layer
-options the router rejected (``DRT-0509``) in the committed form. Fill, GDS, the views and a sign-off run on a
-routed design have not been run.
+The committed ``flow/detail_route.tcl`` stops at once, because this OpenROAD rejects its layer options
+(``DRT-0509 -bottom_routing_layer is deprecated``). A scratch copy that sets the layers with
+``set_routing_layers`` instead ran on this database at eight threads, and was stopped by the end of the session
+during its third pass:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 104849.
+   [INFO DRT-0267] cpu time = 03:01:15, elapsed time = 00:23:38, memory = 22727.13 (MB), peak = 23456.60 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 41337.
+
+At about 20 minutes a pass and 23 GB, a full detailed route of this size needs a session of its own. Fill, GDS,
+the views and a sign-off run on a routed design have not been run.
