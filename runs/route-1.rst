@@ -77,3 +77,36 @@ during its third pass:
 
 At about 20 minutes a pass and 23 GB, a full detailed route of this size needs a session of its own. Fill, GDS,
 the views and a sign-off run on a routed design have not been run.
+
+The committed tree stage
+------------------------
+
+The committed ``flow/cts.tcl`` ran once more on place-9's database through ``make -f flow/flow.mk -f
+flow/cts.mk cts`` at four threads (36 minutes, in a scratch build folder). It splits the 159 clock gates into 734
+copies near their registers and balances with 2,023 delay buffers. Its own report, with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - clk insertion min / mean / max (ps)
+     - 342.0 / 362.9 / 384.0
+     - 215.0 / 226.0 / 237.4
+   * - clk skew (ps)
+     - 42.0
+     - 22.3
+   * - setup WNS / TNS
+     - -92.1 ps / -2.8 ns
+     - +238.5 ps
+   * - hold WNS / TNS
+     - -11.3 ps / -0.07 ns
+     - -20.0 ps / -4.3 ns
+
+``make clock-report`` fails ``clk/insertion`` at SS in both modes, as it must. The tap outputs are already about
+205 ps from the pin, because M6 and M7 are about 12 ohm/um at SS, so the H-tree needs fewer levels or wider wires
+before the insertion can meet 350 ps. Holding the trunks to M6 and M7 is not solved either: with the clock layer
+range alone, a clock-only trial left 906 trunk violations in the rule check, and routing the trunk nets first,
+restricted to M6 and M7, still left 232 (mostly pin stubs just over the 1.2 um bound). The equivalence and
+structure checks have not been run on the netlist with the gate copies.
