@@ -5,6 +5,7 @@
 # which stops on an assertion for a scene defined after it.
 proc open_corner_stage {odb corners} {
     read_slow_libraries
+    read_slvt_libraries
     if {"ff" in $corners} {
         foreach lib [get_libs *] {
             set file [get_property $lib filename]
@@ -14,6 +15,9 @@ proc open_corner_stage {odb corners} {
         }
     }
     read_db $odb
+    if {[[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] eq "NULL"} {
+        read_lef -library $::platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    }
     foreach corner $corners {
         set names {}
         foreach lib [get_libs *] {
@@ -28,6 +32,18 @@ proc open_corner_stage {odb corners} {
     set_dont_use $::env(DONT_USE_CELLS)
     read_constraints
     set_layer_parasitics
+}
+
+# SLVT cells from the tree stage on
+# The clock tree is built of SLVT cells, since at SS the LVT tree took 342 to 384 ps to the registers against the
+# limit of 350 (committed tree stage on place-9, runs/route-1). Timing repair may use SLVT cells too; the share of
+# all cells stays under the specification's 32%, which make vt-share checks on the routed design. The databases
+# before the tree stage hold no SLVT library, so the first stage that needs one adds its LEF.
+proc read_slvt_libraries {} {
+    set lib_dir $::platform_dir/lib/NLDM
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_SLVT_SS_nldm_2*.lib*] 0]
+    }
 }
 
 # Worst slack and total negative slack for each scene, setup and hold, in ps

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/clock.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/scan_order.tcl
 
 # elapsed time of each step, for the run records
 set step_start [clock seconds]
@@ -144,7 +145,7 @@ proc place_buffer {inst x y} {
 proc add_buffer {name master_name input_net x y} {
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $::block $master $name]
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm Y] connect $net
@@ -173,7 +174,7 @@ proc centroid {iterms} {
 # four quadrants, and from each of those a smaller H reaches the centres of its four cells, 16 taps on a 4 by 4
 # grid. Each branch point has two buffers side by side, one for the west half of its H and one for the east
 # half, since one buffer driving the whole H was slow on these thin layers. Both halves have the same length.
-set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_buffer BUFx24_ASAP7_75t_SL
 set tap_columns 4
 set tap_rows 4
 
@@ -249,10 +250,10 @@ proc bisect {loads limit {span 0}} {
 }
 
 # A gate's delay follows its input edge, and the RVT gate is slow to pass a slow edge on, so every gate on the
-# tree takes the LVT cell of the same size.
+# tree takes the SLVT cell of the same size, like the rest of the tree.
 proc lvt_master {inst} {
     set name [[$inst getMaster] getName]
-    set fast [[ord::get_db] findMaster [regsub {_R$} $name _L]]
+    set fast [[ord::get_db] findMaster [regsub {_(R|L)$} $name _SL]]
     if {$fast eq "NULL"} {
         return [$inst getMaster]
     }
@@ -365,7 +366,7 @@ puts "clk sinks: [llength [dict get $clk_loads register]] ungated registers unde
 # So the gates of such a tap are split by position into groups of tap_group_size, each behind a buffer of its own.
 # The buffer of the ungated registers stays on the tap.
 set tap_group_size 12
-set tap_group_buffer BUFx12f_ASAP7_75t_L
+set tap_group_buffer BUFx12f_ASAP7_75t_SL
 set tap_groups 0
 dict for {cell tap} $taps {
     set net [output_net $tap]
@@ -413,8 +414,8 @@ foreach net $roots {
 }
 puts "tree builder: [llength $roots] nets"
 set_clock_wire_rc
-clock_tree_synthesis -clk_nets [join $root_names " "] -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_buffer BUFx16f_ASAP7_75t_L \
+clock_tree_synthesis -clk_nets [join $root_names " "] -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+    -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_buffer BUFx16f_ASAP7_75t_SL \
     -apply_ndr none -no_insertion_delay
 step_done "tree builder"
 
@@ -487,7 +488,7 @@ step_done "legalise the tree"
 set balance_step 25.0
 set balance_corner ss
 set delay_buffer BUFx4_ASAP7_75t_L
-set group_buffer BUFx8_ASAP7_75t_L
+set group_buffer BUFx8_ASAP7_75t_SL
 
 # Buffers and gates below a net. The tree builder's dummy loads have no output and do not count.
 proc tree_children {net} {
@@ -629,6 +630,10 @@ foreach inst [clock_tree_cells] {
 }
 global_connect
 step_done "legalise"
+
+# scan chains in tree order (flow/scan_order.tcl)
+scan_order_chains clk pclk $scan_chains $scan_apb_chain
+step_done "scan order"
 
 # timing repair
 # Port budgets follow the mean arrival at the registers once the tree is built, so the SDC is read again.

@@ -11,8 +11,9 @@ file mkdir $build_dir/reports
 
 # The router's thread count sets its memory, about 1 GB a thread at this size, so it stays at the flow's count.
 set_thread_count $thread_count
-detailed_route -bottom_routing_layer M2 -top_routing_layer [lindex $signal_layers 1] \
-    -output_drc $build_dir/reports/detail_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# This OpenROAD takes the layer range from set_routing_layers (its own layer options stop with DRT-0509).
+set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M2-[lindex $signal_layers 1]
+detailed_route -output_drc $build_dir/reports/detail_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "detail route: $violations violations"
 

@@ -1,7 +1,10 @@
-# ska flow after the clock tree: make -f flow/route.mk final, from the project root
+# ska flow after placement: make -f flow/route.mk gds views, from the project root
 
 ifndef stage
 include flow/flow.mk
+endif
+ifndef CLOCK_MODES
+include flow/cts.mk
 endif
 
 export SKA_THREADS := $(NUM_CORES)
@@ -10,21 +13,14 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ROUTE_FILES := $(STAGE_FILES) flow/corners.tcl
 MACROS := fakeram7_128x64 fakeram_256x64 fakeram7_64x256
 KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: cts-stub global_route detail_route final gds views
+.PHONY: global_route detail_route final gds views
 
-# Stand-in tree from a scratch script in the build folder, for work on the later stages before the tree stage
-# exists. It writes the same 4_cts.odb, so whichever ran last feeds global_route.
-CTS_STUB ?= $(FLOW_BUILD)/cts_stub.tcl
-cts-stub:
-	@test -f $(CTS_STUB) || { echo "cts-stub: no script $(CTS_STUB)"; exit 1; }
-	$(call stage,$(FLOW_BUILD)/4_cts.odb,$(CTS_STUB) $(STAGE_FILES),\
-		$(OPENROAD) $(CTS_STUB))
-
-global_route:
-	@test -f $(FLOW_BUILD)/4_cts.odb.sha256 || { echo "global_route: no $(FLOW_BUILD)/4_cts.odb, build the tree first"; exit 1; }
+global_route: cts
 	$(call stage,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_BUILD)/4_cts.odb.sha256 flow/global_route.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
 		$(OPENROAD) flow/global_route.tcl)
 

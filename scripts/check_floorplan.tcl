@@ -335,6 +335,7 @@ check feedthrough {
 }
 
 check routing_layers {
+    set decoder [odb::dbWireDecoder]
     set top [[$tech findLayer [dict get $targets top_signal_layer]] getRoutingLevel]
     set high {}
     foreach bterm [$block getBTerms] {
@@ -359,10 +360,20 @@ check routing_layers {
         if {$wire eq "NULL"} {
             continue
         }
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top} {
-                lappend high "[$net getName] on [[$shape getTechLayer] getName]"
+        # Every path of a wire starts on a layer, and vias change it; the decoder gives the layer at each step.
+        $decoder begin $wire
+        while {1} {
+            set op [$decoder next]
+            if {$op == $::odb::dbWireDecoder_END_DECODE} {
                 break
+            }
+            if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                    $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_POINT]} {
+                set layer [$decoder getLayer]
+                if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top} {
+                    lappend high "[$net getName] on [$layer getName]"
+                    break
+                }
             }
         }
     }

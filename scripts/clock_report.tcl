@@ -54,7 +54,7 @@ proc finish {} {
 # one corner, cells and macros
 if {[catch {
     set lib_dir $platform_dir/lib/NLDM
-    foreach vt {RVT LVT} {
+    foreach vt {RVT LVT SLVT} {
         foreach group {AO INVBUF OA SEQ SIMPLE} {
             set slow [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
             read_liberty [string map [list _SS_ _${corner}_] $slow]
