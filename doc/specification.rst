@@ -539,9 +539,12 @@ cut.
 
 In mode ``func`` ``scan_en`` is low. In mode ``shift`` both clocks run at
 10 ns and ``scan_en`` is high. Every flop becomes a scan flop after synthesis
-and is stitched by placement into chains of one clock each, about 600 flops
-long, with the APB flops on chain 31 of their own. No chain ends on the first
-stage of a synchroniser. Clock gates are ICGx1 cells behind
+and is stitched into chains of one clock each, about 600 flops long, with the
+APB flops on chain 31 of their own. The placement stage stitches them by
+position; once the clock tree is built they are stitched again in the order of
+a walk down the tree, so that neighbours on a chain share a leaf buffer and the
+shift paths need few hold buffers. No chain ends on the first stage of a
+synchroniser. Clock gates are ICGx1 cells behind
 ``ska_clock_gate``, with their test enable on ``scan_en``, in front of every
 wide register group that loads only on an enable: directory keys, bank write
 queues, the output FIFOs, the spill line buffer, the refill chunk records and
@@ -556,7 +559,10 @@ the core. The tree builder makes the leaf clusters under the taps. The SRAM
 clock pins join the register tree rather than a tree of their own, so that a
 macro is clocked with the flops around it. Port registers on every edge are
 balanced to the mean insertion delay. We aim at 300 ps of insertion and 60 ps
-of skew, against limits of 350 ps and 80 ps. ``pclk`` has a small tree of its
+of skew, against limits of 350 ps and 80 ps. The tree's buffers and clock gates
+are SLVT cells: at the slow corner an LVT tree took up to 384 ps to the
+registers. Each clock gate is split into copies near its registers, one or more
+for each tap's area. ``pclk`` has a small tree of its
 own in the north-west corner.
 
 Timing budgets
@@ -683,4 +689,5 @@ Manufacturability rules
 
 The flow applies these rules from the first placement. SLVT cells are at most
 32 % of all cells, so synthesis starts from RVT and LVT and SLVT is allowed
-only where timing needs it.
+only where timing needs it: in the clock tree and in timing repair from the
+tree stage on.

@@ -13,7 +13,11 @@ file mkdir $build_dir/reports
 set_thread_count $thread_count
 # This OpenROAD takes the layer range from set_routing_layers (its own layer options stop with DRT-0509).
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M2-[lindex $signal_layers 1]
-detailed_route -output_drc $build_dir/reports/detail_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# The router stops at its fifteenth pass (0 to 14) at the latest. On this design a pass took 20 to 24 minutes
+# while tens of thousands of violations were left (route-1's trial), so an open-ended route could outlast a working
+# session. What is left is counted below, and sign-off's routing and DRC checks report it.
+set last_pass 14
+detailed_route -droute_end_iter $last_pass -output_drc $build_dir/reports/detail_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "detail route: $violations violations"
 

@@ -40,7 +40,7 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after placement; the RTL ties scan_out low"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # APB register bits that no register has: the interface's register table says that bits not listed read 0 and
 # ignore writes. Bits 10:8 are in no writable register, and bits 10:9 in no readable one (the ID 0x534B4101 has bit 8).
