@@ -38,11 +38,13 @@ check-early: place
 # then the own checks on it (rules, SLVT share, scan shift, four-state reset, clock report) with their planted
 # failing cases. Every step runs; the target fails unless the command says SIGNOFF PASS and every own check passes.
 SIGNOFF_OUT ?= build/signoff
+# extra options for the command, such as --record to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := check-rules check-rules-fails vt-share vt-share-fails scan-shift reset-x clock-report
 signoff:
 	@$(MAKE) --no-print-directory gds views
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.out; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.out; \
 	tail -n 1 build/signoff.out | grep -q '^SIGNOFF PASS' || { echo "signoff: the command did not pass"; status=1; }; \
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check SCAN_DATABASE=build/flow/final.odb || { echo "signoff: $$check failed"; status=1; }; \

@@ -18,7 +18,7 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: global_route detail_route final gds views
+.PHONY: global_route detail_route final gds views route-image
 
 global_route: cts
 	$(call stage,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_BUILD)/4_cts.odb.sha256 flow/global_route.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
@@ -50,3 +50,7 @@ views: final
 		SKA_CORNER=ss $(OPENROAD) flow/views.tcl)
 	$(call stage,$(FLOW_BUILD)/views/ska_ff.lib,$(FLOW_BUILD)/final.odb.sha256 flow/views.tcl $(ROUTE_FILES),\
 		SKA_CORNER=ff $(OPENROAD) flow/views.tcl)
+
+# Picture of the routed layout (M2 to M7) from the GDS, for the run records
+route-image: gds
+	klayout -zz -r flow/routed_image.py -rd gds=$(FLOW_BUILD)/final.gds -rd image=$(FLOW_BUILD)/final.png
