@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each run is ``make -f flow/flow.mk place`` on the full design, from synthesis to the placed database
-``build/flow/3_place.odb``. Timing is read at SS (0.63 V, 100 C, RVT and LVT cells) with the placement
-parasitic estimate and ideal clocks, with the SDC's 5% derates (10% on the SRAMs) and its uncertainty. Hold is
-read at SS only, because no stage loads the FF libraries yet. No run has been routed, so there is no DRC count,
-and overflow is the global placer's share of overflowed tiles, or the total overflow of a trial global route
+The place runs are ``make -f flow/flow.mk place`` on the full design, from synthesis to the placed database
+``build/flow/3_place.odb``. Their timing is read at SS (0.63 V, 100 C, RVT and LVT cells) with the placement
+parasitic estimate and ideal clocks, with the SDC's 5% derates (10% on the SRAMs) and its uncertainty, and hold at
+SS only. route-1 is a trial of the tree and global route (global-route parasitics). route-2 is routed; its timing
+columns are the sign-off run's (extracted parasitics, propagated clocks, SS setup, SS and FF hold), and its DRC
+column is what the detailed router left. For the place runs, overflow is the global placer's share of overflowed tiles, or the total overflow of a trial global route
 (``make -f flow/flow.mk place-congestion``, three extra rounds) where one was run. From place-6 on, the trial route
 is run twice: with no extra rounds, which compares placements, and with 30 rounds, which is the overflow that the
 routing stage would meet.
@@ -115,6 +116,15 @@ name) where the working tree was ahead of the last commit.
      - 0 (global route)
      - not routed
      - 29,949 (61%)
+   * - route-2
+     - ``049e831`` (RTL of ``6f985d8``)
+     - routed, GDS, signed off with misses
+     - -167.2
+     - -21.92
+     - -12.2 SS, -23.5 FF
+     - 0 (global route)
+     - 1,214 router violations left
+     - 29,205 (60%)
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
 
@@ -134,6 +144,10 @@ Records
   from it.
 * ``route-1.rst``: a first clock tree and global route of place-9. No overflow, setup -36.8 ps at SS on clock gate
   enables, hold met at SS and FF; the tree's insertion is over its limit.
+* ``route-2.rst``: the first routed design, from the committed flow: an SLVT tree within its limits, scan chains
+  stitched in tree order (hold buffers from 16,190 to 4,345), 1,214 router violations left at the ``l2r_`` port
+  row, and the first full sign-off run.
 
-``place-9.png`` shows the placed layout of place-9: SRAMs in dark blue, scan flops in green, other cells in grey,
+``route-2.png`` shows the routed layout of route-2, M2 to M7 (M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7
+cyan); the white bands are the feedthrough groups. ``place-9.png`` shows the placed layout of place-9: SRAMs in dark blue, scan flops in green, other cells in grey,
 the M6 and M7 feedthrough groups in orange and the M9 supply straps in red.
