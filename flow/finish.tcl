@@ -54,11 +54,8 @@ report_checks -scenes ss -path_delay min -digits 1 >> $report
 report_checks -scenes ff -path_delay min -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_clock_skew -digits 1 >> $report
-foreach scene {ss ff} {
-    foreach side {max min} {
-        puts [format "final %s %s: worst slack %.1f ps, tns %.1f ps" $scene \
-            [dict get {max setup min hold} $side] [sta::worst_slack_cmd $side] [sta::total_negative_slack_cmd $side]]
-    }
-}
+# slack of each scene in ps (route-2's report printed seconds as ps, so every line read 0.0)
+report_scene_slacks "final"
+puts "setup violations: [sta::endpoint_violation_count max], hold violations: [sta::endpoint_violation_count min]"
 report_clock_skew -digits 1
 report_design_area

@@ -111,7 +111,7 @@ any change:
 Setup is 127 ps worse than the global route's estimate. Its repair then changed or moved 42,520 cells, so that
 76,563 nets would have to be routed again, about a full route; it was stopped. An ECO needs the unchanged cells
 held in place (LOCKED around detailed_placement) and a repair of the worst paths only. The final stage's own
-slack lines print 0.0, because they format a value in seconds as ps; that report is to be mended.
+slack lines print 0.0, because they format a value in seconds as ps; the committed finish stage now prints them as the route stage does (not run since).
 
 Sign-off
 --------
