@@ -133,11 +133,20 @@ checks. The command's lines, shortened:
    FAIL  drc          M4, M5, M6, V4, V5 spacing and bend markers at x 82 to 88 um, y 5 to 11 um
                       (the deck ran on 105 of 522 windows)
    FAIL  lvs          114 shorts among the l2r_ port nets
-   (routing: the check had not ended when this record was written)
+   FAIL  routing      250 shorts and end-of-line, spacing and cut rules, nearly all at the l2r_ port row;
+                      no open net, nothing above M7
+   PASS  goals (4.0 records a cycle, 8.0 cycles a group, latency 7); record wrote runs/signoff.csv
+   SIGNOFF FAIL ska (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical
+
+Power on the workload at 850 MHz is 118.6 mW (TT), the macros counted only as far as their Liberty states.
+The whole command took 65 minutes at eight jobs, most of it in the routing check (3,886 s) and the timing audits.
 
 Every miss stands in ``signoff/pending``. The own checks on the routed database: ``make scan-shift`` passes on
 the final netlist (32 chains, 18,855 flops, with both planted breaks rejected), ``make vt-share`` reads 3.7% SLVT,
-``make clock-report`` passes at both corners and modes (on the tree stage's database), and ``make check-rules``
-fails with 1,203 clock trunk pieces below M6 (padding and feedthrough groups read zero).
+``make clock-report`` passes at both corners and modes (on the tree stage's database; on the routed parasitics the
+sign-off timing report shows clk reaching u_spill flops behind gate copies at about 396 to 401 ps at SS, over the
+limit, which stands in ``signoff/pending``), and ``make check-rules``
+fails with 1,203 clock trunk pieces below M6 (padding and feedthrough groups read zero); its planted case
+fails as it must.
 
 

@@ -1,0 +1,19 @@
+name,figure,value
+ska,bench_cycles_per_group,8
+ska,bench_group_latency_cycles,7
+ska,bench_interleave16_records_per_cycle,4
+ska,bench_interleave32_records_per_cycle,3.2303
+ska,bench_records_per_cycle,4
+ska,cell_area_um2,18711.9
+ska,core_area_um2,48977.6
+ska,die_area_um2,51426.1
+ska,excepted_endpoints,348
+ska,exceptions,10
+ska,hold_slack_ns,-0.023495
+ska,max_delays_ns,1.176
+ska,period_ns,1.176
+ska,power_mw,118.586
+ska,setup_slack_ns,-0.167212
+ska,synth_cells,112839
+ska,timed_endpoints,82958
+ska,wire_length_um,1.58039e+06

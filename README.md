@@ -38,7 +38,7 @@ frozen at this commit (see Status).
 | static IR drop | at most 2% | 3.06% VSS, 3.00% VDD (sign-off, route-2), under the east bank SRAMs | open |
 | manufacturability rules | zero violations | 1,203 clock trunk pieces below M6; padding and feedthrough 0 (`make check-rules` on route-2) | open |
 | four-state outputs after reset | no unknown | none (`make reset-x`) | met on RTL |
-| sign-off | SIGNOFF PASS | fails slack, electrical, clocks, ir, drc, lvs and routing; 20 checks pass (route-2) | not signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, ir, drc, lvs, slack, clocks and electrical fail (route-2, `runs/signoff.csv`) | not signed off |
 
 ## Status
 
