@@ -150,3 +150,15 @@ fails with 1,203 clock trunk pieces below M6 (padding and feedthrough groups rea
 fails as it must.
 
 
+
+Trials beside the run
+---------------------
+
+Two trials ran on scratch copies while route-2 routed; neither is in the committed flow.
+
+* Clock gate copies that drive their registers directly (at most 16 each, ICGx2 or ICGx4 SLVT, with no cluster
+  tree below them): at the tree stage, setup at SS went from -57.1 ps (45 endpoints) to -11.9 ps (5), hold
+  +6.4 ps, clk insertion 290.3 / 316.0 / 331.8 ps, skew 41.5 ps, cell area 28,810 um2 (route-2: 29,120), with
+  about 4,600 balancing buffers against 1,500. Its global route was stopped before its report.
+* Global-route layer adjustments of 0.45, 0.35, 0.3, 0.2, 0.1 and 0.1 on M2 to M7 (committed: 0.25, 0.2, 0.2,
+  0.1, 0, 0) on that tree: still overflowing after 21 extra rounds (about 40 minutes at four threads), and stopped.

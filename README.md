@@ -33,7 +33,7 @@ frozen at this commit (see Status).
 | aspect ratio | 1.6 | 1.600 (core 279.936 x 174.960 um, die 286.848 x 179.280 um) | met |
 | detailed route | no violation | 1,214 left after 15 passes, 1,185 of them at the `l2r_` port row on the south edge | open |
 | scan chains of about 600 flops | about 600 | 31 clk chains of 603 or 604 in clock tree order, APB chain of 153 | met |
-| clk insertion / skew (own report, tree stage) | 350 ps / 80 ps; aims 300 / 60 | 325.5 ps max, 310.4 ps mean, skew 30.8 ps at SS | limits met; mean 10 ps over the aim |
+| clk insertion / skew (own report, tree stage) | 350 ps / 80 ps; aims 300 / 60 | 325.5 ps max, 310.4 ps mean, skew 30.8 ps at SS at the tree stage; about 400 ps at some gated flops on the routed design (sign-off timing report) | met at the tree stage, open on the routed design |
 | SLVT share | at most 32% | 3.7% (`make vt-share` on the global route) | met |
 | static IR drop | at most 2% | 3.06% VSS, 3.00% VDD (sign-off, route-2), under the east bank SRAMs | open |
 | manufacturability rules | zero violations | 1,203 clock trunk pieces below M6; padding and feedthrough 0 (`make check-rules` on route-2) | open |
