@@ -9,7 +9,7 @@ if {![grt::have_routes]} {
 }
 file mkdir $build_dir/reports
 
-# The router's thread count sets its memory, about 1 GB a thread at this size, so it stays at the flow's count.
+# The router runs at the flow's thread count; at eight threads it took 22 to 24 GB on this design (route-2).
 set_thread_count $thread_count
 # This OpenROAD takes the layer range from set_routing_layers (its own layer options stop with DRT-0509).
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M2-[lindex $signal_layers 1]
