@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 source $flow_dir/clock_eco.tcl
 source $flow_dir/eco_wires.tcl
+source $flow_dir/global_route_common.tcl
 
 set clock_tree_built 1
 open_corner_stage $build_dir/5_2_detail_route.odb {ss ff} 0
@@ -238,6 +239,21 @@ proc cell_region {name} {
         [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]] $::eco_window
 }
 
+# Guides of the full reroute against the pins (flow/global_route_common.tcl). The global route stage's guides of
+# route-5 reached at most 60.2 um beyond their pins' box (422 nets over 20 um); the incremental route of route-5's
+# ECO trial sent 33 nets over 100 um and one 260.2 um. Past guide_excess_limit um the round stops before the
+# detailed route, which would take 1.5 hours to lay such detours.
+set guide_excess_limit 100
+proc report_guide_excess {round} {
+    set report $::build_dir/reports/eco_guide_excess_$round.rpt
+    lassign [guide_excess $report] count worst net
+    puts [format "eco round %d: %d nets with guides over 20 um beyond their pins, worst %.1f um (%s), see %s" \
+        $round $count $worst $net $report]
+    if {$worst > $::guide_excess_limit} {
+        error "eco round $round: guides of $net reach $worst um beyond its pins, over $::guide_excess_limit um"
+    }
+}
+
 # rounds
 # Each round reads the parasitics of the routed wires, repairs slew, capacitance and fanout, setup at SS and hold
 # at SS and FF, legalises only what the repair added or resized, and routes again only the nets whose cells were
@@ -284,8 +300,11 @@ while 1 {
     # signal 11 on the first swap. repair_design goes first: after a swap in the same incremental route it stops
     # with RSZ-0074 (no tree from the global routes). The clk leaf cells are sized right after it, since the
     # resizer leaves clock nets alone, and before timing repair, so that setup and hold see the new clock arrivals.
+    # A full reroute routes every net again from a new global route, so it needs no incremental route here.
     set before [cell_states]
-    global_route -start_incremental
+    if {$eco_reroute ne "full"} {
+        global_route -start_incremental
+    }
     repair_design -slew_margin 10 -cap_margin 10
     set clock_sizing [size_clock_leaves]
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
@@ -406,7 +425,12 @@ while 1 {
         [dict size $touched] $destroyed]
 
     # route
-    global_route -end_incremental -verbose
+    # A full reroute takes every signal wire off and routes the whole design again as the global route stage does,
+    # trunks first (flow/global_route_common.tcl), then runs the detailed router on those guides. On route-5 the
+    # changed nets' guides came instead from an incremental global route in this session, opened from the routed
+    # database: it routed the round's 504 nets over an empty grid (2% use on every layer) and still sent 2-pin
+    # nets of 40 to 90 um across the die (194 guide boxes, 690 um of wire for net43017 of 84 um), which left setup
+    # at -1014 ps after the detailed route (runs/route-5.rst). The held route keeps the incremental route.
     global_connect
     if {$eco_reroute eq "full"} {
         set unwired 0
@@ -416,12 +440,16 @@ while 1 {
                 incr unwired
             }
         }
-        puts "eco round $round: wires of all $unwired routed signal nets taken off for a full detailed route"
+        puts "eco round $round: wires of all $unwired routed signal nets taken off for a full route"
+        set_global_route_layers
+        route_trunks_first $build_dir/reports/eco_global_route_$round
+        report_guide_excess $round
         set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
         detailed_route -droute_end_iter $eco_route_passes -output_drc $build_dir/reports/eco_drc.rpt \
             -drc_report_iter_step 10 -verbose 1
         set violations [drt::detailed_route_num_drvs]
     } else {
+        global_route -end_incremental -verbose
         set violations [eco_route_nets $block [dict keys $touched] $regions $eco_dir/route_$round \
             $eco_route_passes]
     }

@@ -21,7 +21,7 @@ CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds
 .PHONY: global_route detail_route eco final gds views route-image
 
 global_route: cts
-	$(call stage,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_BUILD)/4_cts.odb.sha256 flow/global_route.tcl flow/clock.tcl \
+	$(call stage,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_BUILD)/4_cts.odb.sha256 flow/global_route.tcl flow/global_route_common.tcl flow/clock.tcl \
 		scripts/trunk_guides.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
 		$(OPENROAD) flow/global_route.tcl)
 
@@ -31,7 +31,7 @@ detail_route: global_route
 
 # timing and electrical repair on the extracted parasitics, routing again only what it changed
 eco: detail_route
-	$(call stage,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_detail_route.odb.sha256 flow/eco.tcl flow/eco_extract.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/clock_eco.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
+	$(call stage,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_detail_route.odb.sha256 flow/eco.tcl flow/eco_extract.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/clock.tcl flow/global_route_common.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
 		$(OPENROAD) flow/eco.tcl)
 
 final: eco
