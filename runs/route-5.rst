@@ -252,3 +252,61 @@ router took them round, has not been looked at; no sign-off ran on this database
 ECO's changes is fit for the flow yet: the held route does not converge, and the full reroute lengthened some nets
 of the round. The slew misses are long nets of placement buffers (``place27763``), which global route's
 repair_design, with no slew margin, left within the limit on its own estimate.
+
+Cause of the long nets
+----------------------
+
+The trial's saved database was read afterwards (OpenROAD's Python reader, wire length against the half-perimeter
+of each net's pins, and the guides kept with each net). The longest wires past their pins are all nets that the
+round added or reconnected, and the guides took them round, not the detailed router:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins
+     - Pin half-perimeter (um)
+     - Routed wire (um)
+     - Guide boxes
+     - Guides' extent (um)
+   * - ``net43017`` (``wire43052`` to ``place23574``)
+     - 2
+     - 84.2
+     - 689.6
+     - 194
+     - x 34 to 182, y 1 to 161
+   * - ``net43143``
+     - 3
+     - 45.1
+     - 610.0
+     - 139
+     - x 34 to 162, y 1 to 178
+   * - ``_011421_``
+     - 3
+     - 22.9
+     - 432.9
+     - 159
+     - x 46 to 110, y 2 to 164
+
+The changed nets' guides came from the ECO's incremental global route, started in a session opened from the routed
+database. It printed 2% use on every layer for the 504 nets it routed, so it saw no congestion, and yet it sent
+2-pin nets to the die's north and south edges. The guide check added to the flow (``guide_excess`` in
+``flow/global_route_common.tcl``: how far the box of a net's guides reaches past the box of its pins) reads on this
+database 499 nets over 20 um, 33 over 100 um, and 260.2 um at worst (``net43143``). On route-5's own global route
+it reads 422 nets over 20 um and 60.2 um at worst (``_066449_``).
+
+Since a full reroute routes every net again, the ECO stage now takes the wires off and routes the whole design
+anew as the global route stage does, trunks first (the layer set-up and the trunk-first route moved into
+``flow/global_route_common.tcl``, commit ``def454f``), and no incremental route is started around the repair. A
+trial of the changed stage on a copy of route-5's routed database, stopped before its detailed route, made the
+same repair (257 cells added) and then read:
+
+.. code-block:: text
+
+   global route of 1265 trunk nets: total overflow 0
+   global route around the trunks: total overflow 0
+   eco round 1: 415 nets with guides over 20 um beyond their pins, worst 56.9 um (net26672)
+
+The stage stops a round before its detailed route if a guide reaches more than 100 um past its pins. That stop was
+seen to act on the trial database above (260.2 um) only by reading the check's figure, not by running the stage on
+it. The held route keeps the incremental global route, and its guides were not checked.
