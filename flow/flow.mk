@@ -4,7 +4,8 @@
 
 FLOW_BUILD ?= build/flow
 RTL ?= $(sort $(wildcard rtl/*.sv))
-NUM_CORES := 8
+# threads of every stage, THREADS of the top makefile
+NUM_CORES := $(or $(THREADS),8)
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 ORFS_WORK := $(abspath $(FLOW_BUILD))/orfs

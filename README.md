@@ -190,4 +190,7 @@ installed.
 | `make trunk-guides` | clock trunk guides below M6 on the global route (`GUIDES_ODB`), outside the gcells of each net's pins, by cause, with `trunk-guides-fails` for its planted case |
 | `make handoff-image` | the README's picture from a routed DEF (`HANDOFF_DEF`, `HANDOFF_NOTE`) |
 
+`THREADS` sets the threads of every flow stage and of the sign-off runs, eight
+unless given (`make cts THREADS=4`).
+
 `build/` is scratch; every result can be rebuilt from the committed files.
