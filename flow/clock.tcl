@@ -310,18 +310,44 @@ proc clock_cells_in_blocked_spans {{free_tracks 3}} {
     return $found
 }
 
-# Move the clock cells of clock_cells_in_blocked_spans to the nearest free gap in a row clear of the M6 spans,
-# where their pins are clear of the M7 spans as well, with a free site on either side for the padding of
-# neighbours. Other cells stay where they are, so no legalising is needed. Moved cells are FIRM. Returns the cells
-# with no gap within search_rows rows and search_width um.
-proc place_clock_cells_clear_of_spans {{free_tracks 3} {search_rows 30} {search_width 40}} {
+# A tree cell whose output reaches only other tree cells drives a trunk net.
+proc drives_tree_only {inst} {
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set loads [clock_loads $net]
+    return [expr {![llength [dict get $loads register]] && ![llength [dict get $loads macro]]}]
+}
+
+# bottom edges of the rows that a box covers, on the row grid that starts at bottom
+proc rows_of_box {box bottom row_height} {
+    set rows {}
+    for {set y [expr {$bottom + (([$box yMin] - $bottom) / $row_height) * $row_height}]} {$y < [$box yMax]} {incr y $row_height} {
+        lappend rows $y
+    }
+    return $rows
+}
+
+# Move the clock cells of clock_cells_in_blocked_spans to the site of least Manhattan displacement in a row clear
+# of the M6 spans, where their pins are clear of the M7 spans as well, with a free site on either side. A cell
+# that drives registers moves at most max_move um, since its own leaf wires grow with the move, and a cell that
+# drives only tree cells at most max_trunk_move um of trunk wire. A cell with no site within its limit stays, and
+# its trunk takes a short jog below M6 there.
+# Without make_room a cell takes a free gap and no other cell moves. With it, only fixed cells and tree cells
+# block a site, and the caller legalises the other cells around the moved ones. Moved cells are FIRM. Returns
+# the cells left in a span.
+proc place_clock_cells_clear_of_spans {{free_tracks 3} {make_room 0} {max_move 5} {max_trunk_move 15}} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     lassign [blocked_spans $free_tracks] x_spans y_spans
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set reach [expr {round($search_width * [$block getDbUnitsPerMicron])}]
+    foreach inst [clock_tree_cells] {
+        set in_tree([$inst getId]) 1
+    }
 
-    # row segments clear of the M6 spans, and the cells on them
+    # row segments clear of the M6 spans, and the cells that block them
     set segments [dict create]
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -331,12 +357,15 @@ proc place_clock_cells_clear_of_spans {{free_tracks 3} {search_rows 30} {search_
     }
     set bottom [tcl::mathfunc::min {*}[dict keys $segments]]
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        set status [$inst getPlacementStatus]
+        if {$status in {NONE UNPLACED}} {
+            continue
+        }
+        if {$make_room && ![info exists in_tree([$inst getId])] && $status ni {FIRM LOCKED FIXED COVER}} {
             continue
         }
         set box [$inst getBBox]
-        set first [expr {$bottom + (([$box yMin] - $bottom) / $row_height) * $row_height}]
-        for {set y $first} {$y < [$box yMax]} {incr y $row_height} {
+        foreach y [rows_of_box $box $bottom $row_height] {
             if {[dict exists $segments $y]} {
                 lappend taken($y) [list [$box xMin] [$box xMax]]
             }
@@ -345,25 +374,34 @@ proc place_clock_cells_clear_of_spans {{free_tracks 3} {search_rows 30} {search_
     set row_ys [lsort -integer [dict keys $segments]]
 
     set left {}
+    set moves {}
     foreach inst [clock_cells_in_blocked_spans $free_tracks] {
         set box [$inst getBBox]
         set x0 [$box xMin]
         set y0 [$box yMin]
         set width [$box getDX]
-        set own [list $x0 [expr {$x0 + $width}]]
-        if {[info exists taken($y0)]} {
-            set taken($y0) [lsearch -all -inline -not -exact $taken($y0) $own]
+        set own [list $x0 [$box xMax]]
+        set own_rows [rows_of_box $box $bottom $row_height]
+        foreach y $own_rows {
+            if {[info exists taken($y)] && [set index [lsearch -exact $taken($y) $own]] >= 0} {
+                set taken($y) [lreplace $taken($y) $index $index]
+            }
         }
+        set limit [expr {round(([drives_tree_only $inst] ? $max_trunk_move : $max_move) * $dbu)}]
         lassign [signal_pin_extent $inst] pin_x1 pin_y1 pin_x2 pin_y2
         set pin_left [expr {$pin_x1 - $x0}]
         set pin_right [expr {$pin_x2 - $x0}]
-        set nearest [lsearch -integer -sorted -bisect $row_ys $y0]
-        set candidates [lrange $row_ys [expr {max($nearest - $search_rows, 0)}] [expr {$nearest + $search_rows}]]
+        set low_index [expr {max([lsearch -integer -sorted -bisect $row_ys [expr {$y0 - $limit}]], 0)}]
+        set high_index [lsearch -integer -sorted -bisect $row_ys [expr {$y0 + $limit}]]
+        set rows [lsort -command [list apply {{y0 a b} {expr {abs($a - $y0) - abs($b - $y0)}}} $y0] \
+            [lrange $row_ys $low_index $high_index]]
         set best ""
-        foreach y [lsort -command [list apply {{y0 a b} {expr {abs($a - $y0) - abs($b - $y0)}}} $y0] $candidates] {
-            if {$best ne "" && abs($y - $y0) >= [lindex $best 0]} {
+        foreach y $rows {
+            set dy [expr {abs($y - $y0)}]
+            if {$dy > $limit || ($best ne "" && $dy >= [lindex $best 0])} {
                 break
             }
+            set reach [expr {$limit - $dy}]
             set cells [lsort -integer -index 0 [expr {[info exists taken($y)] ? $taken($y) : {}}]]
             foreach segment [dict get $segments $y] {
                 lassign $segment start end orient
@@ -381,28 +419,33 @@ proc place_clock_cells_clear_of_spans {{free_tracks 3} {search_rows 30} {search_
                 lappend free [list $from $end]
                 foreach stretch $free {
                     lassign $stretch low high
-                    if {$high - $low < $width || $high < $x0 - $reach || $low > $x0 + $reach} {
+                    if {$high - $low < $width || $high - $width < $x0 - $reach || $low > $x0 + $reach} {
                         continue
                     }
-                    # site positions in the stretch whose pins miss the M7 spans, nearest to x0 first
+                    # sites of the stretch outwards from the one nearest x0, the first whose pins miss the M7 spans
                     set first_site [expr {$start + (($low - $start + $site_width - 1) / $site_width) * $site_width}]
                     set last_site [expr {$start + (($high - $width - $start) / $site_width) * $site_width}]
-                    set x [expr {min(max($start + (($x0 - $start) / $site_width) * $site_width, $first_site), $last_site)}]
-                    for {set step 0} {$step <= ($last_site - $first_site) / $site_width} {incr step} {
-                        set found ""
-                        foreach candidate [list [expr {$x - $step * $site_width}] [expr {$x + $step * $site_width}]] {
-                            if {$candidate >= $first_site && $candidate <= $last_site && \
+                    set x [expr {$start + round(double($x0 - $start) / $site_width) * $site_width}]
+                    set x [expr {min(max($x, $first_site), $last_site)}]
+                    set found ""
+                    for {set step 0} {$found eq ""} {incr step} {
+                        set down [expr {$x - $step * $site_width}]
+                        set up [expr {$x + $step * $site_width}]
+                        if {($down < $first_site || $x0 - $down > $reach) && ($up > $last_site || $up - $x0 > $reach)} {
+                            break
+                        }
+                        foreach candidate [list $down $up] {
+                            if {$candidate >= $first_site && $candidate <= $last_site && abs($candidate - $x0) <= $reach && \
                                     ![span_hit $x_spans [expr {$candidate + $pin_left}] [expr {$candidate + $pin_right}]]} {
                                 set found $candidate
                                 break
                             }
                         }
-                        if {$found ne ""} {
-                            set cost [expr {abs($found - $x0) + abs($y - $y0)}]
-                            if {$best eq "" || $cost < [lindex $best 0]} {
-                                set best [list $cost $found $y $orient]
-                            }
-                            break
+                    }
+                    if {$found ne ""} {
+                        set cost [expr {abs($found - $x0) + $dy}]
+                        if {$best eq "" || $cost < [lindex $best 0]} {
+                            set best [list $cost $found $y $orient]
                         }
                     }
                 }
@@ -410,8 +453,10 @@ proc place_clock_cells_clear_of_spans {{free_tracks 3} {search_rows 30} {search_
         }
         if {$best eq ""} {
             lappend left $inst
-            if {[dict exists $segments $y0]} {
-                lappend taken($y0) $own
+            foreach y $own_rows {
+                if {[dict exists $segments $y]} {
+                    lappend taken($y) $own
+                }
             }
             continue
         }
@@ -421,7 +466,31 @@ proc place_clock_cells_clear_of_spans {{free_tracks 3} {search_rows 30} {search_
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         lappend taken($y) [list $x [expr {$x + $width}]]
+        lappend moves [list [expr {$cost / double($dbu)}] [$inst getName]]
     }
+
+    set short 0
+    set long 0
+    set farthest {0 -}
+    foreach move $moves {
+        lassign $move distance name
+        if {$distance < 2} {
+            incr short
+        } elseif {$distance > 5} {
+            incr long
+        }
+        if {$distance > [lindex $farthest 0]} {
+            set farthest $move
+        }
+    }
+    if {![llength $moves]} {
+        puts "clock cells clear of spans under $free_tracks free tracks: none moved; [llength $left] left in a span\
+            with no site within their limit"
+        return $left
+    }
+    puts [format "clock cells clear of spans under %d free tracks: %d moved, %d under 2 um, %d over 5 um, farthest\
+        %.2f um (%s); %d left in a span with no site within their limit" $free_tracks [llength $moves] $short $long \
+        {*}$farthest [llength $left]]
     return $left
 }
 

@@ -548,8 +548,25 @@ proc legalise {} {
 }
 
 legalise
-estimate_parasitics -placement
 step_done "legalise the tree"
+
+# tree cells clear of blocked rows and columns
+# A trunk pin in a row with under 3 free M6 tracks, or a column with under 3 free M7 tracks, takes its whole net
+# below M6 at global route (see clock_cells_in_blocked_spans). The tree cells move clear here, before the balance
+# times the tree, each to the nearest site, and the legaliser makes room for them among the other cells. Moved into
+# free gaps after the balance, gate copies went up to 48 um from their registers in route-6. The tree cells are
+# FIRM from here on.
+place_clock_cells_clear_of_spans 3 1
+set stranded [place_clock_cells_clear_of_spans 1 1]
+foreach inst $stranded {
+    puts "  left in a span: [$inst getName]"
+}
+foreach inst [clock_tree_cells] {
+    $inst setPlacementStatus FIRM
+}
+legalise
+estimate_parasitics -placement
+step_done "tree cells clear of spans"
 
 # balance
 # The tree builder balances each listed net on its own, so gated and ungated branches, SRAMs and the pclk gates
@@ -700,12 +717,19 @@ foreach {clock_name starts} [list clk $clk_starts pclk [list $pclk_net]] {
 }
 step_done balance
 
-# The delay buffers land beside their loads, so a second round of legalising moves them little. After it the tree
-# stays where it is: its cells become FIRM, and the repairs and legalising below move other cells only.
+# The delay buffers land beside their loads, so a second round of legalising moves them little. Those that land
+# in a blocked row or column then move clear of it as the tree did, a site or a row. After that the tree stays
+# where it is, and the repairs and legalising below move other cells only.
 legalise
+place_clock_cells_clear_of_spans 3 1
+set stranded [place_clock_cells_clear_of_spans 1 1]
+foreach inst $stranded {
+    puts "  left in a span: [$inst getName]"
+}
 foreach inst [clock_tree_cells] {
     $inst setPlacementStatus FIRM
 }
+legalise
 global_connect
 step_done "legalise"
 

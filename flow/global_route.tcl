@@ -27,11 +27,10 @@ proc reroute_changes {step} {
 set_global_route_layers
 
 # clock cells clear of blocked rows and columns
-# The tree stage keeps clock cells out of the feedthrough crossings only. A trunk pin in a row with no M6 track, or
-# a column with no M7 track, under a group or a strap pair, starts the trunk along it, and the router then drops the
-# whole net below M6 (see clock_cells_in_blocked_spans). So those cells move into the nearest free gap clear of the
-# spans, and no other cell moves. In run-3's tree 2,030 of 2,990 cells moved, 3 um on average. A few cells in
-# crowded rows find no gap, and they settle for a row or column with a track or two left.
+# The tree stage clears the tree cells of the blocked spans before it balances the tree (see
+# place_clock_cells_clear_of_spans), so this step finds only the few it left. Here no legalising follows, so a
+# cell takes a free gap within a few microns or stays, and a cell that has no gap with three free tracks settles
+# for a row or column with one or two.
 place_clock_cells_clear_of_spans
 set stranded [place_clock_cells_clear_of_spans 1]
 puts "clock cells: [llength [clock_cells_in_blocked_spans]] with pins in rows or columns of under 3 free tracks,\
