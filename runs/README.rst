@@ -228,6 +228,10 @@ Records
   copy set the balancing target for the whole tree. With it split, the SRAM pins on BUFx8, a buffer under the clk
   pin, parallel taps, finer padding and a root buffer for each quarter, the stage reads 273.9 ps max and 31.3 ps
   skew at SS (345.0 and 40.7 ps).
+* ``clock-spans.rst``: the tree cells cleared of the blocked rows and columns at the tree stage, before the
+  balance, with the legaliser making room, instead of into free gaps at global route after it. On route-6's
+  placement the global route estimate reads clk 285.1 ps max with 34.3 ps of skew at SS (348.5 and 89.0 ps), and
+  setup -29.2 ps (-113.3 ps). Not routed in detail.
 * ``leftovers-route4.rst``: the causes of route-4's router leftovers. Eight bank pins lay 48 nm from the bank
   below, inside the 72 nm M4 wide-metal spacing, and the floorplan now sets the banks of a pair 2.16 um apart. The
   rest lay in the directory's key compare, whose M2 use stood at the die's 98th percentile, and global placement
