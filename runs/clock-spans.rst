@@ -153,6 +153,9 @@ The gap search of the global route stage moved nothing here, so its limits were 
 outside the stage: there its first pass left 276 cells in a span and its second 83. A tree that reaches global
 route with many cells in spans would keep them there, with their trunks below M6.
 
-The legaliser left one clock cell in a feedthrough crossing at the tree stage, as in route-6. The clock report at
-both corners and modes (``make clock-report-cts``), the FF clock figures, the detailed route and sign-off were not
-run on this tree.
+The legaliser left one clock cell in a feedthrough crossing at the tree stage, as in route-6.
+
+The tree stage's clock report (``make clock-report-cts``) passes in both modes at both corners on the placement
+estimate, 9 items each, and it rejected its planted limits. At FF it reads clk 169.5 / 182.7 / 192.7 ps with 23.2 ps
+of skew, and the port registers of every edge lie within 10.1 ps of the clk mean at SS. The clk figures at FF on the
+global route estimate, the detailed route and sign-off were not run on this tree.
