@@ -79,7 +79,7 @@ Results
 -------
 
 The clk figures at global route come from a separate OpenROAD session on each saved ``5_1_global_route.odb`` with
-the global route estimate, read with the same clock arrival procedure as the tree stage's report (mean of early
+the global route estimate, one for each corner, read with the same clock arrival procedure as the tree stage's report (mean of early
 and late arrival at each register and SRAM clock pin). The moves at global route compare ``4_cts.odb`` with
 ``5_1_global_route.odb`` for the gate copies and ``clk_`` buffers.
 
@@ -119,6 +119,9 @@ and late arrival at each register and SRAM clock pin). The moves at global route
    * - clk skew at SS, global route estimate
      - 89.0 ps
      - 34.3 ps
+   * - clk at FF, global route estimate (min / mean / max, skew)
+     - 181.3 / 200.0 / 242.2 ps, 60.9 ps
+     - 176.5 / 189.5 / 202.3 ps, 25.8 ps
    * - clk sinks over 310 ps
      - 354
      - 0
@@ -157,5 +160,5 @@ The legaliser left one clock cell in a feedthrough crossing at the tree stage, a
 
 The tree stage's clock report (``make clock-report-cts``) passes in both modes at both corners on the placement
 estimate, 9 items each, and it rejected its planted limits. At FF it reads clk 169.5 / 182.7 / 192.7 ps with 23.2 ps
-of skew, and the port registers of every edge lie within 10.1 ps of the clk mean at SS. The clk figures at FF on the
-global route estimate, the detailed route and sign-off were not run on this tree.
+of skew, and the port registers of every edge lie within 10.1 ps of the clk mean at SS. The detailed route and
+sign-off were not run on this tree.
