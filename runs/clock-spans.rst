@@ -29,8 +29,8 @@ drive their registers directly:
    45.47 u_input.u_input_gate.u_cell_30 ICGx4_ASAP7_75t_SL (5.13,78.30)->(38.72,90.18)
    45.04 u_store.u_beat_gate.u_cell_26 ICGx4_ASAP7_75t_SL (185.00,25.92)->(226.26,22.14)
 
-Their input and output nets grew by as much, and on the global route estimate clk read 259.6 / 282.4 / 348.5 ps at
-SS with 89.0 ps of skew, 354 sinks over 310 ps. The worst setup path launched from ``u_directory.d1_key[1][22]`` at
+A gate moved that far drives its registers over about as much wire, and on the global route estimate clk read
+259.6 / 282.4 / 348.5 ps at SS with 89.0 ps of skew, 354 sinks over 310 ps. The worst setup path launched from ``u_directory.d1_key[1][22]`` at
 342.1 ps and was captured at 255.6 ps.
 
 The gap search did not pick a far row over a near one. It takes the site of least Manhattan displacement within 30
@@ -49,9 +49,10 @@ The tree stage (``flow/cts.tcl``) now clears the tree right after its first lega
 to the site of least Manhattan displacement clear of the spans, where only fixed cells and other tree cells count
 as taken, and the legaliser then makes room for it among the other cells. A cell that drives registers moves at
 most 5 um and a cell that drives only tree cells at most 15 um. A cell with no site within that stays, and the
-stage counts and names it. All tree cells become FIRM there, so the balance times the tree where it stays. The delay buffers of the
-balance are cleared the same way after the second legalise. The global route stage keeps its gap search, under the
-same limits, for whatever the tree stage leaves (``place_clock_cells_clear_of_spans`` in ``flow/clock.tcl``).
+stage counts and names it. All tree cells become FIRM there, so the balance times the tree where it stays. The
+delay buffers of the balance are cleared the same way after the second legalise. The global route stage keeps its
+gap search, under the same limits, for whatever the tree stage leaves (``place_clock_cells_clear_of_spans`` in
+``flow/clock.tcl``).
 
 The tree stage of this run printed:
 
@@ -78,9 +79,9 @@ The global route stage then found nothing to move:
 Results
 -------
 
-The clk figures at global route come from a separate OpenROAD session on each saved ``5_1_global_route.odb`` with
-the global route estimate, one for each corner, read with the same clock arrival procedure as the tree stage's report (mean of early
-and late arrival at each register and SRAM clock pin). The moves at global route compare ``4_cts.odb`` with
+The clk figures at global route come from separate OpenROAD sessions on each saved ``5_1_global_route.odb``, one
+for each corner, with the global route estimate, read with the same clock arrival procedure as the tree stage's
+report (mean of early and late arrival at each register and SRAM clock pin). The moves at global route compare ``4_cts.odb`` with
 ``5_1_global_route.odb`` for the gate copies and ``clk_`` buffers.
 
 .. list-table::
