@@ -29,9 +29,9 @@ drive their registers directly:
    45.47 u_input.u_input_gate.u_cell_30 ICGx4_ASAP7_75t_SL (5.13,78.30)->(38.72,90.18)
    45.04 u_store.u_beat_gate.u_cell_26 ICGx4_ASAP7_75t_SL (185.00,25.92)->(226.26,22.14)
 
-A gate moved that far drives its registers over about as much wire, and on the global route estimate clk read
-259.6 / 282.4 / 348.5 ps at SS with 89.0 ps of skew, 354 sinks over 310 ps. The worst setup path launched from ``u_directory.d1_key[1][22]`` at
-342.1 ps and was captured at 255.6 ps.
+A gate moved that far drives its registers over about as much wire, and on the global route estimate clk read 259.6
+/ 282.4 / 348.5 ps at SS with 89.0 ps of skew, 354 sinks over 310 ps. The worst setup path launched from
+``u_directory.d1_key[1][22]`` at 342.1 ps and was captured at 255.6 ps.
 
 The gap search did not pick a far row over a near one. It takes the site of least Manhattan displacement within 30
 clear rows and 40 um, and stops only when a row lies farther than its best site. The long moves came from rows
@@ -79,10 +79,10 @@ The global route stage then found nothing to move:
 Results
 -------
 
-The clk figures at global route come from separate OpenROAD sessions on each saved ``5_1_global_route.odb``, one
-for each corner, with the global route estimate, read with the same clock arrival procedure as the tree stage's
-report (mean of early and late arrival at each register and SRAM clock pin). The moves at global route compare ``4_cts.odb`` with
-``5_1_global_route.odb`` for the gate copies and ``clk_`` buffers.
+The clk figures at global route come from separate OpenROAD sessions on each saved ``5_1_global_route.odb``, one for
+each corner, with the global route estimate, read with the same clock arrival procedure as the tree stage's report
+(mean of early and late arrival at each register and SRAM clock pin). The moves at global route compare
+``4_cts.odb`` with ``5_1_global_route.odb`` for the gate copies and ``clk_`` buffers.
 
 .. list-table::
    :header-rows: 1
