@@ -48,7 +48,8 @@ repair_design
 reroute_changes repair_design
 
 # timing repair
-# Setup is repaired at SS on the worst paths only, as a touch-up after the tree stage's repair. Hold is not
+# Setup is repaired at SS on every endpoint under the margin. With the worst endpoint alone (-repair_tns 0) the
+# repair stopped at -29.2 ps on route-6's placement with the tree of clock-spans, 98 endpoints failing. Hold is not
 # repaired here. The estimate now times the trunks on their own routes, but on route-4's tree it still leaves
 # about 19,900 endpoints under the 25 ps hold margin, most of them scan inputs, and in route-4's first global route
 # hold repair spent an hour on such a set. Hold is repaired at the tree stage, on the trunk layers' estimate, and
@@ -56,7 +57,7 @@ reroute_changes repair_design
 estimate_parasitics -global_routing
 # With the fitted wire capacitance, the routed worst paths of route-2 still read up to 61 ps (27 ps on average)
 # worse than this estimate, so the repair keeps a margin.
-repair_timing -setup -repair_tns 0 -skip_last_gasp -setup_margin $route_setup_margin
+repair_timing -setup -repair_tns 100 -skip_last_gasp -setup_margin $route_setup_margin
 reroute_changes repair_timing
 
 # antennas
