@@ -60,6 +60,14 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_last_gasp -setup_margin $route_setup_margin
 reroute_changes repair_timing
 
+# second setup repair
+# The repair times the nets it changes on its own estimate until they are routed again. In a trial on route-6's
+# placement it ended at +40.4 ps, and once the changed nets were routed, a d1_key fan-out net read 94 ps of wire
+# delay to one load and setup read -19.4 ps. So the repair runs again on the routed changes.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -skip_last_gasp -setup_margin $route_setup_margin
+reroute_changes repair_timing_again
+
 # antennas
 # The kit's technology LEF has no antenna rules and its library no diode cell (GRT-0246), so both steps find
 # nothing today. They stay, so that rules added to the LEF get repaired and checked here.
