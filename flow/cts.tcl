@@ -250,6 +250,18 @@ set split_min_sinks 8
 set split_max_sinks 16
 set split_max_span 30
 
+# launch side of the directory loop
+# These registers start the directory loop's worst paths, and the paths into them have time to spare. On route-6's
+# placement with the tree of the clock-spans run, the global route with every endpoint repaired left its worst paths
+# (+34.6 to +43 ps) on these launches, at 285 to 294 ps with the derate, while their inputs had 91 ps or more. So
+# they get gate copies and leaf buffers of their own, and the balance aims them launch_lead ps before the other sinks.
+set launch_lead 20.0
+set launch_registers {^u_directory\.(d1_key|d2_same|d2_size|d2_prev_match|allocated_valid|prev_bin|prev_live|wr_valid)(\\?\[|\$)}
+
+proc is_launch {iterm} {
+    return [regexp $::launch_registers [[$iterm getInst] getName]]
+}
+
 proc bisect {loads limit {span 0}} {
     set points {}
     foreach load $loads {
@@ -288,28 +300,34 @@ set copies 0
 foreach iterm [dict get $clk_loads gate] {
     set gate [$iterm getInst]
     set gated [output_net $gate]
-    set groups [dict create]
+    set sides [dict create]
     foreach load [$gated getITerms] {
         if {[$load isInputSignal]} {
-            dict lappend groups [grid_cell {*}[centre_of [[$load getInst] getBBox]]] $load
-        }
-    }
-    set largest ""
-    dict for {cell loads} $groups {
-        if {$largest eq "" || [llength $loads] > [llength [dict get $groups $largest]]} {
-            set largest $cell
-        }
-    }
-    dict for {cell loads} $groups {
-        if {$cell ne $largest && [llength $loads] < $split_min_sinks} {
-            dict lappend groups $largest {*}$loads
-            dict unset groups $cell
+            dict lappend sides [is_launch $load] $load
         }
     }
     set clusters {}
-    dict for {cell loads} $groups {
-        foreach part [bisect $loads $split_max_sinks [expr {round($split_max_span * $dbu)}]] {
-            lappend clusters [list [grid_cell {*}[centroid $part]] $part]
+    dict for {launch side_loads} $sides {
+        set groups [dict create]
+        foreach load $side_loads {
+            dict lappend groups [grid_cell {*}[centre_of [[$load getInst] getBBox]]] $load
+        }
+        set largest ""
+        dict for {cell loads} $groups {
+            if {$largest eq "" || [llength $loads] > [llength [dict get $groups $largest]]} {
+                set largest $cell
+            }
+        }
+        dict for {cell loads} $groups {
+            if {$cell ne $largest && [llength $loads] < $split_min_sinks} {
+                dict lappend groups $largest {*}$loads
+                dict unset groups $cell
+            }
+        }
+        dict for {cell loads} $groups {
+            foreach part [bisect $loads $split_max_sinks [expr {round($split_max_span * $dbu)}]] {
+                lappend clusters [list [grid_cell {*}[centroid $part]] $part]
+            }
         }
     }
     set index 0
@@ -365,11 +383,14 @@ dict for {cell gates} $gates_by_cell {
 # builder's levels below, about 100 ps after the gated branches, and every gate then took a chain of delay buffers.
 set registers_by_cell [dict create]
 foreach iterm [dict get $clk_loads register] {
-    dict lappend registers_by_cell [grid_cell {*}[centre_of [[$iterm getInst] getBBox]]] $iterm
+    dict lappend registers_by_cell [list {*}[grid_cell {*}[centre_of [[$iterm getInst] getBBox]]] [is_launch $iterm]] $iterm
 }
 set leaf_buffers_made 0
-dict for {cell registers} $registers_by_cell {
-    set index 0
+set index_of [dict create]
+dict for {key registers} $registers_by_cell {
+    set cell [lrange $key 0 1]
+    dict incr index_of $cell 0
+    set index [dict get $index_of $cell]
     foreach cluster [bisect $registers $split_max_sinks [expr {round($split_max_span * $dbu)}]] {
         set cell_name [expr {[llength $cluster] > 8 ? "BUFx4f_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
         set buffer [add_buffer clk_leaf_[join $cell _]_$index $cell_name [output_net [dict get $taps $cell]] {*}[centroid $cluster]]
@@ -380,6 +401,7 @@ dict for {cell registers} $registers_by_cell {
         incr index
         incr leaf_buffers_made
     }
+    dict set index_of $cell $index
 }
 set register_roots {}
 set macro_pins [dict get $clk_loads macro]
@@ -573,7 +595,8 @@ step_done "tree cells clear of spans"
 # arrive apart. Below the taps, a branch whose latest sink is early by more than balance_step, about one delay
 # buffer, gets one more buffer in front of its highest cell that is that early, so a tap group is delayed once
 # rather than each gate under it. We repeat until no branch is that early. The target stays the latest arrival of
-# the first pass, so that an overshoot does not raise it.
+# the first pass, so that an overshoot does not raise it. The launch registers of the directory loop count as
+# launch_lead ps later than they are, so their branches stop that much short of the target.
 # A branch early by more than coarse_step takes the BUFx4 of 35 to 55 ps, and one nearer the target the BUFx2 of
 # 20 to 35 ps. With the BUFx4 alone and a step of 25 ps, padded branches overshot the target by up to 20 ps and
 # set the tree's latest sink.
@@ -683,6 +706,12 @@ proc pad_branches {net target} {
     return $inserted
 }
 
+set launch_count 0
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    incr launch_count [is_launch [sta::sta_to_db_pin $pin]]
+}
+puts "balance: $launch_count launch registers of the directory loop aimed $launch_lead ps early"
+
 set clk_starts {}
 foreach tap [dict values $taps] {
     lappend clk_starts [output_net $tap]
@@ -695,7 +724,8 @@ foreach {clock_name starts} [list clk $clk_starts pclk [list $pclk_net]] {
         set times {}
         foreach sink [clock_sink_arrivals $clock_name $balance_corner] {
             lassign $sink pin time
-            set arrival_of([[sta::sta_to_db_pin $pin] getId]) $time
+            set iterm [sta::sta_to_db_pin $pin]
+            set arrival_of([$iterm getId]) [expr {[is_launch $iterm] ? $time + $launch_lead : $time}]
             lappend times $time
         }
         if {$target eq ""} {
