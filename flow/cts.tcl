@@ -253,7 +253,7 @@ set split_max_span 30
 # launch side of the directory loop
 # These registers start the directory loop's worst paths, and the paths into them have time to spare. On route-6's
 # placement with the tree of the clock-spans run, the global route with every endpoint repaired left its worst paths
-# (+34.6 to +43 ps) on these launches, at 285 to 294 ps with the derate, while their inputs had 91 ps or more. So
+# (+34.6 to +44.9 ps) on these launches, at 281 to 294 ps with the derate, while their inputs had 91 ps or more. So
 # they get gate copies and leaf buffers of their own, and the balance aims them launch_lead ps before the other sinks.
 set launch_lead 20.0
 set launch_registers {^u_directory\.(d1_key|d2_same|d2_size|d2_prev_match|allocated_valid|prev_bin|prev_live|wr_valid)(\\?\[|\$)}
