@@ -232,6 +232,10 @@ Records
   balance, with the legaliser making room, instead of into free gaps at global route after it. On route-6's
   placement the global route estimate reads clk 285.1 ps max with 34.3 ps of skew at SS (348.5 and 89.0 ps), and
   setup -29.2 ps (-113.3 ps). Not routed in detail.
+* ``gr-setup.rst``: the global route's setup repair on every endpoint under its margin and a second time once its
+  changes are routed, and the directory loop's 166 launch registers aimed 20 ps early on clock branches of their
+  own. On route-6's placement the global route reads +45.1 ps setup at SS (-29.2 ps), FF hold +2.5 ps, no overflow
+  and no trunk guide below M6 outside its pins, with clk skew 46.4 ps at SS (34.3 ps). Not routed in detail.
 * ``leftovers-route4.rst``: the causes of route-4's router leftovers. Eight bank pins lay 48 nm from the bank
   below, inside the 72 nm M4 wide-metal spacing, and the floorplan now sets the banks of a pair 2.16 um apart. The
   rest lay in the directory's key compare, whose M2 use stood at the die's 98th percentile, and global placement
