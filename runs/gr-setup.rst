@@ -294,9 +294,9 @@ The launch registers are named in ``flow/cts.tcl`` by a pattern on the frozen RT
 prints how many it finds (166), but it does not stop when the pattern matches none.
 
 ``u_store.skid_mask[1]`` launched at 296.9 ps with the derate in trial A and B, the latest launch among the worst
-paths, and is not on the list. The ``l2w_ready`` paths into the spill line gates no longer fail, but their three
-BUFx12 in series and the early clock of the gate copies remain.
+paths, and is not on the list. The ``l2w_ready`` paths into the spill line gates no longer fail. Whether the repair rebuilt
+their three BUFx12 in series was not checked, and the gate copies are still clocked ahead of their registers.
 
 The global route stage does not repair hold. FF hold reads +2.5 ps here, and the ECO stage repairs hold on the
-extracted wires. The global route stage now takes 25 minutes at four threads instead of 14, most of it in the first
-setup repair.
+extracted wires. The global route stage now takes 25 minutes at four threads instead of 14. Trial A changed only
+the repair and took 24 minutes, so nearly all of the added time is the setup repair's.
