@@ -710,6 +710,9 @@ set launch_count 0
 foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
     incr launch_count [is_launch [sta::sta_to_db_pin $pin]]
 }
+if {!$launch_count} {
+    error "balance: no clk register matches the directory loop's launch registers ($launch_registers)"
+}
 puts "balance: $launch_count launch registers of the directory loop aimed $launch_lead ps early"
 
 set clk_starts {}
