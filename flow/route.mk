@@ -18,12 +18,18 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: global_route detail_route eco final gds views route-image
+.PHONY: global_route detail_route_trunks detail_route eco final gds views route-image
 
 global_route: cts
 	$(call stage,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_BUILD)/4_cts.odb.sha256 flow/global_route.tcl flow/global_route_common.tcl flow/clock.tcl \
 		scripts/trunk_guides.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
 		$(OPENROAD) flow/global_route.tcl)
+
+# the clock trunks alone, in routing sessions of their own (runs/trunk-below-m6.rst)
+detail_route_trunks: global_route
+	$(call stage,$(FLOW_BUILD)/5_2_trunk_route.odb,$(FLOW_BUILD)/5_1_global_route.odb.sha256 flow/detail_route_trunks.tcl \
+		flow/detail_route_trunks_session.tcl flow/trunk_route.tcl flow/eco_wires.tcl scripts/trunk_guides.tcl $(STAGE_FILES),\
+		$(OPENROAD) flow/detail_route_trunks.tcl)
 
 detail_route: global_route
 	$(call stage,$(FLOW_BUILD)/5_2_detail_route.odb,$(FLOW_BUILD)/5_1_global_route.odb.sha256 flow/detail_route.tcl $(STAGE_FILES),\
