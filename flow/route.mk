@@ -25,14 +25,15 @@ global_route: cts
 		scripts/trunk_guides.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
 		$(OPENROAD) flow/global_route.tcl)
 
-# the clock trunks alone, in routing sessions of their own (runs/trunk-below-m6.rst)
+# the clock trunks alone, in routing sessions of their own (runs/trunk-below-m6.rst), then the signals around them
 detail_route_trunks: global_route
 	$(call stage,$(FLOW_BUILD)/5_2_trunk_route.odb,$(FLOW_BUILD)/5_1_global_route.odb.sha256 flow/detail_route_trunks.tcl \
 		flow/detail_route_trunks_session.tcl flow/trunk_route.tcl flow/eco_wires.tcl scripts/trunk_guides.tcl $(STAGE_FILES),\
 		$(OPENROAD) flow/detail_route_trunks.tcl)
 
-detail_route: global_route
-	$(call stage,$(FLOW_BUILD)/5_2_detail_route.odb,$(FLOW_BUILD)/5_1_global_route.odb.sha256 flow/detail_route.tcl $(STAGE_FILES),\
+detail_route: detail_route_trunks
+	$(call stage,$(FLOW_BUILD)/5_2_detail_route.odb,$(FLOW_BUILD)/5_2_trunk_route.odb.sha256 flow/detail_route.tcl \
+		flow/trunk_route.tcl flow/eco_wires.tcl $(STAGE_FILES),\
 		$(OPENROAD) flow/detail_route.tcl)
 
 # timing and electrical repair on the extracted parasitics, routing again only what it changed
