@@ -236,6 +236,11 @@ Records
   first strap 3 nm west), so each column of M2 to M5 via stacks closes three M3 tracks instead of four, 312 in all
   instead of 416, for one more closed M5 track per pair. IR estimate 1.28% and 1.31%, floorplan check passed. Run
   through placement, not routed.
+* ``trunk-below-m6.rst``: why the detailed router still puts clock trunk pieces below M6 (links between close pins
+  of one net on M2 and M3, steps between tracks on M5, chosen to save two vias, and kept from the guides only in the
+  first passes), and the trunk route stage before the signals, which then hold the trunks. On the main run's global
+  route of ``7007917`` the trunks alone came to 5 pieces, against 492 in that run's full route. The signals around
+  the held trunks were routed in two regions only.
 * ``views-route2.rst``: the hand-off views built from route-2's routed files alone: the abstract against the GDS,
   the timing models against the routed timing at a few ports of each interface, and the stand-alone SDC of each
   mode against ``constraints/ska.sdc`` on every endpoint at SS.

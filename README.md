@@ -100,7 +100,12 @@ figure. In short, in the order we will take them:
    (33 pins at TT, worst 79.7 ps) on the routed wires, which the ECO's
    repair covers once its reroute is run through.
 4. The clock trunks: 366 pieces below M6 after detailed routing (route-4:
-   432), where the router drops near taps and pins.
+   432), where the router links close pins of one net on M2 and M3 and
+   steps between tracks on M5. The trunks now have a detailed route stage of
+   their own before the signals, which hold them (`runs/trunk-below-m6.rst`):
+   on the main run's global route of `7007917` it left 5 pieces, against 492
+   in that run's full route. The signal route around the held trunks has not
+   been run in full, and the ECO's full reroute still routes the trunks again.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
@@ -181,7 +186,7 @@ installed.
 | `make check-rules vt-share` | manufacturability rules and SLVT share of a database (`CHECK_ODB`), with `-fails` targets for the planted cases |
 | `make cts clock-report-cts` | clock tree stage (SLVT tree, scan chains stitched again in tree order) and its clock report at both corners and modes on the placement estimate |
 | `make clock-report check-floorplan-routed` | the clock report (insertion, skew, port registers of each edge) on the routed database with its SPEF at both corners and modes, and the floorplan check on the routed database |
-| `make global_route detail_route eco final gds views` | routing (detailed routing took 1.5 hours at eight threads and 25 GB in route-5), the timing and electrical ECO on extracted parasitics, which routes the whole design again after its repair (`SKA_ECO_REROUTE=held` routes only the changed nets, `SKA_ECO_ROUNDS` sets the rounds), fill, extraction, GDS, Liberty views at SS and FF and the abstract LEF |
+| `make global_route detail_route_trunks detail_route eco final gds views` | routing (the trunks' own detailed route took 22 minutes at four threads and 8.5 GB on `7007917`'s global route; detailed routing took 1.5 hours at eight threads and 25 GB in route-5), the timing and electrical ECO on extracted parasitics, which routes the whole design again after its repair (`SKA_ECO_REROUTE=held` routes only the changed nets, `SKA_ECO_ROUNDS` sets the rounds), fill, extraction, GDS, Liberty views at SS and FF and the abstract LEF |
 | `make views-only FLOW_BUILD=FOLDER` | the hand-off views of a routed build folder without the stages before them; `make views-publish` copies the text views into `views/` |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/ska.toml` on the routed design and the own checks on it; fails unless all pass. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make -f flow/route.mk route-image` | the routed layout picture from the GDS |
