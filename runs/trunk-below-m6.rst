@@ -192,8 +192,8 @@ design's. Its route took 14 minutes and 8.7 GB at four threads and ended the sam
    hold trial: 1403 trunks held, 27533 signal nets routed in 100000 40000 200000 140000, 98271 set aside, 845745 rail cuts kept
    hold trial: 0 router violations, 0 signal nets without wire, 0 trunk wires changed, 5 trunk pieces below M6
 
-Both were run with the script now committed as ``scripts/trunk_hold_region.tcl`` (the second with its first
-version, the same steps). It reads the stage's database, holds every wired net with ``hold_wires``, sets the nets
+Both ran with the first version of ``scripts/trunk_hold_region.tcl``, and the committed one gave the same result
+on the first region. It reads the stage's database, holds every wired net with ``hold_wires``, sets the nets
 outside the region aside as the trunk sessions do, routes with the detailed route's router settings and releases
 the trunks with ``release_wires``, then compares each trunk wire with its copy from before. It reports and does not
 judge.
