@@ -129,14 +129,16 @@ puts "trunk route: all [llength $trunk_nets] trunk nets routed, $pieces pieces b
 # The router takes the cheapest way between a pin and its trunk on M6 or M7, and a run on M2 to M5 saves the two
 # vias up to M7 and back: M3 links between close pins of one net, M5 steps between tracks (runs/trunk-below-m6.rst).
 # It has no layer range for single nets, so each net with such pieces is routed again with M2 to M5 blocked outside
-# window_reach of its own pins, the rest of the trunks held. Nets routed in one session keep window_separation
-# apart, so that none reaches another's windows. Where the windows of two pins of one net meet, a link between them
-# can still end a little past the rule's 1.2 um (5 links of 1.21 to 1.24 um on 7007917's global route).
-set window_reach 0.6
-set window_separation [expr {round((2 * $window_reach + 0.1) * $dbu)}]
+# a window around each of its own pins, the rest of the trunks held. Nets routed in one session keep the windows of
+# two of them and 0.1 um apart, so that none reaches another's windows. Where the 0.6 um windows of two pins of one
+# net meet, a link between them can end a little past the rule's 1.2 um (5 on 7007917's global route), so the later
+# rounds narrow the windows.
+set window_reaches {0.6 0.5 0.45}
 set round 1
 set kept {}
 while {[llength $offenders] && $round <= 3} {
+    set window_reach [lindex $window_reaches $round-1]
+    set window_separation [expr {round((2 * $window_reach + 0.1) * $dbu)}]
     set groups [separate_nets [lmap net $offenders {expr {$net in $kept ? [continue] : $net}}] $window_separation]
     if {![llength $groups]} {
         break

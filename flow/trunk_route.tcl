@@ -271,9 +271,9 @@ proc release_wires {held} {
 }
 
 # rail vias near the routed pins only
-# The M1 to M2 via arrays of the cell rails hold 3.7 million cuts, and with them the router passed 12 GB in the
-# first pass of the trunks alone (without them it stayed under 8 GB). The trunks meet those cuts only at the via
-# that reaches each trunk pin from M2. So for a trunk session each array is cut into pieces of at most max_cuts
+# The M1 to M2 via arrays of the cell rails hold 3.7 million cuts. With them the router of the trunks alone took
+# 11.8 GB halfway through its first pass, without them 7.8 GB. The trunks meet those cuts only at the via that
+# reaches each trunk pin from M2. So for a trunk session each array is cut into pieces of at most max_cuts
 # cuts at the same cut positions, and only the pieces within reach (dbu) of a routed pin are kept. The session's
 # database is not saved.
 proc thin_rail_vias {nets max_cuts reach} {

@@ -239,7 +239,7 @@ Records
 * ``trunk-below-m6.rst``: why the detailed router still puts clock trunk pieces below M6 (links between close pins
   of one net on M2 and M3, steps between tracks on M5, chosen to save two vias, and kept from the guides only in the
   first passes), and the trunk route stage before the signals, which then hold the trunks. On the main run's global
-  route of ``7007917`` the trunks alone came to 5 pieces, against 492 in that run's full route. The signals around
+  route of ``7007917`` the trunks alone came to none, against 492 in that run's full route. The signals around
   the held trunks were routed in two regions only.
 * ``views-route2.rst``: the hand-off views built from route-2's routed files alone: the abstract against the GDS,
   the timing models against the routed timing at a few ports of each interface, and the stand-alone SDC of each

@@ -82,11 +82,12 @@ the detailed route, and the detailed route holds its wires.
 
 The stage routes in routing sessions of its own (``flow/detail_route_trunks_session.tcl``), each on the global
 route with the signal nets set aside. The first session routes all trunk nets. Each net left with a piece below M6
-is then routed again with M2 to M5 blocked everywhere outside 0.6 um of its own pins, the rest of the trunks held.
-The router has no layer range for single nets, so nets whose pins come within 1.3 um of each other go into separate
-sessions, and none can reach into another's windows. A link between two overlapping windows of one net mostly stays
-within the rule's 1.2 um, though five did not (below). A net that cannot be routed inside its windows keeps its
-earlier wire.
+is then routed again with M2 to M5 blocked everywhere outside a window around each of its own pins, the rest of the
+trunks held, in up to three rounds with windows of 0.6, 0.5 and 0.45 um. The router has no layer range for single
+nets, so nets whose pins come within two windows and 0.1 um of each other go into separate sessions, and none can
+reach into another's windows. A link between two overlapping 0.6 um windows of one net can end just past the rule's
+1.2 um, which the narrower windows of the later rounds close. A net that cannot be routed inside its windows keeps
+its earlier wire.
 
 The cell rails' M1 to M2 via arrays, one per row of up to 7,776 cuts, took the router past 12 GB on the trunks
 alone. Its memory grew with its progress over the die, to 11.8 GB halfway through the first pass, against 7.8 GB
@@ -137,18 +138,23 @@ the trunks alone routed, except the first two rows, which are full detailed rout
      - 46
      - 5
      - dropped
-   * - the committed stage, first session
+   * - the stage, first session
      - 318
      - 176
      - 0
      - 8.8 minutes
-   * - the committed stage, after its three rounds
+   * - the stage with 0.6 um windows in all rounds, after three rounds
      - 5 (0)
      - 5
      - 0 in each session
      - 22.3 minutes, 8.5 GB
+   * - the committed stage (0.6, then 0.5 um), after two rounds
+     - 0
+     - 0
+     - 0 in each session
+     - 22.8 minutes, 8.4 GB
 
-The stage's log on the main run's global route:
+The log of the stage with 0.6 um windows in all rounds, on the main run's global route:
 
 .. code-block:: text
 
@@ -161,9 +167,9 @@ The stage's log on the main run's global route:
    trunk route: after round 2, 7 pieces below M6 on 7 nets
    trunk route: after round 3, 5 pieces below M6 on 5 nets
 
-The five left are M3 links of 1.26 to 1.37 um between two clock pins of one net in neighbouring rows, four of them
-at tap gates (ICGx4) and one at a delay buffer. The two 0.6 um windows of such pins meet, and the link ends 1.208 to
-1.233 um beyond the nearer pin:
+The five left there are M3 links of 1.26 to 1.37 um between two clock pins of one net in neighbouring rows, four
+of them at tap gates (ICGx4) and one at a delay buffer. The two 0.6 um windows of such pins meet, and the link ends
+1.208 to 1.233 um beyond the nearer pin:
 
 .. code-block:: text
 
@@ -172,6 +178,19 @@ at tap gates (ICGx4) and one at a delay buffer. The two 0.6 um windows of such p
    clk_tap_1_2_5_out: M3 wire 1.260 um at (137.340 104.364) (137.358 105.624)
    net36207: M3 wire 1.260 um at (80.388 56.916) (80.406 58.176)
    clk_tap_3_0_24_out: M3 wire 1.260 um at (259.884 29.844) (259.902 31.104)
+
+The committed stage narrows the windows after the first round. Its second round closed all of them:
+
+.. code-block:: text
+
+   trunk route: after round 1, 21 pieces below M6 on 9 nets
+   trunk route: session round2_1, 9 nets routed beside 1394 held, reach 0.5 um, 0 router violations, 1.3 minutes
+   trunk route: after round 2, 0 pieces below M6 on 0 nets
+   check_rules on build/t4/5_2_trunk_route.odb
+   clock_trunk: 0 violations (clk 1387 trunk nets (0 behind clock gates) ...
+   check_rules: 0 violations
+
+The region trials below ran on the database of the stage with 0.6 um windows, with its five pieces.
 
 The held trunks were tried in one region of 30 by 30 um around the most pieces of the full route (x 130 to
 160 um, y 50 to 80 um), on the stage's database. The 2,192 signal nets with all their pins in it were routed, with all 1,403
@@ -224,6 +243,7 @@ Not run and open
 * The ECO stage's full reroute (``SKA_ECO_REROUTE=full``) still takes every signal wire off, trunks included, and
   routes the trunks with the signals, so after it we expect the pieces of the full route back. It needs the same
   two steps.
-* The five pin links above are left. Smaller windows in the later rounds might close them. That was not tried,
-  and 0.5 um windows for all pins at once left router violations at pins by the top edge.
-* The stage took 22 minutes at four threads here. It has not run at the flow's eight threads.
+* The narrower windows were needed by nine nets here. On another global route a net may need them and not fit,
+  as 0.5 um windows for all pins at once left router violations at pins by the top edge. Such a net keeps its
+  earlier wire and its pieces, and the stage lists it.
+* The stage took 23 minutes at four threads here. It has not run at the flow's eight threads, nor through make.

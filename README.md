@@ -103,7 +103,7 @@ figure. In short, in the order we will take them:
    432), where the router links close pins of one net on M2 and M3 and
    steps between tracks on M5. The trunks now have a detailed route stage of
    their own before the signals, which hold them (`runs/trunk-below-m6.rst`):
-   on the main run's global route of `7007917` it left 5 pieces, against 492
+   on the main run's global route of `7007917` it left none, against 492
    in that run's full route. The signal route around the held trunks has not
    been run in full, and the ECO's full reroute still routes the trunks again.
 
