@@ -245,5 +245,5 @@ Not run and open
   two steps.
 * The narrower windows were needed by nine nets here. On another global route a net may need them and not fit,
   as 0.5 um windows for all pins at once left router violations at pins by the top edge. Such a net keeps its
-  earlier wire and its pieces, and the stage lists it.
+  earlier wire and its pieces, and the stage lists it. The third round, with 0.45 um windows, was not reached here.
 * The stage took 23 minutes at four threads here. It has not run at the flow's eight threads, nor through make.
