@@ -100,7 +100,13 @@ figure. In short, in the order we will take them:
    (33 pins at TT, worst 79.7 ps) on the routed wires, which the ECO's
    repair covers once its reroute is run through.
 4. The clock trunks: 366 pieces below M6 after detailed routing (route-4:
-   432), where the router drops near taps and pins.
+   432), where the router links close pins of one net on M2 and M3 and
+   steps between tracks on M5. A detailed route of the trunks alone, in
+   sessions of their own (`make detail_route_trunks`, `runs/trunk-below-m6.rst`),
+   left none on route-6's global route, against 492 in that run's full route.
+   It is not yet in the chain: the signal route around the held trunks has
+   been run on two regions only, and the ECO's full reroute takes the trunk
+   wires off again.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
@@ -182,6 +188,7 @@ installed.
 | `make cts clock-report-cts` | clock tree stage (SLVT tree, scan chains stitched again in tree order) and its clock report at both corners and modes on the placement estimate |
 | `make clock-report check-floorplan-routed` | the clock report (insertion, skew, port registers of each edge) on the routed database with its SPEF at both corners and modes, and the floorplan check on the routed database |
 | `make global_route detail_route eco final gds views` | routing (detailed routing took 1.5 hours at eight threads and 25 GB in route-5), the timing and electrical ECO on extracted parasitics, which routes the whole design again after its repair (`SKA_ECO_REROUTE=held` routes only the changed nets, `SKA_ECO_ROUNDS` sets the rounds), fill, extraction, GDS, Liberty views at SS and FF and the abstract LEF |
+| `make detail_route_trunks` | the trunks' own detailed route, a trial beside the chain (22 minutes at four threads and 8.5 GB on route-6's global route) |
 | `make views-only FLOW_BUILD=FOLDER` | the hand-off views of a routed build folder without the stages before them; `make views-publish` copies the text views into `views/` |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/ska.toml` on the routed design and the own checks on it; fails unless all pass. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make -f flow/route.mk route-image` | the routed layout picture from the GDS |
