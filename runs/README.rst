@@ -170,6 +170,33 @@ name) where the working tree was ahead of the last commit.
      - not run
      - not routed
      - 27,270 (56%)
+   * - route-6
+     - ``7007917`` (RTL of ``6f985d8``), clean-checkout ``make signoff``
+     - routed, GDS, views, sign-off run with misses (ECO one round, full reroute)
+     - SIGNOFF_WNS
+     - SIGNOFF_TNS
+     - SIGNOFF_HOLD
+     - 0 (global route)
+     - 1 router violation left
+     - 28,438 (58%, final)
+   * - clock-spans
+     - ``c390b94`` (RTL of ``6f985d8``), from route-6's placement
+     - global route
+     - -29.2
+     - -1.06
+     - -3.3 FF
+     - 0
+     - not routed
+     - 28,406 (58%, global route)
+   * - gr-setup
+     - ``05b963c`` (RTL of ``6f985d8``), from route-6's placement
+     - global route
+     - +45.1
+     - 0.0
+     - +2.5 FF
+     - 0
+     - not routed
+     - 28,426 (58%, global route)
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
 

@@ -79,3 +79,105 @@ SS, and setup -29.2 ps (``runs/clock-spans.rst``).
 route-6 went on to detailed routing with its own global route all the same. The fix came after detailed routing
 had started, a new run from the tree takes about five and a half hours to sign-off, and the ECO stage repairs setup
 on the routed wires.
+
+Detailed route
+--------------
+
+The detailed route took 1 hour 34 minutes at eight threads, at most 24.8 GB, and left 13 violations (route-5: 43),
+ten of them shorts on M2 and M3 in one spot of the directory's key compare at (57.3, 103.9) to (58.1, 104.6) um, one
+M6 short at (173.9, 80.8) um and one M2 short at (68.5, 128.1) um. No bank pin is among them, so the banks set apart
+cleared that class.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 97862.     (first pass)
+   [INFO DRT-0199]   Number of violations = 13.        (last pass)
+   Viol/Layer          M2     V2     M3     V3     M6
+   CutSpcTbl            0      0      0      1      0
+   Short                8      1      2      0      1
+   [INFO DRT-0267] cpu time = 10:59:36, elapsed time = 01:33:52, memory = 21988.27 (MB), peak = 24767.48 (MB)
+
+ECO
+---
+
+The ECO stage's first round read the routed design on its own extraction. Setup had lost another 53 ps against
+global route, and the gate copies moved at global route showed as clock pin slew:
+
+.. code-block:: text
+
+   eco round 1 before: setup ss -166.6 ps, tns -10112.0 ps, 393 endpoints; hold ss -26.4 ps, 6; hold ff -33.2 ps, tns -688.2 ps, 151; slew 486 ss, 184 ff; cap 0; fanout 0
+   clock leaf sizing: 193 of 18855 register clock pins over 68.0 ps at SS, worst 114.1 ps at u_input.skid_head\[126\]$_DFF_P_/CLK
+   clock leaf sizing: 20 drivers resized (6 ICGx2 to ICGx3, 4 ICGx4 to ICGx8DC, 8 ICGx4 to ICGx5, 1 BUFx2 to BUFx3, 1 ICGx2 to ICGx4), 41 pins over 68.0 ps after, worst 93.7 ps at u_input.skid_head\[126\
+   clock leaf sizing: clk at the registers at SS 250.5 / 280.7 / 349.8 ps (min / mean / max) before, 250.5 / 280.6 / 344.0 ps after
+   clock leaf sizing: no stronger cell for u_input.g_skid\[0\].u_skid_gate.u_cell_25 (ICGx8DC_ASAP7_75t_SL, 13 loads over 30.8 x 13.3 um, 13 of them over the bar, worst 93.7 ps)
+   [INFO RSZ-0038] Inserted 227 buffers in 246 nets.
+   [INFO RSZ-0051] Resized 202 instances: 9 up, 0 up match, 0 down, 193 VT
+   [INFO RSZ-0032] Inserted 370 hold buffers.
+   eco round 1: 597 cells added, 0 removed, 42 resized (182 more swapped for the same pins), 1466 reconnected, 18 moved; 1309 nets to route again (712 had wires)
+   eco round 1: 405 nets with guides over 20 um beyond their pins, worst 50.7 um (net25496), see build/flow/reports/eco_guide_excess_1.rpt
+
+The setup repair ended at +5.4 ps on its estimate, mostly by faster threshold voltages on the directory's compare
+(193 of 202 changes). The gate copies that the global route stage had moved sit 28 to 44 um from their registers,
+and four of them had no stronger cell left. The trunk-first global route of the whole design kept every net's guides
+within 50.7 um of its pins (route-5's trial with the incremental route: 260.2 um).
+
+The full route after the repair took 1 hour 33 minutes and left one violation, but it undid most of the setup
+repair. The round ended 113 minutes after it started, at 31.2 GB at most, and its second reading, on the new
+wires, is the stage's result:
+
+.. code-block:: text
+
+   eco round 1: 1 router violations left
+   eco round 2 before: setup ss -157.7 ps, tns -4928.7 ps, 212 endpoints; hold ss 19.8 ps, 0; hold ff -2.4 ps, tns -10.4 ps, 7; slew 304 ss, 174 ff; cap 0; fanout 0
+   eco: stopping after 1 rounds
+
+Hold is met at SS and nearly at FF, and the router's leftovers fell from 13 to 1. Setup moved from -166.6 to -157.7
+ps and from 393 to 212 endpoints, and slew from 486 to 304 pins at SS.
+
+Finish, GDS and views
+---------------------
+
+The finish stage read the same setup as the ECO's last reading, and the views stage built every view and passed
+its own comparisons (the abstract against the GDS, the timing models at 42 port figures a corner, the stand-alone
+SDCs on every endpoint), each of which also rejected its planted case:
+
+.. code-block:: text
+
+   final ss setup: worst slack -157.7 ps, tns -4923.5 ps
+   final ff hold: worst slack -2.4 ps, tns -10.6 ps
+   Design area 28438 um^2 58% utilization.
+   views_lef_check: 0 mismatches, PASS
+   views_sdc_compare: 84782 endpoint checks agree within 0.01 ps, PASS
+   abstract: 2152 pins, 2219 obstruction rectangles, 22 M6 and 35 M7 feedthrough groups open
+
+The worst path is the directory's key compare again (``u_directory.d1_key[3][6]`` to ``d2_hit_count[3][2]``),
+launched at 303.8 ps and captured at 251.2 ps. Besides the late launch, one net carries 200 ps of it: the key bit's
+placement buffer ``place31412`` (BUFx6f) drives ten loads over 220.4 um of wire (HPWL 107.1 um, 92.5 um of it on
+M5), and the buffer at its far end (``place31411``) reads 274.8 ps.
+
+Own checks
+----------
+
+The own checks of ``make signoff`` ran on the same final database in a copy of the build folder beside the sign-off
+command, from the same commit, so that their results were in before the command ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - manufacturability rules
+     - 455 clock trunk pieces below M6 (route-5: 366), padding 0, feedthrough 0; planted case rejected
+   * - SLVT share
+     - 3.9% of 125,194 cells, passes; planted case rejected
+   * - scan shift
+     - 32 chains, 18,855 flops, passes; planted breaks rejected
+   * - four-state reset
+     - passes; planted case rejected
+   * - clock report
+     - fails at SS in both modes: clk 251.1 / 280.9 / 345.7 ps, skew 94.6 ps, a south port register at +41.8 ps
+       from the mean; FF passes (245.3 ps max, 67.5 ps skew); planted limits rejected
+   * - floorplan check on the routed database
+     - 23 passed, 0 failed; planted case rejected
+
+The skew and the south port register both come from the gate copies moved at global route.
