@@ -173,11 +173,11 @@ name) where the working tree was ahead of the last commit.
    * - route-6
      - ``7007917`` (RTL of ``6f985d8``), clean-checkout ``make signoff``
      - routed, GDS, views, sign-off run with misses (ECO one round, full reroute)
-     - SIGNOFF_WNS
-     - SIGNOFF_TNS
-     - SIGNOFF_HOLD
+     - -157.7
+     - -4.92
+     - -2.4 FF
      - 0 (global route)
-     - 1 router violation left
+     - 1 routing violation (M2 short), DRC clean
      - 28,438 (58%, final)
    * - clock-spans
      - ``c390b94`` (RTL of ``6f985d8``), from route-6's placement
@@ -276,6 +276,10 @@ Records
   first passes), and a detailed route of the trunks alone, in sessions of their own. On route-6's global route the
   trunks came to none, against 492 in that run's full route. The signals around the held trunks were routed in two
   regions only, and the stage is a target beside the chain until the ECO holds the trunks too.
+* ``route-6.rst``: the first ``make signoff`` of a clean checkout (``7007917``), with the floorplan of
+  ``leftovers-route4.rst`` and ``grid-tracks.rst``: router leftovers from 43 to 1 and LVS shorts from 5 to 1, hold
+  -2.4 ps at FF, but setup -157.7 ps and clk skew 94.6 ps at SS, since the global route stage moved gate copies up to
+  48 um after the tree's balance; the ECO's full reroute undid its setup repair. SIGNOFF OPEN.
 * ``views-route2.rst``: the hand-off views built from route-2's routed files alone: the abstract against the GDS,
   the timing models against the routed timing at a few ports of each interface, and the stand-alone SDC of each
   mode against ``constraints/ska.sdc`` on every endpoint at SS.
@@ -285,6 +289,8 @@ Records
 ``route-2.png`` shows the routed layout of route-2, M2 to M7 (M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7
 cyan); the white bands are the feedthrough groups. ``place-9.png`` shows the placed layout of place-9: SRAMs in dark blue, scan flops in green, other cells in grey,
 the M6 and M7 feedthrough groups in orange and the M9 supply straps in red.
+
+``route-6-handoff.png`` is the same picture of route-6 (``make handoff-image HANDOFF_NOTE="route-6, commit 7007917"``).
 
 ``route-5-handoff.png`` is the same picture of route-5 (``make -f flow/image.mk handoff-image HANDOFF_NOTE="route-5,
 flow 9eae3e1"``).

@@ -181,3 +181,71 @@ command, from the same commit, so that their results were in before the command 
      - 23 passed, 0 failed; planted case rejected
 
 The skew and the south port register both come from the gate copies moved at global route.
+
+Sign-off
+--------
+
+The sign-off command ran from about 12:00 to 13:12 (70 minutes at eight threads; the routing check alone took 16
+minutes over three tiles). The lock check was not applicable, since the worktree has no locked copy beside it.
+
+.. code-block:: text
+
+   OPEN  routing      4 of 6 items passed, 4203 s
+           fail rules/Short/M2: 1 in .../routing/violations.txt: _085850_ and net31049 at 58.046 107.415 um
+   OPEN  lvs          6 of 7 items passed, 1305 s
+           fail shorts: 1 shorts: _085850_ to net31049
+   OPEN  electrical   7 of 13 items passed, 1356 s
+           fail slew/func/SS: 304 pins over; worst u_store.g_bank[12].u_queue.g_entry[1].u_gate.u_cell/SE 0.536 ns (at most 0.32)
+   OPEN  slack        33 of 36 items passed, 1370 s
+           fail setup/func/SS: -0.1577 ns (at least 0), u_directory.d1_key[3][6]$_DFF_P_/QN to u_directory.d2_hit_count[3][2]$_DFF_P_/D; 209 of 41203 endpoints miss
+           fail hold/func/FF: -0.002353 ns (at least 0), u_refill.return_data[153]$_DFF_P_/QN to u_refill.u_buffer.g_macro[0].u_macro/wd_in[153]; 7 of 41164 endpoints miss
+   OPEN  clocks       14 of 16 items passed, 2964 s
+           fail slew/func/TT: 61.564 ps (at most 60), u_store.group_beat_data[495]$_DFF_P_/CLK; 9 of 18855 pins over
+   PASS  drc          3 of 3 items passed, 1448 s
+   PASS  ir           2 of 2 items passed, 3248 s
+   SIGNOFF OPEN ska (not signed off): 22 passed; open: routing, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+IR drop read 1.30% on VDD and 1.32% on VSS, and power 116.9 mW on the sustained workload (an estimate, since the
+SRAM views are typical only). ``runs/signoff.csv`` holds this run's figures.
+
+Against route-5, the router's leftovers fell from 43 to 1 and the LVS shorts from 5 to 1, so the floorplan changes
+for the bank pins and the key compare band did what they were for, and hold is nearly met. Setup, skew and clock
+pin slew went the other way, all from the gate copies that the global route stage moved after the balance. The
+worst slew pins are the SE inputs of the store queues' clock gates, on the scan enable tree, which the ECO's
+``repair_design`` had not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-5
+     - route-6
+   * - setup at SS (sign-off)
+     - -34.8 ps, 52 endpoints
+     - -157.7 ps, 209 endpoints
+   * - hold at FF (sign-off)
+     - -14.6 ps (shift), 25 endpoints
+     - -2.4 ps, 7 endpoints
+   * - slew pins over 320 ps at SS
+     - 278
+     - 304
+   * - clock pins over 60 ps at TT
+     - 33, worst 79.7 ps
+     - 9, worst 61.6 ps
+   * - clk at SS, max and skew (own report)
+     - 305.1 ps, 67.3 ps
+     - 345.7 ps, 94.6 ps
+   * - routing violations / LVS shorts
+     - 43 / 5
+     - 1 / 1
+   * - clock trunk pieces below M6
+     - 366
+     - 455
+   * - IR drop VDD / VSS
+     - 1.32% / 1.37%
+     - 1.30% / 1.32%
+
+The ``make signoff`` run itself went on to run the own checks one after another once the command had ended, and
+was stopped during them at 13:20, when the work was handed in. Its result therefore rests on the command's verdict
+above and on the same checks run beside it, not on the target's own exit status. What was not done: the
+``--release`` run, and the views were not published into ``views/``, since this design is not the one to hand off.

@@ -9,54 +9,56 @@ the L2 and fetched back later. The block is one flat level, `ska`, on ASAP7 at
 cells; synthesis gives about 113,000 at 48 bins, and the routed design has
 about 125,000 cells besides taps and fill.
 
-![route-4: SRAM macros, cell rows, clk trunk nets and the M6/M7 feedthrough groups](runs/route-4-handoff.png)
+![route-6: SRAM macros, cell rows, clk trunk nets and the M6/M7 feedthrough groups](runs/route-6-handoff.png)
 
-The picture shows run route-4: the SRAM macros in dark blue, the standard-cell
+The picture shows run route-6: the SRAM macros in dark blue, the standard-cell
 rows in grey, the clk trunk from the port to the last-level buffers in red and
 the feedthrough groups that the chip may route through on M6 and M7 hatched in
 orange.
 
 ## Release
 
-Release 1.0 has not been made. It is to come from one uninterrupted
-`make signoff` of a clean checkout, which has not been run yet (about five
-hours at eight threads), followed by `signoff run signoff/ska.toml --release`.
-The design is not signed off: the last sign-off run, on route-5, ends in
-SIGNOFF FAIL.
+Release 1.0 has not been made. route-6 was the first `make signoff` of a
+clean checkout (commit `7007917`, an empty build folder, at eight threads:
+six hours from synthesis to the end of the sign-off command), but its design misses setup and clock skew for
+causes found during the run and since fixed in the flow, so the release is
+to come from the next such run, with `signoff run signoff/ska.toml
+--release` on its build. The design is not signed off: route-6's sign-off
+run ends in SIGNOFF OPEN (22 checks pass; routing, lvs, slack, clocks and electrical open, each on its pending row).
 
 ## Targets and results
 
-The figures come from run route-5 (`runs/route-5.rst`): the frozen RTL
-(`049e831`, the same files as `6f985d8`) taken from the floorplan through the
-tree, global and detailed route with the flow of commit `c91bbbd`, then the
-ECO stage (without a round), fill, GDS, the sign-off command and the
-project's own checks from commit `9eae3e1`. The ECO's first round repaired
-setup, hold, slew and clock pin slew on its estimate, but its reroute of the
-changed nets alone did not converge and was stopped.
+The figures come from run route-6 (`runs/route-6.rst`): the frozen RTL
+(`049e831`, the same files as `6f985d8`) taken by `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit `7007917` through
+synthesis, placement, the tree, global and detailed route, one ECO round
+with a full reroute, fill, GDS, the views, the sign-off command and the
+project's own checks. The own checks ran on the same final database beside
+the sign-off command, from the same commit.
 
-| target | limit | measured (route-5) | status |
+| target | limit | measured (route-6) | status |
 |---|---|---|---|
 | records per cycle, sustained workload | at least 4.0 | 4.0 | met (bench) |
 | cycles per group | at most 8.0 | 8.0 | met (bench) |
 | group latency, cycles | at most 8 | 7 | met (bench) |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | met |
-| cells | about 50,000 | 112,839 after synthesis (BINS = 48); 125,129 routed, as the SLVT share check counts them | estimate corrected, see `runs/synth-bins.rst` |
-| setup at SS with OCV, 1.176 ns | slack at least 0 | -34.8 ps, 52 endpoints (func) | open |
-| hold at SS, TT and FF | slack at least 0 | -4.9 ps at FF on 18 endpoints (func); -14.6 ps at FF on 25 in shift | open |
-| slew, capacitance | 320 ps, Liberty | 278 pins over 320 ps at SS; capacitance met | open on slew |
+| cells | about 50,000 | 112,839 after synthesis (BINS = 48); 125,194 routed, as the SLVT share check counts them | estimate corrected, see `runs/synth-bins.rst` |
+| setup at SS with OCV, 1.176 ns | slack at least 0 | -157.7 ps, 209 endpoints (func) | open |
+| hold at SS, TT and FF | slack at least 0 | -2.4 ps at FF on 7 endpoints (func and shift) | open |
+| slew, capacitance | 320 ps, Liberty | 304 pins over 320 ps at SS (167 at TT, 174 at FF), worst 536 ps at store queue clock gates' SE pins; capacitance met | open on slew |
 | utilisation at floorplan, scan flops counted | 52% | 52.4% | met |
 | outline | die at most 51,426.2 um2, aspect 1.6 | 286.848 x 179.280 um (51,426 um2), core 279.936 x 174.960 um | met |
-| routing, LVS, DRC | clean | 43 routing violations (7 shorts), 5 LVS shorts, DRC clean; 8 at bank pins, nearly all others in the logic north of the spill table macros | open |
-| static IR drop | at most 2% | VDD 1.32%, VSS 1.37% | met |
-| power, sustained workload | none | 116.2 mW (estimate: typical-only SRAM views) | reported |
+| routing, LVS, DRC | clean | 1 routing violation, an M2 short in the directory's key compare, which is also LVS's one short; DRC clean | open |
+| static IR drop | at most 2% | VDD 1.30%, VSS 1.32% | met |
+| power, sustained workload | none | 116.9 mW (estimate: typical-only SRAM views) | reported |
 | scan chains of about 600 flops | about 600 | 31 clk chains of 603 or 604 in clock tree order, APB chain of 153; shift simulation passes on the routed netlist | met |
-| clk insertion / skew, routed (own report) | 350 ps / 80 ps; aims 300 / 60 | 237.8 / 269.4 / 305.1 ps, skew 67.3 ps at SS; 212.7 ps max, skew 44.9 ps at FF | met (over the aims at SS) |
-| clock pin slew at TT | at most 60 ps | 33 pins over, worst 79.7 ps | open |
-| port registers at the mean insertion | within 40 ps (half the skew limit) | west up to +33.9 ps, east +31.8 ps, south +15.2 ps at SS | met |
-| manufacturability rules | zero violations | clock trunk 366 pieces below M6; padding 0; feedthrough 0 | open |
+| clk insertion / skew, routed (own report) | 350 ps / 80 ps; aims 300 / 60 | 251.1 / 280.9 / 345.7 ps, skew 94.6 ps at SS; 245.3 ps max, skew 67.5 ps at FF | open on skew at SS |
+| clock pin slew at TT | at most 60 ps | 9 pins over, worst 61.6 ps | open |
+| port registers at the mean insertion | within 40 ps (half the skew limit) | west up to +36.1 ps, east +10.2 ps, south +41.8 ps at SS | open on the south edge |
+| manufacturability rules | zero violations | clock trunk 455 pieces below M6; padding 0; feedthrough 0 | open |
 | four-state outputs after reset | no unknown | none (`make reset-x`) | met on RTL |
-| SLVT share | at most 32% | 3.8% | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; drc failed only on its stale pending row (since removed); routing, lvs, slack, clocks and electrical open | not signed off |
+| SLVT share | at most 32% | 3.9% | met |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, lvs, slack, clocks and electrical open | not signed off |
 
 ## Status
 
@@ -64,49 +66,51 @@ What is closed:
 
 - The specification, interface and review table (`doc/`), and the
   integration notes for the chip team (`doc/integration.rst`, with
-  route-3's figures, since the published views are route-3's; route-4's and
-  route-5's are in their run records and not yet carried over).
+  route-3's figures, since the published views are route-3's; the later
+  runs' figures are in their run records and not yet carried over).
 - The RTL at BINS = 48, frozen at `049e831`, with its reference model and the
   self-checking bench, whose runs meet the workload goals, catch the mutants
   above both bars and cover over 99% of the RTL's lines and branches.
 - The constraints for both modes, and stand-alone SDCs written from them
-  that time every endpoint the same (`views/`).
-- The flow from synthesis to GDS and hand-off views (`make signoff`), and the
-  project's own checks (rules, SLVT share, scan shift, four-state reset,
-  clock report on the routed design, floorplan check, IR estimate, trunk
-  guides, timing against sign-off), each seen to fail on a planted case.
+  that time every endpoint the same (`views/`; route-6's views passed the
+  same comparison).
+- The flow from synthesis to GDS and hand-off views (`make signoff`, run
+  once from a clean checkout as route-6), and the project's own checks
+  (rules, SLVT share, scan shift, four-state reset, clock report on the
+  routed design, floorplan check, IR estimate, trunk guides, timing against
+  sign-off), each seen to fail on a planted case.
+- DRC, IR drop, the power grid and the router's leftovers of route-5's
+  class at the bank pins.
 
 What is open is listed in `signoff/pending`, one row for each miss, with its
 figure. In short, in the order we will take them:
 
-1. The ECO's reroute. On route-5 the ECO stage's first round repaired setup
-   (-34.8 ps), hold, slew and most clock pin slew on its estimate of the
-   extracted wires. Routing only the changed nets with every other wire held
-   did not converge (30,550 violations after the first pass, 10,167 after the
-   fourth), so the stage now takes every signal wire off after its repair and
-   routes the whole design again on the kept global routes, which costs a
-   detailed route (about 1.5 hours). A trial of it on route-5 left 15 router
-   violations (43 before) and met hold, but some of the round's new nets
-   came out far longer (setup -1014.4 ps on 387 endpoints, 14 capacitance
-   misses; `runs/route-5.rst`); the cause is not yet found.
-2. The router's leftovers, 43 in route-5 (7 shorts, all 5 LVS shorts): 8 at
-   bank `rd_out[0]` pins 48 nm from the bank below, nearly all others in the
-   directory's key compare north of the spill table macros, beside the core
-   grid's via stacks. The floorplan now sets the banks of a pair 2.16 um
-   apart, global placement thins that band, and the core straps sit on the M3
-   track grid (`runs/leftovers-route4.rst`, `runs/grid-tracks.rst`), not yet
-   routed.
-3. Slew (278 pins at SS, on long placement-buffer nets) and clock pin slew
-   (33 pins at TT, worst 79.7 ps) on the routed wires, which the ECO's
-   repair covers once its reroute is run through.
-4. The clock trunks: 366 pieces below M6 after detailed routing (route-4:
-   432), where the router links close pins of one net on M2 and M3 and
-   steps between tracks on M5. A detailed route of the trunks alone, in
-   sessions of their own (`make detail_route_trunks`, `runs/trunk-below-m6.rst`),
-   left none on route-6's global route, against 492 in that run's full route.
-   It is not yet in the chain: the signal route around the held trunks has
-   been run on two regions only, and the ECO's full reroute takes the trunk
-   wires off again.
+1. Setup (-157.7 ps) and the clock (skew 94.6 ps at SS, a south port
+   register 41.8 ps after the mean, 9 clock pins over 60 ps at TT) in
+   route-6. The global route stage moved gate copies up to 48 um from their
+   registers after the tree had been balanced (`runs/route-6.rst`). The tree
+   stage now clears its cells of the blocked rows and columns before the
+   balance (`runs/clock-spans.rst`), and the global route repairs setup on
+   every endpoint, twice, with the directory loop's launch registers clocked
+   20 ps early (`runs/gr-setup.rst`). On route-6's placement that reads
+   +45.1 ps at global route (route-6: -113.3 ps) and 46.4 ps of clk skew at
+   SS, not yet routed.
+2. The ECO's full reroute. In route-6 its repair reached +5.4 ps on its
+   estimate, but the whole design routed again read -157.7 ps (-166.6 ps
+   before the round); a key bit's placement buffer drives ten loads over
+   220 um of wire. Its router leftovers fell from 13 to 1 and hold was met at
+   SS.
+3. Slew, and the routing and LVS items that sign-off reads (see the table).
+4. The clock trunks: 455 pieces below M6 in route-6 (route-5: 366), where the
+   router links close pins of one net on M2 and M3 and steps between tracks
+   on M5. A detailed route of the trunks alone, in sessions of their own
+   (`make detail_route_trunks`, `runs/trunk-below-m6.rst`), left none on
+   route-6's global route, against 492 in that run's full route. It is not
+   yet in the chain: the signal route around the held trunks has been run on
+   two regions only, and the ECO's full reroute takes the trunk wires off
+   again.
+5. Release 1.0: the next clean-checkout `make signoff`, then `signoff run
+   --release` on its build.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
@@ -138,9 +142,11 @@ Yosys netlist and SDC as two targets of one recipe, so under `make -j 4` it
 ran Yosys twice and the two SDC copies collided. Its sub-make now runs one
 job at a time, and clean-checkout runs passed in 13 minutes 1 second at
 `bb94e1f` and 13 minutes 37 seconds at `71ce1cc`, both beside other place and
-route runs, and in 12 minutes 50 seconds at `f0db7c2`. The last one passed
+route runs, and in 12 minutes 50 seconds at `f0db7c2`. One passed
 in 16 minutes 17 seconds at `304ee31`, beside a sign-off run and a detailed
-route of eight threads each.
+route of eight threads each, one in 18 minutes 22 seconds at `7007917`
+beside the synthesis and placement of a `make signoff` run, and the last one
+in 16 minutes 2 seconds at `1b8f6b0`, beside that run's sign-off command.
 
 | step of that run | seconds |
 |---|---|
