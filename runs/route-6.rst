@@ -249,3 +249,5 @@ The ``make signoff`` run itself went on to run the own checks one after another 
 was stopped during them at 13:20, when the work was handed in. Its result therefore rests on the command's verdict
 above and on the same checks run beside it, not on the target's own exit status. What was not done: the
 ``--release`` run, and the views were not published into ``views/``, since this design is not the one to hand off.
+Its text views were published into ``views/`` later, when the integration notes moved to this run, since it is the
+newest run with complete views.
