@@ -9,19 +9,15 @@ south edge. Its APB slave, clocks, resets and scan ports are on the north
 edge. The GPU carries twelve copies, one for each graphics processing
 cluster, and these notes cover one.
 
-Every figure here comes from run route-3 and from the sign-off run on it.
-route-3 took the frozen RTL (commit ``049e831``) from the floorplan through
-GDS with the flow of commit ``701fc52``, and the sign-off and the project's
-own checks ran on it from commit ``d84c39f``. The design will be routed again,
-so the figures stand in tables, and the last section says where each table
-was read. The block is not signed off, and the open items are listed at the
-end. How the ports behave is in the interface document, and how the block
-works inside is in the specification.
-
-A newer run, route-4, has been routed and signed off with fewer misses (see
-its run record: 39 routing violations, 1.37% IR drop, setup -42.7 ps, clk
-372.0 ps at SS). Its views were not built, so nothing here is taken from it
-yet, and the tables will move to the run whose views are published.
+Every figure here comes from run route-6 and from the sign-off run on it.
+route-6 took the frozen RTL (commit ``049e831``) from synthesis through GDS
+and the hand-off views in one ``make signoff`` of a clean checkout of commit
+``7007917``, and the sign-off and the project's own checks ran on its final
+database from the same commit (``runs/route-6.rst``). The design will be
+routed again, so the figures stand in tables, and the last section says where
+each table was read. The block is not signed off, and the open items are
+listed at the end. How the ports behave is in the interface document, and how
+the block works inside is in the specification.
 
 Hand-off views
 --------------
@@ -43,13 +39,13 @@ constraints for ``func`` and        ``constraints/ska.sdc``          (committed)
 constraints as the flow read them   ``final.sdc``                    ``final``
 ==================================  ===============================  ==============
 
-The text views of route-3 (abstract, stand-alone SDCs, scan chain table and
+The text views of route-6 (abstract, stand-alone SDCs, scan chain table and
 the checks on them) are also committed in ``views/``. The kit ships no layout
 for the fakeram macros, so the GDS holds the 20 SRAMs as empty cells, and the
 DRC and LVS decks saw them as black boxes. The timing models are written with
 the SDC's driving cells switched off, since the chip times its own drivers.
 The kit has one set of extraction rules, so the SPEF files of all corners hold
-the same parasitics (321.4 pF of wire capacitance in route-3), and the typical
+the same parasitics (327.4 pF of wire capacitance in route-6), and the typical
 model reads the SS file.
 
 The committed SDC takes a mode from the sign-off (``func`` or ``shift``) and
@@ -62,16 +58,16 @@ Outline and placement grid
 --------------------------
 
 The outline was fixed at RTL freeze, and the sign-off holds the die area to
-at most 51,426.2 um2. The picture shows route-3 with its SRAM macros, the cell
+at most 51,426.2 um2. The picture shows route-6 with its SRAM macros, the cell
 rows, the ``clk`` trunk nets and the feedthrough groups.
 
-.. image:: ../runs/route-3-handoff.png
-   :alt: route-3: SRAM macros, cell rows, clk trunk nets and M6 and M7 feedthrough groups
+.. image:: ../runs/route-6-handoff.png
+   :alt: route-6: SRAM macros, cell rows, clk trunk nets and M6 and M7 feedthrough groups
    :width: 100%
 
 
 =====================  ================================================
-item                   value (route-3)
+item                   value (route-6)
 =====================  ================================================
 die                    286.848 x 179.280 um (51,426.1 um2), origin at
                        its lower left corner
@@ -95,26 +91,22 @@ and M7, 0.012 um on M4 and M5). A mirrored placement
 moves the phase of the M6 or M7 tracks and needs an offset of its own, which
 we have not worked out.
 
-The macros are fixed by the floorplan script, and route-3 has them where
-route-2 had them.
+The macros are fixed by the floorplan script. In route-6 the banks of each
+pair stand 2.16 um apart, so against route-3 the second, third and fourth
+bank of each column sit 2.16, 2.16 and 4.32 um lower, and columns 0 and 1 sit
+0.054 um further west.
 
 =========================  ===========  =======================  ========================  ======
 macros                     master       lower left x (um)        lower left y (um)         orient
 =========================  ===========  =======================  ========================  ======
-banks 0 to 3, column 0     128x64       157.680                  155.520, 133.920,         MY
-                                                                 92.880, 71.280
-banks 8 to 11, column 1    128x64       198.396                  the same                  R0
+banks 0 to 3, column 0     128x64       157.626                  155.520, 131.760,         MY
+                                                                 90.720, 66.960
+banks 8 to 11, column 1    128x64       198.342                  the same                  R0
 banks 4 to 7, column 2     128x64       215.136                  the same                  MY
 banks 12 to 15, column 3   128x64       255.852                  the same                  R0
 descriptor table 0, 1      256x64       16.416, 42.714           54.000                    MY, R0
 refill buffer 0, 1         64x256       26.190, 99.414           2.160                     MY, R0
 =========================  ===========  =======================  ========================  ======
-
-The floorplan after route-4 moves the banks: the banks of each pair stand
-2.16 um apart, so the second, third and fourth bank of each column sit
-2.16, 2.16 and 4.32 um lower (131.760, 90.720 and 66.960 um), and columns 0
-and 1 sit 0.054 um further west (157.626 and 198.342 um). That floorplan has
-not been routed.
 
 Pins
 ----
@@ -126,7 +118,7 @@ pins run at five M5 tracks (0.240 um) across both refill macros, the halves
 of the return data under the macro that stores them and the request and
 handshake pins in the middle. The scan chains are spread along the north
 edge. The table gives each interface's span along its edge, read from
-route-3's abstract.
+route-6's abstract.
 
 =====================  =====  =====  ====  =========================  ====================================
 interface              edge   layer  pins  span along the edge (um)   single pins (um)
@@ -139,14 +131,16 @@ interface              edge   layer  pins  span along the edge (um)   single pin
 ``l2r_``               south  M5     549   x 13.644 to 145.164,       ``l2r_req_ready`` 83.244,
                                            every 0.240                ``l2r_req_valid`` 83.484,
                                                                       ``l2r_ret_valid`` 83.724
-``l2w_``               south  M5     548   x 157.740 to 210.252       ``l2w_ready`` 201.612,
-                                                                      ``l2w_valid`` 203.148
+``l2w_``               south  M5     548   x 157.644 to 210.156       ``l2w_ready`` 201.516,
+                                                                      ``l2w_valid`` 203.052
 ``apb_``, ``pclk``,    north  M5     85    x 65.292 to 73.356         ``pclk`` 67.500,
 ``presetn``, chain 31                                                 ``presetn`` 69.228
 ``clk``, ``rst_n``,    north  M5     3     x 143.340 to 144.396       ``clk`` 144.396, ``rst_n`` 143.340,
 ``scan_en``                                                           ``scan_en`` 143.436
 chains 0 to 30         north  M5     62    x 10.860 to 281.868        see Scan
 =====================  =====  =====  ====  =========================  ====================================
+
+The ``l2w_`` pins sit 0.096 um further west than in route-3.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -208,36 +202,42 @@ until that edge. In ``shift`` both clocks run at 10 ns and every data port gets 
      -
      - the same
 
-In route-3 the reference registers at SS are
-``u_store.g_bank[15].u_queue.g_entry[0].stored_address[2]`` for ``clk``
-(353.1 ps after the clock pin) and ``u_apb.status_sample[7]`` for ``pclk``
-(106.6 ps).
+In route-6 the reference registers at SS are
+``u_output.u_group_fifo.g_entry[0].stored[208]`` for ``clk`` (280.9 ps after
+the clock pin) and ``u_apb.apb_rdata[16]`` for ``pclk`` (117.4 ps).
 
-The slack that the budgets left inside the block in route-3 is below, from
+The slack that the budgets left inside the block in route-6 is below, from
 the sign-off's timing in ``func`` at SS for setup and at FF for hold. It is
 the worst of the endpoints whose worst path starts or ends at a port of the
-row. Three port paths miss, and all three are among the timing misses of the
-open items. ``out_ready`` and ``l2w_ready`` are late at the enables of clock
-gate copies at SS, and ``l2w_ready`` is also early at
-``u_spill.buffer_valid[3]`` at FF.
+row. One port path misses, by 0.1 ps. ``l2w_ready`` is late at SS at the
+enable of a copy of the spill's port clock gate, and that endpoint is among
+the setup misses of the open items. Every port path meets hold at FF.
 
 =====================  ========================  ================================  ==============================
 ports                  setup at SS (ps)          worst endpoint                    hold at FF (ps)
 =====================  ========================  ================================  ==============================
-``in_`` inputs         +30.5                     ``in_mask[3]`` to ``in_ready``    +8.5
-``in_ready``           +231.7                                                      +105.0
-``out_ready``          -72.0                     ``u_output.u_skid_gate``          +122.4
-                                                 copy 48, enable
-``out_`` outputs       +254.3                                                      +41.4
-``l2w_ready``          -8.3                      ``u_spill.g_line[1]``             -2.6, at
-                                                 ``.u_line_gate`` copy 13,         ``u_spill.buffer_valid[3]``
-                                                 enable
-``l2w_`` outputs       +254.5                                                      +47.3
-``l2r_`` inputs        +215.0                                                      +0.3
-``l2r_`` outputs       +335.1                                                      +39.6
-``apb_`` inputs        +5,366.4                                                    +11.7
-``apb_`` outputs       +5,804.2                                                    +45.0
+``in_`` inputs         +14.7                     ``in_mask[0]`` to ``in_ready``    +4.0
+``in_ready``           +227.2                                                      +100.0
+``out_ready``          +12.2                     ``u_output.u_port_gate``          +106.0
+                                                 copy 40, enable
+``out_`` outputs       +174.2                    ``out_count[0]``                  +52.7
+``l2w_ready``          -0.1                      ``u_spill.u_port_gate``           +40.0
+                                                 copy 15, enable
+``l2w_`` outputs       +265.1                                                      +47.5
+``l2r_`` inputs        +226.3                                                      +10.3
+``l2r_`` outputs       +336.8                                                      +62.4
+``apb_`` inputs        +5,348.5                                                    +6.7
+``apb_`` outputs       +5,795.1                                                    +44.0
 =====================  ========================  ================================  ==============================
+
+Some rows are worse than in route-3. The setup slack of the ``in_`` inputs
+fell from +30.5 to +14.7 ps and that of the ``out_`` outputs from +254.3 to
++174.2 ps. The hold slack of the ``in_`` inputs fell from +8.5 to +4.0 ps and
+that of the ``apb_`` inputs from +11.7 to +6.7 ps. Every other figure of
+the table gained, or lost less than 20 ps and keeps at least 40 ps. Of
+route-3's three port misses, the setup of ``out_ready`` (-72.0 ps) and the
+hold of ``l2w_ready`` (-2.6 ps) are met, and the setup of ``l2w_ready`` went
+from -8.3 to -0.1 ps.
 
 Supply
 ------
@@ -246,16 +246,15 @@ The supplies enter on M9 only. Each net has 17 pins, straps 1.6 um wide that
 run from y = 2.151 to 177.129 um at a pitch of 16.384 um, with each VSS strap
 3.2 um west of its VDD strap. Below them the block has 11 M8 strap pairs at
 y = 5.360 + 16.384k um and straps on M5, M6 and M7 between the feedthrough
-groups. The abstract covers M8 with one obstruction over the whole outline
-and has no shape on M9 besides the pins. The M5 straps at 2.7 um over the
-bank macros that the flow now carries are for the next run. route-3 has the
-M5 straps at 5.4 um everywhere.
+groups. The M5 straps run at 2.7 um over the bank macros and at 5.4 um
+elsewhere. The abstract covers M8 with one obstruction over the whole outline
+and has no shape on M9 besides the pins.
 
-The sign-off's static IR analysis of route-3 fed each net as an ideal supply
+The sign-off's static IR analysis of route-6 fed each net as an ideal supply
 along the whole length of its 17 pins, at TT (0.7 V) and the power of the
-sustained workload below (116.3 mW, 166.2 mA a rail). The macros count with
+sustained workload below (116.9 mW, 167.0 mA a rail). The macros count with
 their Liberty power plus the specification's 2 mW for each 128x64 and 3 mW
-for each 256x64 and 64x256 macro, which gave 4.44 to 4.46 mW a bank and
+for each 256x64 and 64x256 macro, which gave 4.43 to 4.46 mW a bank and
 5.42 mW for each descriptor or refill macro. The current of each pin is the
 current through the M8 to M9 vias below it in that solution.
 
@@ -263,40 +262,40 @@ current through the M8 to M9 vias below it in that solution.
 VDD pin x    current (mA)  VSS pin x    current (mA)
 (um)                       (um)
 ===========  ============  ===========  ============
-9.856        4.64          6.656        3.43
-26.240       8.32          23.040       8.14
-42.624       9.95          39.424       9.57
-59.008       6.22          55.808       7.50
-75.392       2.89          72.192       2.85
-91.776       3.60          88.576       3.26
-108.160      5.88          104.960      5.45
-124.544      5.73          121.344      6.30
-140.928      4.88          137.728      4.25
-157.312      14.44         154.112      12.21
-173.696      12.91         170.496      15.55
-190.080      8.25          186.880      6.51
-206.464      21.36         203.264      20.10
-222.848      21.89         219.648      23.41
-239.232      7.49          236.032      8.81
-255.616      14.73         252.416      12.15
-272.000      13.00         268.800      16.68
+9.856        4.73          6.656        3.51
+26.240       8.42          23.040       8.22
+42.624       10.11         39.424       9.74
+59.008       6.36          55.808       7.65
+75.392       2.91          72.192       2.91
+91.776       3.59          88.576       3.23
+108.160      5.99          104.960      5.56
+124.544      5.74          121.344      6.32
+140.928      4.70          137.728      4.20
+157.312      13.15         154.112      11.00
+173.696      14.22         170.496      16.41
+190.080      8.37          186.880      6.55
+206.464      21.80         203.264      19.98
+222.848      20.97         219.648      23.36
+239.232      7.89          236.032      9.29
+255.616      13.40         252.416      10.96
+272.000      14.69         268.800      18.15
 ===========  ============  ===========  ============
 
 The x of a pin is its west edge. The seven pins of each net east of
-x = 170 um, over the bank columns, carry 60% (VDD) and 62% (VSS) of the
+x = 170 um, over the bank columns, carry 61% (VDD) and 63% (VSS) of the
 current.
 
 =====  ===============  ==============  ================================  ===================
 net    worst drop       limit           where                             mean drop
 =====  ===============  ==============  ================================  ===================
-VDD    13.6 mV, 1.94%   2% (14.0 mV)    bank 6, (223.496, 103.680) um     0.71 mV
-VSS    14.1 mV, 2.013%  2% (14.0 mV)    bank 5, (223.496, 144.336) um     0.69 mV
+VDD    9.07 mV, 1.30%   2% (14.0 mV)    bank 10, (206.702, 101.520) um    0.74 mV
+VSS    9.23 mV, 1.32%   2% (14.0 mV)    bank 5, (223.496, 142.176) um     0.74 mV
 =====  ===============  ==============  ================================  ===================
 
 These drops assume a perfect supply at the pins, and the chip's own drop to
-the pins adds to them. VSS already passes the specification's 2% inside the
-block, which is an open item, and VDD leaves 0.4 mV of it for the chip. The
-largest current in one grid segment was 2.94 mA on VDD and 2.42 mA on VSS.
+the pins adds to them. Both nets pass the specification's 2% inside the
+block, and leave 4.9 mV (VDD) and 4.7 mV (VSS) of it for the chip. The
+largest current in one grid segment was 2.85 mA on VDD and 2.33 mA on VSS.
 Current density is not judged by the sign-off and we have not checked it.
 
 Feedthrough groups
@@ -318,85 +317,94 @@ M7     north-     35      32 (2.048 um)  x 3.056 to 5.104, whole die height     
 
 Group k of either layer spans 3.056 + 8.192k to 5.104 + 8.192k um, so the
 last M6 group is y 175.088 to 177.136 um and the last M7 group x 281.584 to
-283.632 um. ``make check-rules`` on route-3 found no block shape in a group,
-and the floorplan check on route-3's routed database found no supply shape in
-one. We read route-3's abstract as well, and none of its 23 M6 and 36 M7
-obstruction rectangles enters a group. The block's extraction saw the groups
-empty, so the coupling of chip wires in them to the block's M6 and M7 wires
-is not in the block's timing.
+283.632 um. ``make check-rules`` on route-6 found no block shape in a group.
+We read route-6's abstract and the supply straps of its DEF as well, and
+none of the abstract's 23 M6 and 36 M7 obstruction rectangles and no M6 or
+M7 supply strap enters a group. The floorplan check on route-6's routed
+database passed its 23 items, as the run record gives them. The block's
+extraction saw the groups empty, so the coupling of chip wires in them to the
+block's M6 and M7 wires is not in the block's timing.
 
 Clock
 -----
 
-``clk`` enters at the middle of the north edge. A trunk on M7 runs to the
-centre of the core, and an H-tree on M6 and M7 reaches 16 taps. Each tap
-drives, through group buffers, the clock gate copies and leaf buffers of its
-part of the core. Every clock gate is split into copies of at most 16
-registers near its registers, and each copy drives them directly. The
-ungated registers hang on leaf buffers of at most 16 registers beside the
-gates, and each SRAM clock pin has a buffer of its own next to the nearest of
-those. In route-3 that makes 1,550 gate copies, 145 leaf buffers and 179
-group buffers, with 1,030 delay buffers that balance the branches. ``pclk``
-has a small tree of its own in the north-west corner, which the tree builder
-makes. The tree's buffers and gates are SLVT cells.
+``clk`` enters at the middle of the north edge and drives one buffer
+(``clk_tree_port``) about 6 um inside the edge. A trunk on M7 runs from
+there to the centre of the core, and an H-tree on M6 and M7 reaches 16 taps.
+Each tap drives, through group buffers, the clock gate copies and leaf
+buffers of its part of the core. Every clock gate is split into copies of at
+most 16 registers near its registers, and each copy drives them directly.
+The ungated registers hang on leaf buffers of at most 16 registers beside
+the gates, and each SRAM clock pin has a buffer of its own next to the
+nearest of those. In route-6 the tree stage made 1,649 gate copies, 171 leaf
+buffers and 223 group buffers, with 1,131 delay buffers that balance the
+branches. ``pclk`` has a small tree of its own in the north-west corner,
+which the tree builder makes. The tree's buffers and gates are SLVT cells.
 
-The insertion below is what the sign-off measured on route-3 with extracted
+The insertion below is what the sign-off measured on route-6 with extracted
 parasitics, at each register's clock pin, midway between its early and late
 arrival. The specification's limits are 350 ps of insertion and 80 ps of skew.
 
 ======  ======  ======  ========  =========  ========  ===========
 clock   corner  sinks   min (ps)  mean (ps)  max (ps)  spread (ps)
 ======  ======  ======  ========  =========  ========  ===========
-clk     SS      18,702  315.8     353.1      416.1     100.3
-clk     TT      18,702  247.2     281.1      340.7     93.5
-clk     FF      18,702  211.2     242.9      300.3     89.0
-pclk    SS      153     92.2      106.6      109.9     17.6
-pclk    FF      153     57.3      67.6       70.3      13.1
+clk     SS      18,702  251.1     280.9      345.7     94.6
+clk     TT      18,702  202.7     228.7      279.6     76.9
+clk     FF      18,702  177.9     201.7      245.3     67.5
+pclk    SS      153     103.3     117.4      125.3     22.0
+pclk    TT      153     77.8      88.9       94.8      17.0
+pclk    FF      153     64.3      74.4       79.4      15.1
 ======  ======  ======  ========  =========  ========  ===========
 
-The routed tree is over both limits at SS, and over the skew limit at FF.
-``make clock-report`` on route-3's routed database, which counts the 20 SRAM
-clock pins as well (18,722 sinks), reads 315.8 / 353.0 / 416.1 ps (min, mean,
-max) at SS and 211.2 / 242.9 / 300.3 ps at FF. At the tree stage, with
-placement parasitics, the same tree read 283.7 / 303.5 / 319.7 ps at SS with
-36.0 ps of skew. The tree stage's figures at FF were not recorded for
-route-3. On the routed design 9,415 registers are later than 350 ps at SS and
-634 later than 400 ps. The latest are flops of ``u_store.group_beat_data``,
-at up to 416.1 ps.
+The routed tree meets the insertion limit at every corner and misses the
+skew limit at SS by 14.6 ps. ``make clock-report`` on route-6's routed
+database, which counts the 20 SRAM clock pins as well (18,722 sinks), read
+251.1 / 280.9 / 345.7 ps (min, mean, max) with 94.6 ps of skew at SS, and a
+maximum of 245.3 ps with 67.5 ps of skew at FF. At the tree stage, with
+placement parasitics, the same tree read 251.6 / 263.2 / 274.7 ps at SS with
+23.2 ps of skew. The tree stage's figures at FF were not recorded for
+route-6. The tree came apart at global route, which moved gate copies up to
+48 um from their registers after the balance (``runs/route-6.rst``). On the
+routed design 647 registers are later than 300 ps at SS and none later than
+350 ps. The latest are flops of ``u_store.group_beat_data``, at up to
+345.7 ps, and 330 of the 647 are in the output's group FIFO. ``pclk`` is
+worse than in route-3 but far inside both limits. Its spread at SS grew from
+17.6 to 22.0 ps and its latest register from 109.9 to 125.3 ps.
 
 Port registers
 ~~~~~~~~~~~~~~
 
 Every data port of the core domain is registered next to its pin. The port
 registers are the flops that a port reaches, or is driven from, without
-another register between. We traced them from the ports on route-3's routed
-netlist and took their arrivals from the sign-off's timing. Clock gates in
+another register between. We traced them from the ports on route-6's routed
+database and took their arrivals from the sign-off's timing. Clock gates in
 front of port registers are left out, as in the sign-off's count.
 
 ======================  =========  =========================  =========================
 edge                    registers  clk at SS (ps),            clk at FF (ps),
                                    min / mean / max           min / mean / max
 ======================  =========  =========================  =========================
-west, ``in_``           358        326.4 / 333.9 / 356.4      224.7 / 230.2 / 247.7
-east, ``out_``          545        345.2 / 349.3 / 359.3      235.2 / 239.0 / 246.4
-south, inputs           536        327.9 / 347.7 / 397.1      220.5 / 234.6 / 287.6
-south, outputs          582        337.5 / 364.5 / 376.1      226.2 / 256.0 / 268.2
-north, ``apb_`` (pclk)  79         92.3 / 107.9 / 109.9       57.3 / 68.5 / 70.3
+west, ``in_``           358        251.3 / 282.8 / 316.9      178.1 / 204.7 / 228.1
+east, ``out_``          545        266.1 / 283.8 / 291.0      190.8 / 205.9 / 212.0
+south, inputs           536        259.8 / 274.8 / 322.7      184.3 / 195.7 / 223.6
+south, outputs          582        270.7 / 286.8 / 301.4      195.7 / 208.2 / 219.1
+north, ``apb_`` (pclk)  79         103.3 / 120.9 / 125.3      64.3 / 76.3 / 79.4
 ======================  =========  =========================  =========================
 
 A register that both takes and drives a port counts in both south rows, and
-the four clk rows hold 2,017 registers in all. ``make clock-report`` finds the
-same registers and arrivals. The sign-off's own check of them passed, since
-every one lies within 44.1 ps of the mean at SS and 44.7 ps at FF, against its
-bar of 58.8 ps. The project's bar is 40 ps, half the skew limit, and the south
-inputs miss it. Their latest register, ``u_spill.buffer_valid[1]``, sits
-44.1 ps after the mean at SS. The west, east and north registers lie within
-27 ps of their mean, and the south outputs within 26 ps.
+the four clk rows hold 2,017 registers in all, as many as the sign-off
+counts. The sign-off's own check of them passed, since every one lies
+within 41.8 ps of the mean at SS and 26.4 ps at FF, against its bar of
+58.8 ps. The project's bar is 40 ps, half the skew limit, and the south
+inputs miss it. Their latest register, ``u_refill.return_data[403]``, sits
+41.8 ps after the mean at SS, behind a gate copy that global route moved. The
+west registers lie within 36.1 ps of the mean, against 27 ps in route-3, the
+south outputs within 20.5 ps, and the east and north registers within 15 ps.
 
 A neighbour balances to the mean, not to any one edge. The budgets are
 counted from the mean arrival of the table above, so a neighbour whose port
-registers see the chip's clock at our ``clk`` pin plus 353.1 ps at SS
-(242.9 ps at FF) gets exactly the budgets of the Pins section. Our registers
+registers see the chip's clock at our ``clk`` pin plus 280.9 ps at SS
+(201.7 ps at FF) gets exactly the budgets of the Pins section. Our registers
 on one edge sit early or late against the mean by the differences in the
 table, and the block's own timing has taken those in. The timing models carry
 the spread of the whole tree on ``clk`` as ``min_clock_tree_path`` and
@@ -407,12 +415,12 @@ port registers, so we suggest giving it the mean instead.
 ================  ======  ======================  ==================
 model pin         corner  clock tree path (ps)    capacitance (fF)
 ================  ======  ======================  ==================
-``clk``           SS      271.8 to 387.2          17.58
-``clk``           TT      220.9 to 326.4          17.97
-``clk``           FF      193.3 to 292.7          18.57
-``pclk``          SS      78.5 to 101.4           3.76
-``pclk``          TT      60.7 to 78.7            3.95
-``pclk``          FF      50.9 to 66.9            4.25
+``clk``           SS      234.4 to 342.2          3.48
+``clk``           TT      191.4 to 278.6          3.68
+``clk``           FF      169.3 to 245.6          3.98
+``pclk``          SS      88.1 to 116.0           4.15
+``pclk``          TT      68.1 to 89.3            4.34
+``pclk``          FF      57.3 to 75.6            4.64
 ================  ======  ======================  ==================
 
 Resets
@@ -429,10 +437,10 @@ stage, and a four-phase handshake in flight in the other domain.
 =============  ======  =================  ================  =================================
 reset          clock   pin                minimum length    wire to the synchroniser
 =============  ======  =================  ================  =================================
-``rst_n``      clk     north, x 143.340   80 ns             at most 1.176 ns, route-3 slack
-                                          (69 clk cycles)   +1,106.9 ps at SS
-``presetn``    pclk    north, x 69.228    80 ns             at most 1.176 ns, route-3 slack
-                                          (8 pclk cycles)   +1,097.9 ps at SS
+``rst_n``      clk     north, x 143.340   80 ns             at most 1.176 ns, route-6 slack
+                                          (69 clk cycles)   +1,109.3 ps at SS
+``presetn``    pclk    north, x 69.228    80 ns             at most 1.176 ns, route-6 slack
+                                          (8 pclk cycles)   +1,106.0 ps at SS
 =============  ======  =================  ================  =================================
 
 The interface relies on the warp launcher and the L2 port that serves the
@@ -452,65 +460,83 @@ edge, and those of chain 31 beside the ``apb_`` pins.
 ==================================  ======  ======================  ==============
 chains                              clock   flops each              pins (x, um)
 ==================================  ======  ======================  ==============
-1, 2, 8, 11, 13, 16, 20, 22, 29     clk     604                     10.860 to
+0, 8, 11, 12, 14, 18, 20, 25, 29    clk     604                     10.860 to
                                                                     281.868
 the other 22 of 0 to 30             clk     603
 31                                  pclk    153                     65.292, 65.388
 all 32                                      18,855
 ==================================  ======  ======================  ==============
 
-The lengths are those of route-3's scan chain table, which the views target
+The lengths are those of route-6's scan chain table, which the views target
 traces in the routed netlist from each ``scan_in[k]`` to its ``scan_out[k]``.
 In ``shift`` both clocks run at 10 ns, ``scan_en`` is held high, and
 ``scan_in``, ``scan_out`` and ``scan_en`` each have 4.0 ns of the period
 against the mean arrival of their clock. ``scan_en`` drives the scan enable of
 every flop and the test enable of every clock gate, and changes only around a
-shift. In ``func`` it is held low. ``make scan-shift`` passed on route-3's
+shift. In ``func`` it is held low. ``make scan-shift`` passed on route-6's
 routed netlist, and so did the sign-off's gate simulations. Shift timing on
-route-3 has 5.5 ns or more of setup slack at the scan ports. Hold misses at
-``scan_in[15]``, into ``u_store.g_bank[3].u_queue.g_entry[2].stored_payload[28]``,
-by 8.3 ps at FF and 1.4 ps at TT (+9.9 ps at SS), among the hold misses of the
-open items.
+route-6 has 5.5 ns or more of setup slack at the scan ports at SS. Hold at
+the scan inputs is met, with +0.1 ps at FF at ``scan_in[22]``, into
+``u_store.g_bank[6].u_queue.g_entry[2].stored_payload[40]`` (+8.6 ps at TT
+and +17.9 ps at SS). In route-3 the scan inputs missed hold by 8.3 ps at FF.
+
+Since both modes hold ``scan_en`` constant, the sign-off does not time it. We
+timed it once on route-6 in ``shift`` with the case analysis on ``scan_en``
+removed, so that its 4.0 ns budget against ``clk`` applies. On the worst
+setup path its buffer tree reaches the scan enable pin of
+``u_output.skid_beat[309]`` 2.78 ns after the pin at SS, which leaves
++3,086.3 ps of setup slack (+4,119.6 ps at FF). Hold
+misses by 25.5 ps at FF at the first stage of the core reset synchroniser
+(``u_core_reset_sync.stage[0]``), which ``scan_en`` reaches through its input
+buffer alone. It is met by +5.1 ps there at SS, and every other scan enable
+pin of a ``clk`` register has at least +1.1 ps at FF. The chip would
+therefore have to hold ``scan_en`` for 25.5 ps after the reference edge at
+FF, where the budget lets it change at that edge. The ``pclk`` registers of
+chain 31 have no budget in this reading, since ``scan_en`` is timed against
+``clk`` only.
 
 Power
 -----
 
 The sign-off measured power on the sustained workload of the testbench (run
-``test=workload,seed=1``, 13,553 ns) on route-3's netlist with extracted
+``test=workload,seed=1``, 13,553 ns) on route-6's netlist with extracted
 parasitics, at TT with ``clk`` at 1.176 ns and ``pclk`` at 10 ns. The activity
 comes from a simulation without cell delays, so glitches are not counted.
 
 ============================================  ============
-part (route-3)                                power (mW)
+part (route-6)                                power (mW)
 ============================================  ============
 SRAM macros                                   92.8
 of which the specification's figures          44.0
-clock network                                 9.2
+clock network                                 9.7
 registers                                     5.2
-combinational cells                           9.1
-total                                         116.3
+combinational cells                           9.2
+total                                         116.9
 leakage, included above                       2.8
 ============================================  ============
 
 The macro figure is the Liberty power of the fakeram views on the workload
 (48.8 mW) with the specification's 2 mW or 3 mW added to each macro, as the
-IR analysis also counts it.
+IR analysis also counts it. The total is 0.6 mW above route-3's 116.3 mW, with
+the clock network 0.5 mW and the combinational cells 0.1 mW higher.
 
 Threshold voltages
 ------------------
 
-``make vt-share`` on route-3's ``final.odb`` counts the standard cells with
+``make vt-share`` on route-6's ``final.odb`` counts the standard cells with
 signal pins, so taps and fill are left out. The specification allows at most
 32% SLVT.
 
 =======  ==========  ======
 flavour  cells       share
 =======  ==========  ======
-RVT      85,573      69.9%
-LVT      33,853      27.7%
-SLVT     3,006       2.5%
-all      122,432
+RVT      86,990      69.5%
+LVT      33,303      26.6%
+SLVT     4,901       3.9%
+all      125,194
 =======  ==========  ======
+
+The SLVT share rose from route-3's 2.5% and stays far below the bar.
 
 Estimates
 ---------
@@ -522,107 +548,100 @@ gives their cell delays twice the derate of the standard cells (0.90 early,
 includes a macro is therefore an estimate.
 
 ================================================  ===============================================
-figure (route-3)                                  why it is an estimate
+figure (route-6)                                  why it is an estimate
 ================================================  ===============================================
 setup and hold slack of paths that start or       the SRAM clock-to-output, setup and hold come
 end at an SRAM (bank reads, descriptor and        from the typical view at every corner
-refill buffer reads and writes)
+refill buffer reads and writes), among them
+five of the seven hold misses at FF
 SRAM minimum period (slack +1.019 ns at the       the same view
 refill buffer macros)
-power, 116.3 mW, and its macro share of 92.8 mW   the views' typical states, plus the
+power, 116.9 mW, and its macro share of 92.8 mW   the views' typical states, plus the
                                                   specification's added figures
-IR drop (2.013% and 1.94%) and the pin currents   they follow from that power
+IR drop (1.32% and 1.30%) and the pin currents    they follow from that power
 ================================================  ===============================================
 
 The port budgets and port slacks, the clock arrivals and the timing models'
 port arcs do not pass through a macro. Every port is registered, and in
-route-3's routed netlist no port reaches an SRAM pin without a register
+route-6's routed database no port reaches an SRAM pin without a register
 between. The clock tree's loads include the SRAM clock pins, whose
 capacitance comes from the same typical views.
 
 Open items
 ----------
 
-The sign-off run of route-3 ended with SIGNOFF FAIL. 20 checks passed,
-crossings and electrical failed, and routing, ir, drc, lvs, slack and clocks
-are open. The crossings check failed on one crossing that the configuration
-had not foreseen, since the tree stage split the APB base clock gate in two.
-The configuration now names every copy of that gate, and a crossings run on
-route-3 alone then passed. Every other miss stands in ``signoff/pending`` with
-its route-3 figure, and the table gives each of them.
+The sign-off run of route-6 ended with SIGNOFF OPEN. 22 checks passed,
+routing, lvs, slack, clocks and electrical are open, and seven checks did
+not apply to this run (lock, frozen, antenna, rebuilt, levels, faults and
+record). The IR and DRC checks, which were open in route-3, pass. DRC ran on
+105 of the die's 522 windows, as the sign-off draws them. Every miss stands
+in ``signoff/pending`` with its route-6 figure, and the table gives each of
+them.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 40 38
 
    * - item
-     - figure in route-3
+     - figure in route-6
      - cause and next step
    * - ``ska:slack:setup/*``
-     - -191.9 ps at SS in ``func``, 770 of 41,104 endpoints, worst
-       ``u_directory.d1_key`` to ``d2_hit_room``
-     - the global route repaired against the platform's wire capacitance,
-       which is 12 to 31% light. The flow now uses fitted values with setup
-       margins, and an ECO stage repairs on extracted parasitics
+     - -157.7 ps at SS in ``func``, 209 of 41,203 endpoints, worst
+       ``u_directory.d1_key[3][6]`` to ``d2_hit_count[3][2]``, launched
+       52.6 ps after its capture register (route-3: -191.9 ps, 770 endpoints)
+     - global route moved gate copies up to 48 um after the tree's balance,
+       and the ECO's full reroute undid its repair (+5.4 ps on its estimate).
+       The tree stage now clears its cells before the balance and global
+       route repairs every endpoint, which reads +45.1 ps at global route on
+       route-6's placement, not yet routed
    * - ``ska:slack:hold/*``
-     - -20.3 ps at FF on 88 endpoints in ``func`` (90 in ``shift``), worst
-       ``u_refill.line_lower`` to the emit FIFO, and -1.4 ps at TT on one
-       scan input in ``shift``
-     - the global route now repairs hold with a 25 ps margin, and the ECO
-       stage repairs it on extracted parasitics
+     - -2.4 ps at FF on 7 endpoints in ``func`` and ``shift``, worst
+       ``u_refill.return_data[153]`` to the refill buffer's ``wd_in[153]``,
+       met at SS and TT (route-3: -20.3 ps on 88 endpoints). Five of the
+       seven end at SRAM pins and are estimates
+     - the ECO repaired hold on its own extraction (370 hold buffers), and
+       these remain after its full reroute. Open
    * - ``ska:electrical:slew/*``
-     - 912 pins over the 320 ps slew limit at SS, 257 at TT, 246 at FF,
-       worst at placement buffers (``place26263``, 602.3 ps at SS)
-     - wires that the router lengthened, so ``repair_design`` on extracted
-       parasitics in the ECO stage
-   * - ``ska:electrical:capacitance/*``
-     - one pin over its limit at FF, ``_102842_/Y`` with 23.56 fF against
-       23.04 fF
-     - the same ECO repair
+     - 304 pins over the 320 ps slew limit at SS, 167 at TT, 174 at FF,
+       worst the SE pins of ``u_store.g_bank[12].u_queue`` clock gates at
+       536 ps (route-3: 912 at SS)
+     - the worst pins are on the scan enable tree, which the ECO's
+       ``repair_design`` did not reach. Open
    * - ``ska:routing:*``
-     - 372 violations at sign-off, 73 of them shorts, on M1 to M6 and V2 to
-       V5. 320 lie at the south end of the refill channel beside the east
-       refill macro (x 80 to 100 um, y 0 to 20 um), 43 in the logic at x 75
-       to 105 um, y 85 to 115 um, and 9 elsewhere. The router left 382 after
-       its 15 passes. No net is open
-     - the refill macros' read data pins and the line register's muxes crowd
-       the channel mouth, so the next placement limits the density there
+     - one violation at sign-off, an M2 short between ``_085850_`` and
+       ``net31049`` at (58.05, 107.42) um in the directory's key compare,
+       the one router violation that the ECO's full reroute left (route-3:
+       372). No net is open
+     - open
    * - ``ska:lvs:shorts``
-     - 36 shorts, at the same places as the routing shorts
+     - one short, ``_085850_`` to ``net31049`` on M2, the routing violation
+       above (route-3: 36)
      - the same
-   * - ``ska:drc:rule/*``
-     - 4 M4 and 1 V4 spacing markers at x 88 um, y 7.5 to 9.4 um, in 105 of
-       the die's 522 windows
-     - the same channel mouth
    * - ``ska:clocks:slew/*``
-     - 32 register clock pins over the 60 ps clock slew limit at TT, worst
-       156.2 ps at ``u_output.skid_beat[463]``
-     - long leaf nets in the output buffer, so the leaf cells are to be sized
-       on routed loads
-   * - ``ska:ir:drop/*``
-     - 2.013% on VSS against 2%, under bank 5 at x 223 um, with VDD at
-       1.94%, fed over 17 M9 pins a net
-     - M5 straps at 2.7 um over the bank macros in the next floorplan, which
-       the pre-route estimate reads at 1.36%
+     - 9 register clock pins over the 60 ps clock slew limit at TT, worst
+       61.6 ps at ``u_store.group_beat_data[495]`` (route-3: 32, 156.2 ps)
+     - gate copies moved away from their registers at global route, so the
+       tree stage's fix above
    * - ``check_rules.clock_trunk``
-     - 2,982 clock trunk wire and via pieces below M6, farther than 1.2 um
-       from a pin of their net, on the 1,250 trunk nets
-     - the global route stage now routes the trunk nets first, which left 2
-       trunk guide boxes below M6 in a trial, not yet through a detailed route
-   * - ``clock_report.clk_insertion``
-     - 416.1 ps at SS, with 9,419 of 18,722 sinks over 350 ps and a mean of
-       353.0 ps, and 300.3 ps at FF (``make clock-report``)
-     - the tree stage balanced on the platform's wire capacitance (319.7 ps
-       at SS) and now uses the fitted values
-   * - ``clock_report.clk_skew``
-     - 100.3 ps at SS and 89.0 ps at FF against 80 ps, where the tree stage
-       read 36.0 ps
-     - the same
-   * - ``clock_report.clk_ports``
-     - the south port registers reach 44.1 ps after the mean at SS (44.7 ps
-       at FF), at ``u_spill.buffer_valid[1]``, against the project's bar of
-       40 ps
-     - the same
+     - 455 clock trunk wire and via pieces below M6, more than the pin access
+       length from a pin of their net (route-3: 2,982)
+     - links between close pins of one net on M2 and M3 and steps between
+       tracks on M5 that the detailed router takes to save vias. A detailed
+       route of the trunks alone leaves none on route-6's global route, and
+       is not yet in the chain
+   * - ``clock_report.skew``
+     - 94.6 ps of ``clk`` skew at SS in both modes against 80 ps, 67.5 ps at
+       FF (route-3: 100.3 ps at SS, 89.0 ps at FF)
+     - gate copies moved at global route. With the tree stage's fix the
+       global route estimate reads 46.4 ps at SS, not yet routed
+   * - ``clock_report.ports``
+     - the south port register ``u_refill.return_data[403]`` at +41.8 ps
+       from the ``clk`` mean at SS, against the project's bar of 40 ps
+       (route-3: 44.1 ps)
+     - a moved gate copy, so the same fix
+
+The ``scan_en`` hold figure of the Scan section is not among these items,
+since the sign-off does not time ``scan_en``.
 
 Where the figures come from
 ---------------------------
@@ -634,34 +653,46 @@ Each table is to be read again from the next routed run and its sign-off run.
    :widths: 30 70
 
    * - section
-     - read from (route-3)
-   * - Outline, rows, macros, M8 straps
-     - the DEF that the sign-off wrote from route-3's ``final.odb`` (DIEAREA,
+     - read from (route-6)
+   * - Outline, rows, macros, M5 and M8 straps
+     - the DEF that the sign-off wrote from route-6's ``final.odb`` (DIEAREA,
        ROW, COMPONENTS, SPECIALNETS)
    * - Pins, supply pins, feedthrough groups
-     - route-3's abstract ``views/ska.lef`` and its check against the GDS,
-       ``make check-rules`` and the floorplan check on the routed database
+     - route-6's abstract ``views/ska.lef`` and its check against the GDS,
+       ``make check-rules`` on the routed database (``views/check_rules.rpt``),
+       the M6 and M7 supply straps of the sign-off's DEF, and the floorplan
+       check on the routed database as the run record gives it
    * - Port slack, reference registers, insertion, reset wires
      - the sign-off's timing, both modes and three corners (worst path of each
        endpoint and the clock arrival of each register), and its ``clocks``
        check
+   * - Clock tree cells, tree stage insertion, ``make clock-report``
+     - route-6's tree stage log, and the run record for ``make clock-report``
+       on the routed database, whose report is not in the build folder
    * - Port registers
-     - traced from the ports on route-3's ``final.v``, with the arrivals from
-       the sign-off's timing, and ``make clock-report`` on ``final.odb`` with
-       its SPEF
+     - an OpenROAD session that read route-6's ``final.odb`` and traced each
+       interface port through the logic to its registers, as
+       ``make clock-report`` does, with the arrivals from the sign-off's
+       timing
    * - Timing model clock pins
-     - route-3's ``build/flow/views/ska_ss.lib``, ``ska_tt.lib`` and
+     - route-6's ``build/flow/views/ska_ss.lib``, ``ska_tt.lib`` and
        ``ska_ff.lib``
    * - IR drop, pin currents
      - the sign-off's ``ir`` check and its ``ir/VDD.current.csv`` and
-       ``ir/VSS.current.csv``
+       ``ir/VSS.current.csv``, with the M8 to M9 via currents summed under
+       each pin
    * - Power
      - the sign-off's ``power`` check (``report.json``) and its power of each
        instance, and ``runs/signoff.csv`` for the total
    * - Scan chains
-     - ``views/scan_chains.rpt`` and ``make scan-shift`` on route-3's routed
-       netlist, and the sign-off's timing in ``shift``
+     - ``views/scan_chains.rpt``, ``make scan-shift`` on route-6's routed
+       netlist as the run record gives it, and the sign-off's timing in
+       ``shift``
+   * - ``scan_en`` timing
+     - an OpenSTA session on route-6's ``final.odb`` with ``final_ss.spef``
+       and ``final_ff.spef``, ``constraints/ska.sdc`` read in ``shift`` and
+       the case analysis on ``scan_en`` removed
    * - Threshold voltages
-     - ``make vt-share`` with ``CHECK_ODB`` set to route-3's final database
+     - ``make vt-share`` with ``CHECK_ODB`` set to route-6's final database
    * - Open items
      - ``signoff/pending`` and the sign-off's verdict

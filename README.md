@@ -66,14 +66,12 @@ What is closed:
 
 - The specification, interface and review table (`doc/`), and the
   integration notes for the chip team (`doc/integration.rst`, with
-  route-3's figures, since the published views are route-3's; the later
-  runs' figures are in their run records and not yet carried over).
+  route-6's figures, the run whose text views are published in `views/`).
 - The RTL at BINS = 48, frozen at `049e831`, with its reference model and the
   self-checking bench, whose runs meet the workload goals, catch the mutants
   above both bars and cover over 99% of the RTL's lines and branches.
 - The constraints for both modes, and stand-alone SDCs written from them
-  that time every endpoint the same (`views/`; route-6's views passed the
-  same comparison).
+  that time every endpoint the same (`views/`, from route-6).
 - The flow from synthesis to GDS and hand-off views (`make signoff`, run
   once from a clean checkout as route-6), and the project's own checks
   (rules, SLVT share, scan shift, four-state reset, clock report on the
