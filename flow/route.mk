@@ -37,10 +37,14 @@ detail_route: global_route
 	$(call stage,$(FLOW_BUILD)/5_2_detail_route.odb,$(FLOW_BUILD)/5_1_global_route.odb.sha256 flow/detail_route.tcl $(STAGE_FILES),\
 		$(OPENROAD) flow/detail_route.tcl)
 
-# timing and electrical repair on the extracted parasitics, routing again only what it changed
+# timing and electrical repair on the extracted parasitics, routing again only what it changed, one session a round
+# until a round writes eco/done
 eco: detail_route
-	$(call stage,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_detail_route.odb.sha256 flow/eco.tcl flow/eco_extract.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/clock.tcl flow/global_route_common.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
-		$(OPENROAD) flow/eco.tcl)
+	$(call stage,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_detail_route.odb.sha256 flow/eco.tcl flow/eco_extract.tcl flow/eco_droute.tcl flow/clock_eco.tcl flow/clock.tcl flow/global_route_common.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
+		rm -rf $(FLOW_BUILD)/eco && for round in 1 2 3 4 5 6; do \
+			SKA_ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl || exit 1; \
+			[ -f $(FLOW_BUILD)/eco/done ] && break; \
+		done && [ -f $(FLOW_BUILD)/eco/done ])
 
 final: eco
 	$(call stage,$(FLOW_BUILD)/final.odb,$(FLOW_BUILD)/5_3_eco.odb.sha256 flow/finish.tcl $(ROUTE_FILES),\
