@@ -31,6 +31,9 @@ if {[file exists $flow_dir/clock_layers.tcl]} {
 # SS.spef and FF.spef (a sign-off run's parasitics) to be read in the first round instead.
 proc read_parasitics {round} {
     global eco_dir flow_dir input
+    # The resizer estimates the nets that it changes from the placement only once that is the parasitics' source.
+    # Without it, route-6's repair timed its new buffers' nets without wire.
+    estimate_parasitics -placement
     if {$round == 1 && [info exists ::env(SKA_ECO_SPEF)]} {
         foreach corner {ss ff} {
             read_spef -corner $corner [file join $::env(SKA_ECO_SPEF) [string toupper $corner].spef]
@@ -184,19 +187,24 @@ proc peak_memory {} {
 }
 
 # routing
-# A round routes its changes in one of two ways (SKA_ECO_REROUTE). "incremental", the default, takes the wires off
-# the changed nets and the nets at the last route's leftover violations only, gives them new guides by an
-# incremental global route, which sees the routed wires as used tracks, and runs the detailed router on the routed
-# database, which keeps the wires that it finds and routes the rest. "full" takes every signal wire off, routes the
-# whole design again as the global route stage does, trunks first, and runs the detailed router as the detailed
-# route stage does. On route-6 the full reroute undid the round's setup repair: +5.4 ps on the repair's estimate,
-# -157.7 ps on the new wires (runs/route-6.rst).
-set eco_reroute incremental
+# A round routes its changes in one of three ways (SKA_ECO_REROUTE). Each takes the wires off the changed nets and
+# the nets at the last route's leftover violations, and gives those nets guides from a trunk-first global route of
+# the whole design without wires, as in the global route stage.
+# - "guides", the default, takes every other wire off as well, keeps the other nets' guides and runs the detailed
+#   router as the detailed route stage does. A route on the same guides lays the unchanged nets much as before.
+# - "incremental" keeps every other wire, and the router, given the routed database, routes only the nets without
+#   wires. On route-6's database it stopped with DRT-1231 (no access point) on the SE pins of two untouched flops
+#   whose scan enable nets the round had changed.
+# - "full" gives every net new guides and routes the whole design again. On route-6 that undid the round's setup
+#   repair: +5.4 ps on the repair's estimate, -157.7 ps on the new wires (runs/route-6.rst).
+# An incremental global route in the routed database, which takes the routed wires as blockages, sent 554 nets of
+# route-6's round more than 20 um beyond their pins and one 183.5 um, so it is not used.
+set eco_reroute guides
 if {[info exists ::env(SKA_ECO_REROUTE)]} {
     set eco_reroute $::env(SKA_ECO_REROUTE)
 }
-if {$eco_reroute ni {incremental full}} {
-    error "eco: SKA_ECO_REROUTE is incremental or full, not $eco_reroute"
+if {$eco_reroute ni {guides incremental full}} {
+    error "eco: SKA_ECO_REROUTE is guides, incremental or full, not $eco_reroute"
 }
 
 proc leftover_violations {report} {
@@ -222,39 +230,42 @@ proc leftover_violations {report} {
 }
 
 # Guides against their pins (flow/global_route_common.tcl). The global route stage's guides of route-5 reached at
-# most 60.2 um beyond their pins' box; the incremental route of route-5's ECO trial sent 33 nets over 100 um and
-# one 260.2 um. Past guide_excess_limit um a full reroute stops before its detailed route, which would take 1.5
-# hours to lay such detours. An incremental round only reports them.
+# most 60.2 um beyond their pins' box, and the ECO's of route-6 50.7 um. Past guide_excess_limit um the round stops
+# before its detailed route.
 set guide_excess_limit 100
 proc report_guide_excess {round} {
     set report $::build_dir/reports/eco_guide_excess_$round.rpt
     lassign [guide_excess $report] count worst net
     puts [format "eco round %d: %d nets with guides over 20 um beyond their pins, worst %.1f um (%s), see %s" \
         $round $count $worst $net $report]
-    if {$worst > $::guide_excess_limit && $::eco_reroute eq "full"} {
+    if {$worst > $::guide_excess_limit} {
         error "eco round $round: guides of $net reach $worst um beyond its pins, over $::guide_excess_limit um"
     }
 }
 
-# The detailed route runs in a child session on the round's saved database (flow/eco_droute.tcl). It can stop with
-# DRT-1231 where a pin has no access point, at times on a net that the round did not touch. We then take that
-# net's wires off as well and start a new child. A second call of the router in one session routed the whole
-# design anew on route-4 (46,008 violations after its first pass).
-proc route_round {round passes} {
+# The detailed route runs in a child session on the round's saved database (flow/eco_droute.tcl), which gives the
+# listed nets their new guides and takes their wires off. It can stop with DRT-1231 where a pin has no access
+# point, at times on a net that the round did not touch. We then add that net to the list and start a new child.
+# A second call of the router in one session routed the whole design anew on route-4 (46,008 violations after its
+# first pass).
+proc route_round {round passes nets guides} {
     global block eco_dir build_dir flow_dir thread_count
-    set edited $eco_dir/edit_$round.odb
-    set ::env(SKA_ECO_ROUTE_IN) $edited
+    set ::env(SKA_ECO_ROUTE_IN) $eco_dir/edit_$round.odb
     set ::env(SKA_ECO_ROUTE_OUT) $eco_dir/round_$round.odb
     set ::env(SKA_ECO_ROUTE_DRC) $build_dir/reports/eco_drc_$round.rpt
     set ::env(SKA_ECO_ROUTE_PASSES) $passes
+    set ::env(SKA_ECO_ROUTE_NETS) $eco_dir/nets_$round.txt
+    set ::env(SKA_ECO_ROUTE_GUIDES) $guides
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        write_db $edited
+        set out [open $eco_dir/nets_$round.txt w]
+        puts $out [join $nets "\n"]
+        close $out
         set log $eco_dir/route_${round}_$attempt.log
         set failed [catch {exec openroad -exit -no_init -threads $thread_count $flow_dir/eco_droute.tcl \
             > $log 2>@1} message]
         set text [exec cat $log]
         if {!$failed} {
-            file delete $edited
+            file delete $eco_dir/edit_$round.odb
             if {![regexp {eco route: (\d+) router violations} $text -> violations]} {
                 error "eco route: no result line in $log"
             }
@@ -264,7 +275,7 @@ proc route_round {round passes} {
             puts [exec tail -n 20 $log]
             error "eco route: the routing session failed ($log): $message"
         }
-        set nets {}
+        set added {}
         foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $text] {
             foreach {pin inst_name pin_name} [regexp -all -inline {([^\s/()]+)/([^\s/().,]+)} $line] {
                 set inst [$block findInst $inst_name]
@@ -272,17 +283,17 @@ proc route_round {round passes} {
                     continue
                 }
                 set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
+                if {$net ne "NULL" && [$net getName] ni $nets} {
                     lappend nets [$net getName]
+                    lappend added [$net getName]
                 }
             }
         }
-        if {![llength $nets]} {
+        if {![llength $added]} {
             puts [exec tail -n 20 $log]
-            error "eco route: DRT-1231 names no pin whose net still has wires ($log)"
+            error "eco route: DRT-1231 names no pin of a net not yet routed again ($log)"
         }
-        puts "eco route: DRT-1231 in attempt $attempt, wires of [llength $nets] more nets taken off: [join $nets {, }]"
+        puts "eco route: DRT-1231 in attempt $attempt, [llength $added] more nets routed again: [join $added {, }]"
     }
     error "eco route: DRT-1231 after four attempts"
 }
@@ -321,8 +332,9 @@ puts $out $figures
 close $out
 
 # Rounds end once all is clean, once no class with violations moved in the last round, or after SKA_ECO_ROUNDS
-# rounds.
-set eco_rounds 2
+# rounds. A round that routes the whole design takes as long as the detailed route stage, so there is one unless
+# told otherwise.
+set eco_rounds [expr {$eco_reroute eq "incremental" ? 2 : 1}]
 if {[info exists ::env(SKA_ECO_ROUNDS)]} {
     set eco_rounds $::env(SKA_ECO_ROUNDS)
 }
@@ -342,16 +354,10 @@ if {$round > $eco_rounds} {
 }
 
 # repair
-# The incremental route is started before the resizer changes anything, or its callback stops OpenROAD with
-# signal 11 on the first swap. repair_design goes first: after a swap in the same incremental route it stops
-# with RSZ-0074 (no tree from the global routes). The clk leaf cells are sized right after it, since the
-# resizer leaves clock nets alone, and before timing repair, so that setup and hold see the new clock arrivals.
-# A full reroute routes every net again from a new global route, so it needs no incremental route here.
+# The clk leaf cells are sized right after repair_design, since the resizer leaves clock nets alone, and before
+# timing repair, so that setup and hold see the new clock arrivals. Nets that the repair changes are estimated from
+# the placement until they are routed.
 set before [cell_states]
-if {$eco_reroute eq "incremental"} {
-    set_global_route_layers
-    global_route -start_incremental
-}
 repair_design -slew_margin 10 -cap_margin 10
 set clock_sizing [size_clock_leaves]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
@@ -456,38 +462,45 @@ set leftover_report [expr {$round == 1 ? "$build_dir/reports/detail_route_drc.rp
 set leftover_nets [leftover_violations $leftover_report]
 puts "eco round $round: [dict size $leftover_nets] nets at the last route's leftover violations are routed again too"
 set touched [dict merge $touched $leftover_nets]
-set destroyed 0
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
+puts [format "eco round %d: %d cells added, %d removed, %d resized (%d more swapped for the same pins),\
+    %d reconnected, %d moved; %d nets to route again" $round [llength $added] [llength $removed] \
+    [llength $resized] [llength $swapped] [llength $reconnected] [llength $moved] [dict size $touched]]
+
+# guides
+# The edited database keeps every wire for the child. The global route then runs on this session's copy with all
+# signal wires taken off.
+global_connect
+write_db $eco_dir/edit_$round.odb
+set unwired 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr destroyed
+        incr unwired
     }
 }
-puts [format "eco round %d: %d cells added, %d removed, %d resized (%d more swapped for the same pins),\
-    %d reconnected, %d moved; %d nets to route again (%d had wires)" $round [llength $added] \
-    [llength $removed] [llength $resized] [llength $swapped] [llength $reconnected] [llength $moved] \
-    [dict size $touched] $destroyed]
+puts "eco round $round: wires of all $unwired routed signal nets taken off for the global route"
+set_global_route_layers
+route_trunks_first $build_dir/reports/eco_global_route_$round
+report_guide_excess $round
+set guides $eco_dir/guides_$round.txt
+write_guides $guides
 
 # route
-global_connect
+set nets [dict keys $touched]
+set passes 14
 if {$eco_reroute eq "full"} {
-    set unwired 0
+    set nets {}
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr unwired
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
         }
     }
-    puts "eco round $round: wires of all $unwired routed signal nets taken off for a full route"
-    set_global_route_layers
-    route_trunks_first $build_dir/reports/eco_global_route_$round
-    set passes 14
-} else {
-    global_route -end_incremental -verbose
+} elseif {$eco_reroute eq "incremental"} {
     set passes 8
 }
-report_guide_excess $round
-set violations [route_round $round $passes]
+set ::env(SKA_ECO_ROUTE_ALL) [expr {$eco_reroute ne "incremental"}]
+set violations [route_round $round $passes $nets $guides]
+file delete $guides
 puts "eco round $round: $violations router violations left"
 puts [format "eco round %d: %.1f minutes, peak memory %.1f GB in this session" $round \
     [expr {([clock seconds] - $round_start) / 60.0}] [peak_memory]]

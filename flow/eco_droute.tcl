@@ -3,15 +3,88 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_db $::env(SKA_ECO_ROUTE_IN)
-set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M2-[lindex $signal_layers 1]
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 
-# The router keeps the wires that it finds in the database and routes the nets without wires on their guides.
+# nets to route again
+set in [open $::env(SKA_ECO_ROUTE_NETS)]
+set names [split [string trim [read $in]] "\n"]
+close $in
+set listed [dict create]
+foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco route: no net $name"
+    }
+    dict set listed $name $net
+}
+
+# their guides
+# write_guides gives each net's name, then one box and layer a line between parentheses.
+set in [open $::env(SKA_ECO_ROUTE_GUIDES)]
+set guided 0
+set net NULL
+while {[gets $in line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "("} {
+        continue
+    } elseif {$line eq ")"} {
+        set net NULL
+    } elseif {$net eq "NULL" && [llength $line] == 1} {
+        set net [expr {[dict exists $listed $line] ? [dict get $listed $line] : "SKIP"}]
+        if {$net ne "SKIP"} {
+            $net clearGuides
+            incr guided
+        }
+    } elseif {[llength $line] == 5 && $net ne "NULL"} {
+        if {$net eq "SKIP"} {
+            continue
+        }
+        lassign $line x1 y1 x2 y2 layer_name
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "eco route: unknown layer in guide line: $line"
+        }
+        set rect [odb::Rect]
+        $rect init $x1 $y1 $x2 $y2
+        odb::dbGuide_create $net $layer $layer $rect 0
+    } else {
+        error "eco route: unparsed guide line: $line"
+    }
+}
+close $in
+
+# wires
+# With SKA_ECO_ROUTE_ALL at 1 every signal wire goes and the router lays the whole design again on the guides.
+# Otherwise only the listed nets lose theirs.
+set unwired 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"
+            && ($::env(SKA_ECO_ROUTE_ALL) || [dict exists $listed [$net getName]])} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+    }
+}
+set unguided {}
+dict for {name net} $listed {
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided $name
+    }
+}
+if {[llength $unguided]} {
+    error "eco route: [llength $unguided] nets to route have no guides: [lrange $unguided 0 9]"
+}
+puts "eco route: [dict size $listed] nets with new guides ($guided in the global route), wires of $unwired nets taken off"
+
+# route
+# Given wires, the router keeps them and routes only the nets without wires.
+set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M2-[lindex $signal_layers 1]
 detailed_route -droute_end_iter $::env(SKA_ECO_ROUTE_PASSES) -output_drc $::env(SKA_ECO_ROUTE_DRC) \
     -drc_report_iter_step 10 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         incr unrouted
     }

@@ -1,5 +1,5 @@
-# ska ECO: wires of single nets as text, to carry the router's new wires from the routing session of flow/eco_route.tcl
-# back into the ECO's database (sourced by both)
+# wires of single nets as text, to carry a routing session's new wires back into the database of the stage that
+# started it (flow/detail_route_trunks.tcl and its sessions)
 #
 # A wire is written as the list of its encoding steps, with layers, vias, cells and pins by name, so that it can be
 # written again into another database of the same design with the same steps. The router's junction ids are kept
@@ -272,49 +272,4 @@ proc eco_read_wires {block file_name} {
         eco_encode_wire $block $net $steps
     }
     return $expected
-}
-
-# Route the named nets, which have lost their wires, in a session of flow/eco_route.tcl after the incremental global
-# route has ended, together with the nets that pass the given regions ({x1 y1 x2 y2} in database units) on the
-# lowest layers, and write their new wires into the block. Returns the router's violation count.
-proc eco_route_nets {block net_names regions work_dir passes} {
-    set start [clock seconds]
-    file mkdir $work_dir
-    foreach {name lines} [list nets.txt $net_names regions.txt $regions] {
-        set out [open $work_dir/$name w]
-        puts $out [join $lines "\n"]
-        close $out
-    }
-    set wires_file $work_dir/wires.txt
-    file delete -force $wires_file
-    write_guides $work_dir/guides_all.txt
-    write_def $work_dir/eco.def
-
-    set ::env(SKA_ECO_DEF) $work_dir/eco.def
-    set ::env(SKA_ECO_NETS) $work_dir/nets.txt
-    set ::env(SKA_ECO_REGIONS) $work_dir/regions.txt
-    set ::env(SKA_ECO_GUIDES) $work_dir/guides_all.txt
-    set ::env(SKA_ECO_WIRES) $wires_file
-    set ::env(SKA_ECO_PASSES) $passes
-    set ::env(SKA_ECO_DRC) $work_dir/eco_route_drc.rpt
-    set log $work_dir/eco_route.log
-    if {[catch {exec openroad -exit -no_init -threads $::thread_count $::flow_dir/eco_route.tcl > $log 2>@1} message]} {
-        puts [exec tail -n 20 $log]
-        error "eco route: the routing session failed ($log): $message"
-    }
-    set text [exec cat $log]
-    if {![regexp {eco route: (\d+) wires written, (\d+) of them beside the changes, (\d+) router violations} $text -> \
-            count neighbours violations]
-            || ![regexp {eco route: (\d+) nets held with (\d+) shapes} $text -> held shapes]} {
-        error "eco route: no result line in $log"
-    }
-    set written [eco_read_wires $block $wires_file]
-    if {$count != $written} {
-        error "eco route: the routing session wrote $count wires, $written were read"
-    }
-    puts [format "eco route: %d nets routed again (%d of them beside the changes) in a session of their own, beside\
-        %d held nets (%d shapes); %d router violations; %.1f minutes" $written $neighbours $held $shapes \
-        $violations [expr {([clock seconds] - $start) / 60.0}]]
-    file delete $work_dir/eco.def $work_dir/guides_all.txt
-    return $violations
 }

@@ -201,9 +201,9 @@ proc set_aside_other_nets {routed} {
 }
 
 # Hold the wires of the given nets: each becomes special wiring of the same shapes, which the router keeps as fixed
-# metal of its net, as in the ECO's held route (flow/eco_route.tcl). The net's own wire goes, since the router
-# removes the regular wire of every net when it writes its result; the caller writes it again from its file. The
-# guides go too (DRT-0218) and are returned with the held nets for release_wires.
+# metal of its net. The net's own wire goes, since the router removes the regular wire of every net when it writes
+# its result; the caller writes it again from its file. The guides go too (DRT-0218) and are returned with the held
+# nets for release_wires.
 proc hold_wires {nets} {
     set held {}
     foreach net $nets {
