@@ -31,9 +31,6 @@ if {[file exists $flow_dir/clock_layers.tcl]} {
 # SS.spef and FF.spef (a sign-off run's parasitics) to be read in the first round instead.
 proc read_parasitics {round} {
     global eco_dir flow_dir input
-    # The resizer estimates the nets that it changes from the placement only once that is the parasitics' source.
-    # Without it, route-6's repair timed its new buffers' nets without wire.
-    estimate_parasitics -placement
     if {$round == 1 && [info exists ::env(SKA_ECO_SPEF)]} {
         foreach corner {ss ff} {
             read_spef -corner $corner [file join $::env(SKA_ECO_SPEF) [string toupper $corner].spef]
@@ -355,8 +352,10 @@ if {$round > $eco_rounds} {
 
 # repair
 # The clk leaf cells are sized right after repair_design, since the resizer leaves clock nets alone, and before
-# timing repair, so that setup and hold see the new clock arrivals. Nets that the repair changes are estimated from
-# the placement until they are routed.
+# timing repair, so that setup and hold see the new clock arrivals. A swap keeps its nets' extracted parasitics.
+# The nets of new buffers have none until they are routed, so the repair times them without wire. With the
+# placement as the parasitics' source they would be estimated, but every swapped cell's nets would then lose their
+# extracted parasitics too (the clk leaf sizing stops on that).
 set before [cell_states]
 repair_design -slew_margin 10 -cap_margin 10
 set clock_sizing [size_clock_leaves]
