@@ -263,6 +263,10 @@ Records
   changes are routed, and the directory loop's 166 launch registers aimed 20 ps early on clock branches of their
   own. On route-6's placement the global route reads +45.1 ps setup at SS (-29.2 ps), FF hold +2.5 ps, no overflow
   and no trunk guide below M6 outside its pins, with clk skew 46.4 ps at SS (34.3 ps). Not routed in detail.
+* ``eco-guides.rst``: two ways of routing the ECO's changes on route-6's detailed route. An incremental global
+  route sent the repair's new nets up to 183.5 um beyond their pins, and the router, keeping the other wires, stopped
+  with DRT-1231 on two untouched flops. The changed nets now take guides from a trunk-first global route of the
+  whole design and the rest keep theirs; that route was stopped at track assignment for memory.
 * ``leftovers-route4.rst``: the causes of route-4's router leftovers. Eight bank pins lay 48 nm from the bank
   below, inside the 72 nm M4 wide-metal spacing, and the floorplan now sets the banks of a pair 2.16 um apart. The
   rest lay in the directory's key compare, whose M2 use stood at the die's 98th percentile, and global placement
