@@ -7,7 +7,7 @@ CLOCK_CORNERS := SS FF
 .PHONY: cts clock-report clock-report-fails clock-report-cts clock-report-cts-fails
 
 cts: place
-	$(call stage,$(FLOW_BUILD)/4_cts.odb,$(FLOW_BUILD)/3_place.odb.sha256 flow/cts.tcl flow/clock.tcl flow/corners.tcl flow/scan_order.tcl $(STAGE_FILES),\
+	$(call stage,$(FLOW_BUILD)/4_cts.odb,$(FLOW_BUILD)/3_place.odb.sha256 flow/cts.tcl flow/clock.tcl flow/corners.tcl flow/scan_order.tcl flow/scan_enable.tcl $(STAGE_FILES),\
 		$(OPENROAD) flow/cts.tcl)
 
 # Insertion, skew and port registers of both clocks in every mode at both corners, one session each

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/clock.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/scan_order.tcl
+source $flow_dir/scan_enable.tcl
 
 # elapsed time of each step, for the run records
 set step_start [clock seconds]
@@ -769,6 +770,12 @@ step_done "legalise"
 # scan chains in tree order (flow/scan_order.tcl)
 scan_order_chains clk pclk $scan_chains $scan_apb_chain
 step_done "scan order"
+
+# scan_en tree
+# The gate copies joined the SE nets of their gates, so the tree that placement built for the flops is split again
+# here (flow/scan_enable.tcl). The new buffers are legalised with the repairs below.
+split_scan_enable_nets
+step_done "scan_en tree"
 
 # timing repair
 # Port budgets follow the mean arrival at the registers once the tree is built, so the SDC is read again.

@@ -5,6 +5,7 @@ source $flow_dir/corners.tcl
 source $flow_dir/clock_eco.tcl
 source $flow_dir/eco_wires.tcl
 source $flow_dir/global_route_common.tcl
+source $flow_dir/scan_enable.tcl
 
 set clock_tree_built 1
 open_corner_stage $build_dir/5_2_detail_route.odb {ss ff} 0
@@ -305,6 +306,9 @@ while 1 {
     if {$eco_reroute ne "full"} {
         global_route -start_incremental
     }
+    # The scan_en tree is split first. repair_design alone works only on the SE nets that are over the limit on this
+    # route, and on route-6 the full reroute then put 133 SE pins of other nets over it.
+    split_scan_enable_nets
     repair_design -slew_margin 10 -cap_margin 10
     set clock_sizing [size_clock_leaves]
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp

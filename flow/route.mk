@@ -39,7 +39,7 @@ detail_route: global_route
 
 # timing and electrical repair on the extracted parasitics, routing again only what it changed
 eco: detail_route
-	$(call stage,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_detail_route.odb.sha256 flow/eco.tcl flow/eco_extract.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/clock.tcl flow/global_route_common.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
+	$(call stage,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_detail_route.odb.sha256 flow/eco.tcl flow/eco_extract.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/clock.tcl flow/global_route_common.tcl flow/scan_enable.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
 		$(OPENROAD) flow/eco.tcl)
 
 final: eco
