@@ -1,11 +1,9 @@
 # ska scan_en tree: load count and spread of its nets, sourced by flow/cts.tcl and flow/eco.tcl
 
-# The timing-driven placement builds the scan_en tree for the flops alone. The tree stage then hangs 1,490 gate
-# copies on the nets of the gates that they copy, each at its own registers, and on route-6 some SE nets spread
-# over 190 um with up to 78 loads. The placement and global route estimates read them under the 320 ps limit
-# (263 ps at most after the tree stage), but routed, 99 SE pins were over it before the ECO and 133 after the
-# ECO's full reroute, up to 536 ps. Of the SE nets spread over 40 um or less (width plus height of their pins'
-# box), none read over 203 ps in either route of route-6, so every net of the tree is split to that bound.
+# The tree stage hangs each gate copy on the SE net of the gate that it copies, at the copy's own registers. On
+# route-6 that spread SE nets over up to 190 um with up to 78 loads, which the placement and global route estimates
+# read under the 320 ps limit and the routed wires at up to 536 ps. No SE net spread over 40 um or less read over
+# 203 ps in either of route-6's routes, so the tree is split to that bound.
 set scan_enable_max_loads 32
 set scan_enable_max_span 40
 set scan_enable_buffer BUFx8_ASAP7_75t_R
@@ -68,24 +66,61 @@ proc scan_enable_nets {} {
     return $nets
 }
 
-# Every net of the tree that breaks a bound gets a buffer at the centre of each group of two or more of its loads.
-# The buffers take the loads' place on the net, and a net that still breaks a bound is split again. A net whose
-# loads lie close together but far from their driver gets one buffer among them, which leaves a wire to a single
-# pin. A net that is left with single loads far apart is a long wire for repair_design.
-proc split_scan_enable_nets {} {
+# A point clear of the macros: a point inside one moves to the nearest side of it, a quarter micron beyond.
+proc scan_enable_clear {x y} {
+    set block [ord::get_db_block]
+    set margin [expr {[$block getDbUnitsPerMicron] / 4}]
+    if {![info exists ::scan_enable_macros]} {
+        set ::scan_enable_macros {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                lappend ::scan_enable_macros [$inst getBBox]
+            }
+        }
+    }
+    foreach box $::scan_enable_macros {
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+            continue
+        }
+        set moves [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] - x y
+    }
+    list $x $y
+}
+
+proc scan_enable_buffer_at {net_name iterms x y} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pins [lmap iterm $iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    insert_buffer -net $net_name -load_pins $pins -buffer_cell $::scan_enable_buffer -buffer_name scan_enable \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Every net of the tree that breaks a bound gets a buffer at the centre of each group of two or more of its loads,
+# and the net is looked at again. A net left with single loads far apart gets a buffer halfway from the driver to
+# each of them, and the nets of those buffers are looked at in turn, so that a long run of the tree becomes a chain
+# of wires within the bound. On route-6's tree the groups alone left the nets above them 140 um wide with four
+# loads, and the global route estimate read 464 ps at the far one.
+proc split_scan_enable_nets {} {
     set inserted 0
-    foreach net [scan_enable_nets] {
+    set next [scan_enable_nets]
+    while {[llength $next]} {
+        set net [lindex $next end]
+        set next [lrange $next 0 end-1]
         set name [$net getName]
         while 1 {
             set loads {}
-            set pins {}
+            set driver NULL
             foreach iterm [$net getITerms] {
                 if {[$iterm isInputSignal]} {
                     lappend loads $iterm
+                } elseif {[$iterm isOutputSignal]} {
+                    set driver $iterm
                 }
-                lappend pins $iterm
             }
+            set pins [concat $loads [expr {$driver eq "NULL" ? {} : [list $driver]}]]
             if {[llength $loads] <= $::scan_enable_max_loads && [scan_enable_span $pins] <= $::scan_enable_max_span} {
                 break
             }
@@ -95,22 +130,40 @@ proc split_scan_enable_nets {} {
                     lappend shared $group
                 }
             }
-            if {![llength $shared]} {
+            if {[llength $shared]} {
+                foreach group $shared {
+                    set sum_x 0
+                    set sum_y 0
+                    foreach iterm $group {
+                        lassign [scan_enable_point $iterm] x y
+                        incr sum_x $x
+                        incr sum_y $y
+                    }
+                    scan_enable_buffer_at $name $group {*}[scan_enable_clear [expr {$sum_x / [llength $group]}] \
+                        [expr {$sum_y / [llength $group]}]]
+                    incr inserted
+                }
+                continue
+            }
+            if {$driver eq "NULL"} {
                 break
             }
-            foreach group $shared {
-                set sum_x 0
-                set sum_y 0
-                foreach iterm $group {
-                    lassign [scan_enable_point $iterm] x y
-                    incr sum_x $x
-                    incr sum_y $y
+            # A halfway point that a macro pushes back towards the driver gains too little, and the wire stays.
+            lassign [scan_enable_point $driver] driver_x driver_y
+            set repeated 0
+            foreach iterm $loads {
+                lassign [scan_enable_point $iterm] x y
+                lassign [scan_enable_clear [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]] half_x half_y
+                if {abs($half_x - $x) + abs($half_y - $y) > 0.75 * (abs($driver_x - $x) + abs($driver_y - $y))} {
+                    continue
                 }
-                set group_pins [lmap iterm $group {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-                insert_buffer -net $name -load_pins $group_pins -buffer_cell $::scan_enable_buffer \
-                    -buffer_name scan_enable -location [list [expr {$sum_x / double([llength $group]) / $dbu}] \
-                        [expr {$sum_y / double([llength $group]) / $dbu}]]
+                scan_enable_buffer_at $name [list $iterm] $half_x $half_y
+                lappend next [$iterm getNet]
                 incr inserted
+                incr repeated
+            }
+            if {!$repeated} {
+                break
             }
         }
     }
