@@ -280,6 +280,10 @@ Records
   ``leftovers-route4.rst`` and ``grid-tracks.rst``: router leftovers from 43 to 1 and LVS shorts from 5 to 1, hold
   -2.4 ps at FF, but setup -157.7 ps and clk skew 94.6 ps at SS, since the global route stage moved gate copies up to
   48 um after the tree's balance; the ECO's full reroute undid its setup repair. SIGNOFF OPEN.
+* ``se-slew.rst``: why 133 SE pins of route-6 read over 320 ps at SS. The tree stage's gate copies joined their
+  gates' scan_en nets and spread them over up to 190 um, the estimates read those nets as fine, and the ECO's full
+  reroute put other SE nets over the limit than the ones it had repaired. The tree stage and the ECO now split the
+  scan_en tree into nets of at most 32 loads within 40 um (1,471 buffers on route-6's detailed route). Not routed.
 * ``views-route2.rst``: the hand-off views built from route-2's routed files alone: the abstract against the GDS,
   the timing models against the routed timing at a few ports of each interface, and the stand-alone SDC of each
   mode against ``constraints/ska.sdc`` on every endpoint at SS.

@@ -101,6 +101,9 @@ figure. In short, in the order we will take them:
    220 um of wire. Its router leftovers fell from 13 to 1 and hold was met at
    SS.
 3. Slew, and the routing and LVS items that sign-off reads (see the table).
+   133 of route-6's slew pins are SE pins on scan_en nets that the tree
+   stage's gate copies had spread; the tree stage and the ECO now split the
+   scan_en tree (run record se-slew), not yet routed.
 4. The clock trunks: 455 pieces below M6 in route-6 (route-5: 366), where the
    router links close pins of one net on M2 and M3 and steps between tracks
    on M5. A detailed route of the trunks alone, in sessions of their own
