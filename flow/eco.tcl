@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 source $flow_dir/clock_eco.tcl
 source $flow_dir/global_route_common.tcl
+source $flow_dir/scan_enable.tcl
 
 # Make runs this script once a round (SKA_ECO_ROUND 1, 2, ...) until a round writes eco/done. Round N reads the
 # routed database of round N-1 (the detailed route stage's for the first), and its detailed route runs in a child
@@ -357,6 +358,9 @@ if {$round > $eco_rounds} {
 # placement as the parasitics' source they would be estimated, but every swapped cell's nets would then lose their
 # extracted parasitics too (the clk leaf sizing stops on that).
 set before [cell_states]
+# The scan_en tree is split first. repair_design alone works only on the SE nets that are over the limit on this
+# route, and on route-6 the full reroute then put 133 SE pins of other nets over it.
+split_scan_enable_nets
 repair_design -slew_margin 10 -cap_margin 10
 set clock_sizing [size_clock_leaves]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
