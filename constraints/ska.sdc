@@ -118,6 +118,11 @@ if {$mode eq "flow"} {
     # scan_en changes only around shift, where it has 6 ns (10 ns less its 4 ns input delay). We give its tree
     # the same bound here, because the core period would force a buffer tree that shift never needs.
     set_max_delay 6000 -ignore_clock_latency -from [get_ports scan_en]
+    # Sign-off holds scan_en constant, so its hold is timed and repaired here only. The chip may change it at the
+    # clk edge, so it gets shift's minimum input delay. Its max arrival stays unclocked at 0, since a clocked one
+    # would start the bound above at the reference register's clock arrival.
+    set_input_delay -max 0 [get_ports scan_en]
+    set_input_delay {*}$core -min 0 -add_delay [get_ports scan_en]
 }
 if {$mode eq "func"} {
     # The scan ports have no budget in func, yet scan_in still reaches the scan inputs and the last flop of
