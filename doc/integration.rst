@@ -493,7 +493,17 @@ pin of a ``clk`` register has at least +1.1 ps at FF. The chip would
 therefore have to hold ``scan_en`` for 25.5 ps after the reference edge at
 FF, where the budget lets it change at that edge. The ``pclk`` registers of
 chain 31 have no budget in this reading, since ``scan_en`` is timed against
-``clk`` only.
+``clk`` only. A second reading on route-6, with the reference registers that
+the sign-off's ``shift`` constraints name at each corner, found the same
+endpoint and path at -10.1 ps at FF and -2.6 ps at SS (run record
+scan-en-hold, section Reading on route-6).
+
+The flow now times the hold of ``scan_en``. Its own mode gives the port the
+minimum input delay of ``shift``, 0 against the mean arrival of ``clk``, and
+keeps the 6.0 ns maximum delay of the ``scan_en`` tree as it was. The tree
+stage and the ECO stage repair hold with it, so the next routed run carries
+the fix, and route-6's figures above stay as measured. The sign-off modes are
+unchanged and still hold ``scan_en`` constant.
 
 Power
 -----
@@ -641,7 +651,8 @@ them.
      - a moved gate copy, so the same fix
 
 The ``scan_en`` hold figure of the Scan section is not among these items,
-since the sign-off does not time ``scan_en``.
+since the sign-off does not time ``scan_en``. The flow times and repairs it
+from the next run on.
 
 Where the figures come from
 ---------------------------

@@ -288,6 +288,10 @@ Records
   gates' scan_en nets and spread them over up to 190 um, the estimates read those nets as fine, and the ECO's full
   reroute put other SE nets over the limit than the ones it had repaired. The tree stage and the ECO now split the
   scan_en tree into nets of at most 32 loads within 40 um (1,471 buffers on route-6's detailed route). Not routed.
+* ``scan-en-hold.rst``: hold on ``scan_en``, which sign-off holds constant and the flow's mode left untimed. On
+  route-6 at FF it misses by 10.1 ps at the first core reset synchroniser stage, reached through the input buffer
+  alone. The flow's mode now gives ``scan_en`` shift's minimum input delay, which adds that one hold miss and
+  changes no max delay check. Checked with the ECO's hold repair on a copy of route-6, not run through the flow.
 * ``views-route2.rst``: the hand-off views built from route-2's routed files alone: the abstract against the GDS,
   the timing models against the routed timing at a few ports of each interface, and the stand-alone SDC of each
   mode against ``constraints/ska.sdc`` on every endpoint at SS.
