@@ -197,6 +197,33 @@ name) where the working tree was ahead of the last commit.
      - 0
      - not routed
      - 28,426 (58%, global route)
+   * - eco-guides
+     - ``2cb231b`` (RTL of ``6f985d8``), ECO on route-6's detailed route
+     - ECO repair and global route, detailed route stopped at track assignment
+     - -166.6 before the ECO
+     - -10.11
+     - -33.2 FF before the ECO
+     - 0
+     - not routed
+     - not read
+   * - se-slew
+     - ``8c2147c`` (RTL of ``6f985d8``), from route-6's placement
+     - global route
+     - +45.4
+     - 0.0
+     - +2.6 FF
+     - 0
+     - not routed
+     - 28,702 (59%, global route)
+   * - route-7
+     - ``9beb10d`` to global route, ``ed87083`` after (RTL of ``6f985d8``), clean-checkout ``make signoff``
+     - routed, GDS, views, sign-off run (ECO one round on kept guides)
+     - +12.8
+     - 0.0
+     - +3.3 FF
+     - 0 (global route)
+     - 2 routing violations (M2 shorts), DRC clean
+     - 28,448 (58%, ECO)
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
 
@@ -284,6 +311,9 @@ Records
   ``leftovers-route4.rst`` and ``grid-tracks.rst``: router leftovers from 43 to 1 and LVS shorts from 5 to 1, hold
   -2.4 ps at FF, but setup -157.7 ps and clk skew 94.6 ps at SS, since the global route stage moved gate copies up to
   48 um after the tree's balance; the ECO's full reroute undid its setup repair. SIGNOFF OPEN.
+* ``route-7.rst``: the second ``make signoff`` of a clean checkout, with the tree and global route fixes and the
+  ECO on kept guides: setup +45.1 ps at global route, the detailed route with no violation, and setup +12.8 ps and
+  FF hold +3.3 ps after the ECO, with two M2 shorts left. SIGNOFF FAIL on three stale pending rows (setup, hold, clock pin slew met); routing, lvs and electrical open.
 * ``se-slew.rst``: why 133 SE pins of route-6 read over 320 ps at SS. The tree stage's gate copies joined their
   gates' scan_en nets and spread them over up to 190 um, the estimates read those nets as fine, and the ECO's full
   reroute put other SE nets over the limit than the ones it had repaired. The tree stage and the ECO now split the
@@ -302,7 +332,8 @@ Records
 cyan); the white bands are the feedthrough groups. ``place-9.png`` shows the placed layout of place-9: SRAMs in dark blue, scan flops in green, other cells in grey,
 the M6 and M7 feedthrough groups in orange and the M9 supply straps in red.
 
-``route-6-handoff.png`` is the same picture of route-6 (``make handoff-image HANDOFF_NOTE="route-6, commit 7007917"``).
+``route-6-handoff.png`` is the same picture of route-6 (``make handoff-image HANDOFF_NOTE="route-6, commit 7007917"``),
+and ``route-7-handoff.png`` that of route-7 (``HANDOFF_NOTE="route-7, commit ed87083"``).
 
 ``route-5-handoff.png`` is the same picture of route-5 (``make -f flow/image.mk handoff-image HANDOFF_NOTE="route-5,
 flow 9eae3e1"``).

@@ -9,56 +9,66 @@ the L2 and fetched back later. The block is one flat level, `ska`, on ASAP7 at
 cells; synthesis gives about 113,000 at 48 bins, and the routed design has
 about 125,000 cells besides taps and fill.
 
-![route-6: SRAM macros, cell rows, clk trunk nets and the M6/M7 feedthrough groups](runs/route-6-handoff.png)
+![route-7: SRAM macros, cell rows, clk trunk nets and the M6/M7 feedthrough groups](runs/route-7-handoff.png)
 
-The picture shows run route-6: the SRAM macros in dark blue, the standard-cell
+The picture shows run route-7: the SRAM macros in dark blue, the standard-cell
 rows in grey, the clk trunk from the port to the last-level buffers in red and
 the feedthrough groups that the chip may route through on M6 and M7 hatched in
 orange.
 
 ## Release
 
-Release 1.0 has not been made. route-6 was the first `make signoff` of a
-clean checkout (commit `7007917`, an empty build folder, at eight threads:
-six hours from synthesis to the end of the sign-off command), but its design misses setup and clock skew for
-causes found during the run and since fixed in the flow, so the release is
-to come from the next such run, with `signoff run signoff/ska.toml
---release` on its build. The design is not signed off: route-6's sign-off
-run ends in SIGNOFF OPEN (22 checks pass; routing, lvs, slack, clocks and electrical open, each on its pending row).
+Release 1.0 has not been made. route-7 is the second `make signoff` of a
+clean checkout with an empty build folder. It started from commit `9beb10d`
+at eight threads and, once its global route had finished, went on from
+commit `ed87083` at eleven threads, which changes only the ECO stage, so
+every earlier stage was found up to date by its inputs' hashes
+(`runs/route-7.rst`). It took 4 hours 37 minutes from synthesis to the end
+of its views and 1 hour 27 minutes for the sign-off command. Its design meets
+setup and hold at every corner in both modes, and the clock report passes.
+The sign-off command ended in SIGNOFF FAIL (22 checks pass; routing, lvs
+and electrical open on their rows). Its two failed checks, slack and clocks,
+failed only on three pending rows of its commit (setup, hold, clock pin
+slew) that no longer had a miss to cover; this commit removes them. The
+`signoff run signoff/ska.toml --release` run on route-7's build, after its
+record run, is the next step; it did not fit into the same working session.
+The design is not signed off.
 
 ## Targets and results
 
-The figures come from run route-6 (`runs/route-6.rst`): the frozen RTL
+The figures come from run route-7 (`runs/route-7.rst`): the frozen RTL
 (`049e831`, the same files as `6f985d8`) taken by `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit `7007917` through
-synthesis, placement, the tree, global and detailed route, one ECO round
-with a full reroute, fill, GDS, the views, the sign-off command and the
-project's own checks. The own checks ran on the same final database beside
-the sign-off command, from the same commit.
+SIGNOFF_ARGS=--record` from a clean checkout through synthesis, placement,
+the tree, global and detailed route, one ECO round on kept guides, fill,
+GDS, the views, the sign-off command and the project's own checks. The
+stages up to global route ran from commit `9beb10d`, the rest from
+`ed87083`. The own checks ran on the same final database beside the
+sign-off command, from `ed87083`. Later commits (the scan_en tree split and
+scan_en's hold in the flow mode) are not in these figures.
 
-| target | limit | measured (route-6) | status |
+| target | limit | measured (route-7) | status |
 |---|---|---|---|
 | records per cycle, sustained workload | at least 4.0 | 4.0 | met (bench) |
 | cycles per group | at most 8.0 | 8.0 | met (bench) |
 | group latency, cycles | at most 8 | 7 | met (bench) |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | met |
-| cells | about 50,000 | 112,839 after synthesis (BINS = 48); 125,194 routed, as the SLVT share check counts them | estimate corrected, see `runs/synth-bins.rst` |
-| setup at SS with OCV, 1.176 ns | slack at least 0 | -157.7 ps, 209 endpoints (func) | open |
-| hold at SS, TT and FF | slack at least 0 | -2.4 ps at FF on 7 endpoints (func and shift) | open |
-| slew, capacitance | 320 ps, Liberty | 304 pins over 320 ps at SS (167 at TT, 174 at FF), worst 536 ps at store queue clock gates' SE pins; capacitance met | open on slew |
+| cells | about 50,000 | 112,839 after synthesis (BINS = 48); 125,273 routed, as the SLVT share check counts them | estimate corrected, see `runs/synth-bins.rst` |
+| setup at SS with OCV, 1.176 ns | slack at least 0 | +12.8 ps in func (shift +964.2 ps), the ECO and the finish stage read the same | met |
+| hold at SS, TT and FF | slack at least 0 | +3.3 ps at FF, +14.0 ps at TT, +21.2 ps at SS, in func and shift | met |
+| slew, capacitance | 320 ps, Liberty | 32 pins over 320 ps at SS (26 at TT, 37 at FF), worst 563 ps at a placement buffer's input; 20 SE pins on the scan_en tree; capacitance met | open on slew |
 | utilisation at floorplan, scan flops counted | 52% | 52.4% | met |
 | outline | die at most 51,426.2 um2, aspect 1.6 | 286.848 x 179.280 um (51,426 um2), core 279.936 x 174.960 um | met |
-| routing, LVS, DRC | clean | 1 routing violation, an M2 short in the directory's key compare, which is also LVS's one short; DRC clean | open |
+| routing, LVS, DRC | clean | 2 routing violations, M2 shorts near (203.6, 52.8) um that the ECO's route left, which are also LVS's two shorts; DRC clean | open |
 | static IR drop | at most 2% | VDD 1.30%, VSS 1.32% | met |
-| power, sustained workload | none | 116.9 mW (estimate: typical-only SRAM views) | reported |
+| power, sustained workload | none | 116.4 mW (estimate: typical-only SRAM views) | reported |
 | scan chains of about 600 flops | about 600 | 31 clk chains of 603 or 604 in clock tree order, APB chain of 153; shift simulation passes on the routed netlist | met |
-| clk insertion / skew, routed (own report) | 350 ps / 80 ps; aims 300 / 60 | 251.1 / 280.9 / 345.7 ps, skew 94.6 ps at SS; 245.3 ps max, skew 67.5 ps at FF | open on skew at SS |
-| clock pin slew at TT | at most 60 ps | 9 pins over, worst 61.6 ps | open |
-| port registers at the mean insertion | within 40 ps (half the skew limit) | west up to +36.1 ps, east +10.2 ps, south +41.8 ps at SS | open on the south edge |
-| manufacturability rules | zero violations | clock trunk 455 pieces below M6; padding 0; feedthrough 0 | open |
+| clk insertion / skew, routed (own report) | 350 ps / 80 ps; aims 300 / 60 | 225.5 / 258.8 / 276.9 ps, skew 51.4 ps at SS; 202.5 ps max, skew 39.8 ps at FF (both modes) | met, within the aims |
+| clock pin slew at TT | at most 60 ps | none over (the sign-off's clocks check) | met |
+| port registers at the mean insertion | within 40 ps (half the skew limit) | west -17.8 to +0.5 ps, east -6.5 to +13.3 ps, south -18.8 to +9.0 ps at SS; pclk north -9.0 to +5.4 ps | met |
+| manufacturability rules | zero violations | clock trunk 259 pieces below M6; padding 0; feedthrough 0 | open |
 | four-state outputs after reset | no unknown | none (`make reset-x`) | met on RTL |
-| SLVT share | at most 32% | 3.9% | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, lvs, slack, clocks and electrical open | not signed off |
+| SLVT share | at most 32% | 3.4% | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, lvs and electrical open; slack and clocks failed only on three stale pending rows | not signed off |
 
 ## Status
 
@@ -66,52 +76,46 @@ What is closed:
 
 - The specification, interface and review table (`doc/`), and the
   integration notes for the chip team (`doc/integration.rst`, with
-  route-6's figures, the run whose text views are published in `views/`).
+  route-6's figures, the run whose text views are published in `views/`;
+  route-7's are in its run record and not yet carried over).
 - The RTL at BINS = 48, frozen at `049e831`, with its reference model and the
   self-checking bench, whose runs meet the workload goals, catch the mutants
   above both bars and cover over 99% of the RTL's lines and branches.
 - The constraints for both modes, and stand-alone SDCs written from them
-  that time every endpoint the same (`views/`, from route-6).
+  that time every endpoint the same (`views/`, from route-6; route-7's views
+  passed the same comparison).
 - The flow from synthesis to GDS and hand-off views (`make signoff`, run
-  once from a clean checkout as route-6), and the project's own checks
+  from a clean checkout as route-6 and route-7), and the project's own checks
   (rules, SLVT share, scan shift, four-state reset, clock report on the
   routed design, floorplan check, IR estimate, trunk guides, timing against
   sign-off), each seen to fail on a planted case.
-- DRC, IR drop, the power grid and the router's leftovers of route-5's
-  class at the bank pins.
+- Setup and hold at every corner in both modes, the clock tree (insertion,
+  skew, the port registers of each edge and the clock pin slew), DRC, IR
+  drop and the power grid, in route-7.
 
 What is open is listed in `signoff/pending`, one row for each miss, with its
 figure. In short, in the order we will take them:
 
-1. Setup (-157.7 ps) and the clock (skew 94.6 ps at SS, a south port
-   register 41.8 ps after the mean, 9 clock pins over 60 ps at TT) in
-   route-6. The global route stage moved gate copies up to 48 um from their
-   registers after the tree had been balanced (`runs/route-6.rst`). The tree
-   stage now clears its cells of the blocked rows and columns before the
-   balance (`runs/clock-spans.rst`), and the global route repairs setup on
-   every endpoint, twice, with the directory loop's launch registers clocked
-   20 ps early (`runs/gr-setup.rst`). On route-6's placement that reads
-   +45.1 ps at global route (route-6: -113.3 ps) and 46.4 ps of clk skew at
-   SS, not yet routed.
-2. The ECO's full reroute. In route-6 its repair reached +5.4 ps on its
-   estimate, but the whole design routed again read -157.7 ps (-166.6 ps
-   before the round); a key bit's placement buffer drives ten loads over
-   220 um of wire. Its router leftovers fell from 13 to 1 and hold was met at
-   SS.
-3. Slew, and the routing and LVS items that sign-off reads (see the table).
-   133 of route-6's slew pins are SE pins on scan_en nets that the tree
-   stage's gate copies had spread; the tree stage and the ECO now split the
-   scan_en tree (run record se-slew), not yet routed.
-4. The clock trunks: 455 pieces below M6 in route-6 (route-5: 366), where the
-   router links close pins of one net on M2 and M3 and steps between tracks
-   on M5. A detailed route of the trunks alone, in sessions of their own
-   (`make detail_route_trunks`, `runs/trunk-below-m6.rst`), left none on
-   route-6's global route, against 492 in that run's full route. It is not
-   yet in the chain: the signal route around the held trunks has been run on
-   two regions only, and the ECO's full reroute takes the trunk wires off
-   again.
-5. Release 1.0: the next clean-checkout `make signoff`, then `signoff run
-   --release` on its build.
+1. Release 1.0: `signoff run signoff/ska.toml --record`, then `--release`,
+   on route-7's build, with the pending rows of this commit. route-7's own
+   sign-off run read the pending rows of its commit, three of which (setup,
+   hold and clock pin slew) no longer had a miss to cover, and the command
+   fails on such a row (`runs/route-7.rst`).
+2. Routing and LVS: the two M2 shorts that the ECO's detailed route left
+   (route-7's detailed route stage left none).
+3. Slew: 32 pins over 320 ps at SS in route-7 (route-6: 304). 20 are SE
+   pins on the scan_en tree, which the tree stage and the ECO now split
+   (`runs/se-slew.rst`, after route-7's commit, not yet routed); the rest are
+   the inputs of placement buffers and cells in the directory, up to 563 ps.
+4. The clock trunks: 259 pieces below M6 in route-7 (route-6: 455). A
+   detailed route of the trunks alone (`make detail_route_trunks`,
+   `runs/trunk-below-m6.rst`) left none on route-6's global route. It is not
+   in the chain, since the ECO routes the whole design again on its guides,
+   trunks included.
+5. scan_en's hold, which sign-off does not time since both modes hold the
+   port constant: the flow mode now times it (`runs/scan-en-hold.rst`, after
+   route-7's commit). On route-6 it missed by 10.1 ps at FF at the core reset
+   synchroniser.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
@@ -146,8 +150,11 @@ job at a time, and clean-checkout runs passed in 13 minutes 1 second at
 route runs, and in 12 minutes 50 seconds at `f0db7c2`. One passed
 in 16 minutes 17 seconds at `304ee31`, beside a sign-off run and a detailed
 route of eight threads each, one in 18 minutes 22 seconds at `7007917`
-beside the synthesis and placement of a `make signoff` run, and the last one
-in 16 minutes 2 seconds at `1b8f6b0`, beside that run's sign-off command.
+beside the synthesis and placement of a `make signoff` run, one in 16
+minutes 2 seconds at `1b8f6b0`, beside that run's sign-off command, one in 17
+minutes 12 seconds at `9c3585a` beside route-7's detailed route of eleven
+threads, and the last one in 20 minutes 22 seconds at `c1db371`, beside
+route-7's finish, GDS and views stages.
 
 | step of that run | seconds |
 |---|---|
