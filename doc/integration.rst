@@ -9,14 +9,17 @@ south edge. Its APB slave, clocks, resets and scan ports are on the north
 edge. The GPU carries twelve copies, one for each graphics processing
 cluster, and these notes cover one.
 
-Every figure here comes from run route-6 and from the sign-off run on it.
-route-6 took the frozen RTL (commit ``049e831``) from synthesis through GDS
-and the hand-off views in one ``make signoff`` of a clean checkout of commit
-``7007917``, and the sign-off and the project's own checks ran on its final
-database from the same commit (``runs/route-6.rst``). The design will be
-routed again, so the figures stand in tables, and the last section says where
-each table was read. The block is not signed off, and the open items are
-listed at the end. How the ports behave is in the interface document, and how
+Every figure here comes from run route-7, the block's release candidate, and
+from the sign-off run on it. route-7 took the frozen RTL (commit ``049e831``)
+from synthesis through GDS and the hand-off views in one ``make signoff`` of
+a clean checkout with an empty build folder. The stages up to global route
+ran from commit ``9beb10d``, and the make went on from commit ``ed87083``,
+which changes only the ECO stage, so the detailed route and everything after
+it ran from there. The sign-off and the project's own checks ran on its final
+database from ``ed87083`` (run record route-7). The figures stand in tables
+so that a later run can replace them, and the last section says where each
+table was read. The block is not signed off, and the open items are listed
+at the end. How the ports behave is in the interface document, and how
 the block works inside is in the specification.
 
 Hand-off views
@@ -39,13 +42,13 @@ constraints for ``func`` and        ``constraints/ska.sdc``          (committed)
 constraints as the flow read them   ``final.sdc``                    ``final``
 ==================================  ===============================  ==============
 
-The text views of route-6 (abstract, stand-alone SDCs, scan chain table and
+The text views of route-7 (abstract, stand-alone SDCs, scan chain table and
 the checks on them) are also committed in ``views/``. The kit ships no layout
 for the fakeram macros, so the GDS holds the 20 SRAMs as empty cells, and the
 DRC and LVS decks saw them as black boxes. The timing models are written with
 the SDC's driving cells switched off, since the chip times its own drivers.
 The kit has one set of extraction rules, so the SPEF files of all corners hold
-the same parasitics (327.4 pF of wire capacitance in route-6), and the typical
+the same parasitics (324.7 pF of wire capacitance in route-7), and the typical
 model reads the SS file.
 
 The committed SDC takes a mode from the sign-off (``func`` or ``shift``) and
@@ -58,16 +61,16 @@ Outline and placement grid
 --------------------------
 
 The outline was fixed at RTL freeze, and the sign-off holds the die area to
-at most 51,426.2 um2. The picture shows route-6 with its SRAM macros, the cell
+at most 51,426.2 um2. The picture shows route-7 with its SRAM macros, the cell
 rows, the ``clk`` trunk nets and the feedthrough groups.
 
-.. image:: ../runs/route-6-handoff.png
-   :alt: route-6: SRAM macros, cell rows, clk trunk nets and M6 and M7 feedthrough groups
+.. image:: ../runs/route-7-handoff.png
+   :alt: route-7: SRAM macros, cell rows, clk trunk nets and M6 and M7 feedthrough groups
    :width: 100%
 
 
 =====================  ================================================
-item                   value (route-6)
+item                   value (route-7)
 =====================  ================================================
 die                    286.848 x 179.280 um (51,426.1 um2), origin at
                        its lower left corner
@@ -91,10 +94,10 @@ and M7, 0.012 um on M4 and M5). A mirrored placement
 moves the phase of the M6 or M7 tracks and needs an offset of its own, which
 we have not worked out.
 
-The macros are fixed by the floorplan script. In route-6 the banks of each
-pair stand 2.16 um apart, so against route-3 the second, third and fourth
-bank of each column sit 2.16, 2.16 and 4.32 um lower, and columns 0 and 1 sit
-0.054 um further west.
+The macros are fixed by the floorplan script, and route-7 places them exactly
+as route-6 did. The banks of each pair stand 2.16 um apart, so against
+route-3 the second, third and fourth bank of each column sit 2.16, 2.16 and
+4.32 um lower, and columns 0 and 1 sit 0.054 um further west.
 
 =========================  ===========  =======================  ========================  ======
 macros                     master       lower left x (um)        lower left y (um)         orient
@@ -118,7 +121,7 @@ pins run at five M5 tracks (0.240 um) across both refill macros, the halves
 of the return data under the macro that stores them and the request and
 handshake pins in the middle. The scan chains are spread along the north
 edge. The table gives each interface's span along its edge, read from
-route-6's abstract.
+route-7's abstract, which is the same file as route-6's.
 
 =====================  =====  =====  ====  =========================  ====================================
 interface              edge   layer  pins  span along the edge (um)   single pins (um)
@@ -202,42 +205,39 @@ until that edge. In ``shift`` both clocks run at 10 ns and every data port gets 
      -
      - the same
 
-In route-6 the reference registers at SS are
-``u_output.u_group_fifo.g_entry[0].stored[208]`` for ``clk`` (280.9 ps after
-the clock pin) and ``u_apb.apb_rdata[16]`` for ``pclk`` (117.4 ps).
+In route-7 the reference registers at SS are
+``u_output.u_emit_fifo.g_entry[0].stored[99]`` for ``clk`` (258.8 ps after
+the clock pin) and ``u_apb.transfer_word[7]`` for ``pclk`` (106.4 ps).
 
-The slack that the budgets left inside the block in route-6 is below, from
+The slack that the budgets left inside the block in route-7 is below, from
 the sign-off's timing in ``func`` at SS for setup and at FF for hold. It is
 the worst of the endpoints whose worst path starts or ends at a port of the
-row. One port path misses, by 0.1 ps. ``l2w_ready`` is late at SS at the
-enable of a copy of the spill's port clock gate, and that endpoint is among
-the setup misses of the open items. Every port path meets hold at FF.
+row. Every port path meets setup at SS and hold at FF. The least setup slack
+is that of ``out_ready`` at the enable of a copy of the output's skid clock
+gate, and the least hold slack that of the ``l2r_`` inputs.
 
 =====================  ========================  ================================  ==============================
 ports                  setup at SS (ps)          worst endpoint                    hold at FF (ps)
 =====================  ========================  ================================  ==============================
-``in_`` inputs         +14.7                     ``in_mask[0]`` to ``in_ready``    +4.0
-``in_ready``           +227.2                                                      +100.0
-``out_ready``          +12.2                     ``u_output.u_port_gate``          +106.0
-                                                 copy 40, enable
-``out_`` outputs       +174.2                    ``out_count[0]``                  +52.7
-``l2w_ready``          -0.1                      ``u_spill.u_port_gate``           +40.0
-                                                 copy 15, enable
-``l2w_`` outputs       +265.1                                                      +47.5
-``l2r_`` inputs        +226.3                                                      +10.3
-``l2r_`` outputs       +336.8                                                      +62.4
-``apb_`` inputs        +5,348.5                                                    +6.7
-``apb_`` outputs       +5,795.1                                                    +44.0
+``in_`` inputs         +76.2                     ``in_mask[2]`` to ``in_ready``    +16.3
+``in_ready``           +126.2                                                      +158.8
+``out_ready``          +52.1                     ``u_output.u_skid_gate``          +88.5
+                                                 copy 50, enable
+``out_`` outputs       +200.7                    ``out_last``                      +53.7
+``l2w_ready``          +73.8                     ``u_spill.complete_index[8]``     +29.9
+``l2w_`` outputs       +266.8                                                      +47.2
+``l2r_`` inputs        +228.7                                                      +6.9
+``l2r_`` outputs       +333.9                                                      +56.3
+``apb_`` inputs        +5,361.8                                                    +12.2
+``apb_`` outputs       +5,788.9                                                    +43.8
 =====================  ========================  ================================  ==============================
 
-Some rows are worse than in route-3. The setup slack of the ``in_`` inputs
-fell from +30.5 to +14.7 ps and that of the ``out_`` outputs from +254.3 to
-+174.2 ps. The hold slack of the ``in_`` inputs fell from +8.5 to +4.0 ps and
-that of the ``apb_`` inputs from +11.7 to +6.7 ps. Every other figure of
-the table gained, or lost less than 20 ps and keeps at least 40 ps. Of
-route-3's three port misses, the setup of ``out_ready`` (-72.0 ps) and the
-hold of ``l2w_ready`` (-2.6 ps) are met, and the setup of ``l2w_ready`` went
-from -8.3 to -0.1 ps.
+Some rows are worse than in route-6. The setup slack of ``in_ready`` fell
+from +227.2 to +126.2 ps, and it is now the least output setup slack of the
+block. The hold slack of ``l2w_ready`` fell from +40.0 to +29.9 ps and that
+of the ``l2r_`` inputs from +10.3 to +6.9 ps. Every other figure of the
+table gained, or lost less than 20 ps and keeps at least 40 ps. route-6's one
+port miss, the setup of ``l2w_ready`` (-0.1 ps), is met with +73.8 ps.
 
 Supply
 ------
