@@ -250,9 +250,9 @@ groups. The M5 straps run at 2.7 um over the bank macros and at 5.4 um
 elsewhere. The abstract covers M8 with one obstruction over the whole outline
 and has no shape on M9 besides the pins.
 
-The sign-off's static IR analysis of route-6 fed each net as an ideal supply
+The sign-off's static IR analysis of route-7 fed each net as an ideal supply
 along the whole length of its 17 pins, at TT (0.7 V) and the power of the
-sustained workload below (116.9 mW, 167.0 mA a rail). The macros count with
+sustained workload below (116.4 mW, 166.3 mA a rail). The macros count with
 their Liberty power plus the specification's 2 mW for each 128x64 and 3 mW
 for each 256x64 and 64x256 macro, which gave 4.43 to 4.46 mW a bank and
 5.42 mW for each descriptor or refill macro. The current of each pin is the
@@ -262,23 +262,23 @@ current through the M8 to M9 vias below it in that solution.
 VDD pin x    current (mA)  VSS pin x    current (mA)
 (um)                       (um)
 ===========  ============  ===========  ============
-9.856        4.73          6.656        3.51
-26.240       8.42          23.040       8.22
-42.624       10.11         39.424       9.74
-59.008       6.36          55.808       7.65
-75.392       2.91          72.192       2.91
-91.776       3.59          88.576       3.23
-108.160      5.99          104.960      5.56
-124.544      5.74          121.344      6.32
-140.928      4.70          137.728      4.20
-157.312      13.15         154.112      11.00
-173.696      14.22         170.496      16.41
-190.080      8.37          186.880      6.55
-206.464      21.80         203.264      19.98
-222.848      20.97         219.648      23.36
-239.232      7.89          236.032      9.29
-255.616      13.40         252.416      10.96
-272.000      14.69         268.800      18.15
+9.856        4.76          6.656        3.55
+26.240       8.38          23.040       8.19
+42.624       10.08         39.424       9.70
+59.008       6.33          55.808       7.62
+75.392       2.86          72.192       2.86
+91.776       3.54          88.576       3.17
+108.160      5.96          104.960      5.53
+124.544      5.68          121.344      6.27
+140.928      4.60          137.728      4.08
+157.312      13.11         154.112      10.95
+173.696      14.18         170.496      16.39
+190.080      8.27          186.880      6.45
+206.464      21.71         203.264      19.89
+222.848      20.88         219.648      23.26
+239.232      7.83          236.032      9.23
+255.616      13.41         252.416      10.96
+272.000      14.70         268.800      18.16
 ===========  ============  ===========  ============
 
 The x of a pin is its west edge. The seven pins of each net east of
@@ -288,13 +288,15 @@ current.
 =====  ===============  ==============  ================================  ===================
 net    worst drop       limit           where                             mean drop
 =====  ===============  ==============  ================================  ===================
-VDD    9.07 mV, 1.30%   2% (14.0 mV)    bank 10, (206.702, 101.520) um    0.74 mV
-VSS    9.23 mV, 1.32%   2% (14.0 mV)    bank 5, (223.496, 142.176) um     0.74 mV
+VDD    9.07 mV, 1.30%   2% (14.0 mV)    bank 10, (206.702, 101.520) um    0.73 mV
+VSS    9.23 mV, 1.32%   2% (14.0 mV)    bank 5, (223.496, 142.176) um     0.73 mV
 =====  ===============  ==============  ================================  ===================
 
 These drops assume a perfect supply at the pins, and the chip's own drop to
 the pins adds to them. Both nets pass the specification's 2% inside the
-block, and leave 4.9 mV (VDD) and 4.7 mV (VSS) of it for the chip. The
+block, and leave 4.9 mV (VDD) and 4.8 mV (VSS) of it for the chip. The
+worst drops and their places are those of route-6, and the pin currents
+differ from route-6's by at most 0.12 mA. The
 largest current in one grid segment was 2.85 mA on VDD and 2.33 mA on VSS.
 Current density is not judged by the sign-off and we have not checked it.
 
@@ -317,10 +319,10 @@ M7     north-     35      32 (2.048 um)  x 3.056 to 5.104, whole die height     
 
 Group k of either layer spans 3.056 + 8.192k to 5.104 + 8.192k um, so the
 last M6 group is y 175.088 to 177.136 um and the last M7 group x 281.584 to
-283.632 um. ``make check-rules`` on route-6 found no block shape in a group.
-We read route-6's abstract and the supply straps of its DEF as well, and
+283.632 um. ``make check-rules`` on route-7 found no block shape in a group.
+We read route-7's abstract and the supply straps of its DEF as well, and
 none of the abstract's 23 M6 and 36 M7 obstruction rectangles and no M6 or
-M7 supply strap enters a group. The floorplan check on route-6's routed
+M7 supply strap enters a group. The floorplan check on route-7's routed
 database passed its 23 items, as the run record gives them. The block's
 extraction saw the groups empty, so the coupling of chip wires in them to the
 block's M6 and M7 wires is not in the block's timing.
