@@ -296,8 +296,8 @@ These drops assume a perfect supply at the pins, and the chip's own drop to
 the pins adds to them. Both nets pass the specification's 2% inside the
 block, and leave 4.9 mV (VDD) and 4.8 mV (VSS) of it for the chip. The
 worst drops and their places are those of route-6, and the pin currents
-differ from route-6's by at most 0.12 mA. The
-largest current in one grid segment was 2.85 mA on VDD and 2.33 mA on VSS.
+differ from route-6's by at most 0.12 mA. The largest current in one grid
+segment was 2.85 mA on VDD and 2.33 mA on VSS.
 Current density is not judged by the sign-off and we have not checked it.
 
 Feedthrough groups
@@ -338,47 +338,53 @@ buffers of its part of the core. Every clock gate is split into copies of at
 most 16 registers near its registers, and each copy drives them directly.
 The ungated registers hang on leaf buffers of at most 16 registers beside
 the gates, and each SRAM clock pin has a buffer of its own next to the
-nearest of those. In route-6 the tree stage made 1,649 gate copies, 171 leaf
-buffers and 223 group buffers, with 1,131 delay buffers that balance the
+nearest of those. In route-7 the tree stage made 1,650 gate copies, 171 leaf
+buffers and 223 group buffers, with 1,061 delay buffers that balance the
 branches. ``pclk`` has a small tree of its own in the north-west corner,
 which the tree builder makes. The tree's buffers and gates are SLVT cells.
 
-The insertion below is what the sign-off measured on route-6 with extracted
+From route-7 on, the tree stage aims the 166 launch registers of the
+directory loop 20 ps early, on gate copies and leaf buffers of their own, to
+give the loop's setup paths more of the period (run record gr-setup). The
+earliest ``clk`` registers of the block are among them, and so is the
+minimum insertion in the table below.
+
+The insertion below is what the sign-off measured on route-7 with extracted
 parasitics, at each register's clock pin, midway between its early and late
 arrival. The specification's limits are 350 ps of insertion and 80 ps of skew.
 
 ======  ======  ======  ========  =========  ========  ===========
 clock   corner  sinks   min (ps)  mean (ps)  max (ps)  spread (ps)
 ======  ======  ======  ========  =========  ========  ===========
-clk     SS      18,702  251.1     280.9      345.7     94.6
-clk     TT      18,702  202.7     228.7      279.6     76.9
-clk     FF      18,702  177.9     201.7      245.3     67.5
-pclk    SS      153     103.3     117.4      125.3     22.0
-pclk    TT      153     77.8      88.9       94.8      17.0
-pclk    FF      153     64.3      74.4       79.4      15.1
+clk     SS      18,702  225.5     258.8      276.9     51.4
+clk     TT      18,702  183.7     210.4      227.3     43.6
+clk     FF      18,702  162.7     185.6      202.5     39.8
+pclk    SS      153     96.9      106.4      112.0     15.1
+pclk    TT      153     73.3      80.9       84.8      11.5
+pclk    FF      153     61.0      67.9       70.4      9.4
 ======  ======  ======  ========  =========  ========  ===========
 
-The routed tree meets the insertion limit at every corner and misses the
-skew limit at SS by 14.6 ps. ``make clock-report`` on route-6's routed
-database, which counts the 20 SRAM clock pins as well (18,722 sinks), read
-251.1 / 280.9 / 345.7 ps (min, mean, max) with 94.6 ps of skew at SS, and a
-maximum of 245.3 ps with 67.5 ps of skew at FF. At the tree stage, with
-placement parasitics, the same tree read 251.6 / 263.2 / 274.7 ps at SS with
-23.2 ps of skew. The tree stage's figures at FF were not recorded for
-route-6. The tree came apart at global route, which moved gate copies up to
-48 um from their registers after the balance (``runs/route-6.rst``). On the
-routed design 647 registers are later than 300 ps at SS and none later than
-350 ps. The latest are flops of ``u_store.group_beat_data``, at up to
-345.7 ps, and 330 of the 647 are in the output's group FIFO. ``pclk`` is
-worse than in route-3 but far inside both limits. Its spread at SS grew from
-17.6 to 22.0 ps and its latest register from 109.9 to 125.3 ps.
+The routed tree meets the insertion and skew limits at every corner, where
+route-6 missed the skew limit at SS by 14.6 ps. ``make clock-report`` on
+route-7's routed database, which counts the 20 SRAM clock pins as well
+(18,722 sinks), read 225.5 / 258.8 / 276.9 ps (min, mean, max) with 51.4 ps
+of skew at SS, and a maximum of 202.5 ps with 39.8 ps of skew at FF. At the
+tree stage, with placement parasitics, the same tree read 231.8 / 258.5 /
+270.6 ps at SS with 38.8 ps of skew. The tree stage's figures at FF were not
+recorded for route-7. Global route moved no clock cell this time, so the
+routed tree kept its balance to within 12.6 ps of skew at SS, where route-6
+lost 71.4 ps when global route moved gate copies up to 48 um. No register is
+later than 300 ps at SS. The latest are flops of the queue of bank 3
+(``u_store.g_bank[3].u_queue``), at up to 276.9 ps. ``pclk`` is better than
+in route-6 and far inside both limits. Its spread at SS fell from 22.0 to
+15.1 ps and its latest register from 125.3 to 112.0 ps.
 
 Port registers
 ~~~~~~~~~~~~~~
 
 Every data port of the core domain is registered next to its pin. The port
 registers are the flops that a port reaches, or is driven from, without
-another register between. We traced them from the ports on route-6's routed
+another register between. We traced them from the ports on route-7's routed
 database and took their arrivals from the sign-off's timing. Clock gates in
 front of port registers are left out, as in the sign-off's count.
 
@@ -386,27 +392,28 @@ front of port registers are left out, as in the sign-off's count.
 edge                    registers  clk at SS (ps),            clk at FF (ps),
                                    min / mean / max           min / mean / max
 ======================  =========  =========================  =========================
-west, ``in_``           358        251.3 / 282.8 / 316.9      178.1 / 204.7 / 228.1
-east, ``out_``          545        266.1 / 283.8 / 291.0      190.8 / 205.9 / 212.0
-south, inputs           536        259.8 / 274.8 / 322.7      184.3 / 195.7 / 223.6
-south, outputs          582        270.7 / 286.8 / 301.4      195.7 / 208.2 / 219.1
-north, ``apb_`` (pclk)  79         103.3 / 120.9 / 125.3      64.3 / 76.3 / 79.4
+west, ``in_``           358        241.0 / 254.5 / 259.3      173.5 / 184.7 / 188.6
+east, ``out_``          545        252.3 / 265.0 / 272.1      180.7 / 191.5 / 198.7
+south, inputs           536        240.0 / 252.2 / 263.8      170.4 / 179.1 / 193.1
+south, outputs          582        241.0 / 259.5 / 267.8      172.7 / 187.3 / 193.7
+north, ``apb_`` (pclk)  79         97.4 / 107.0 / 111.8       61.5 / 68.2 / 70.2
 ======================  =========  =========================  =========================
 
 A register that both takes and drives a port counts in both south rows, and
 the four clk rows hold 2,017 registers in all, as many as the sign-off
 counts. The sign-off's own check of them passed, since every one lies
-within 41.8 ps of the mean at SS and 26.4 ps at FF, against its bar of
-58.8 ps. The project's bar is 40 ps, half the skew limit, and the south
-inputs miss it. Their latest register, ``u_refill.return_data[403]``, sits
-41.8 ps after the mean at SS, behind a gate copy that global route moved. The
-west registers lie within 36.1 ps of the mean, against 27 ps in route-3, the
-south outputs within 20.5 ps, and the east and north registers within 15 ps.
+within 18.8 ps of the mean at SS and 15.2 ps at FF, against its bar of
+58.8 ps. The project's bar is 40 ps, half the skew limit, and every edge
+meets it, where route-6's south inputs missed it by 1.8 ps. The farthest
+from the mean is the south input register ``u_refill.return_data[151]``,
+18.8 ps early at SS. The west registers and the south outputs lie within
+17.8 ps of the mean, the east registers within 13.3 ps and the north ones
+within 9.0 ps.
 
 A neighbour balances to the mean, not to any one edge. The budgets are
 counted from the mean arrival of the table above, so a neighbour whose port
-registers see the chip's clock at our ``clk`` pin plus 280.9 ps at SS
-(201.7 ps at FF) gets exactly the budgets of the Pins section. Our registers
+registers see the chip's clock at our ``clk`` pin plus 258.8 ps at SS
+(185.6 ps at FF) gets exactly the budgets of the Pins section. Our registers
 on one edge sit early or late against the mean by the differences in the
 table, and the block's own timing has taken those in. The timing models carry
 the spread of the whole tree on ``clk`` as ``min_clock_tree_path`` and
@@ -417,12 +424,12 @@ port registers, so we suggest giving it the mean instead.
 ================  ======  ======================  ==================
 model pin         corner  clock tree path (ps)    capacitance (fF)
 ================  ======  ======================  ==================
-``clk``           SS      234.4 to 342.2          3.48
-``clk``           TT      191.4 to 278.6          3.68
-``clk``           FF      169.3 to 245.6          3.98
-``pclk``          SS      88.1 to 116.0           4.15
-``pclk``          TT      68.1 to 89.3            4.34
-``pclk``          FF      57.3 to 75.6            4.64
+``clk``           SS      209.1 to 273.8          2.83
+``clk``           TT      172.4 to 226.3          3.03
+``clk``           FF      154.0 to 202.6          3.33
+``pclk``          SS      84.7 to 103.7           3.05
+``pclk``          TT      65.6 to 79.7            3.24
+``pclk``          FF      55.2 to 67.3            3.54
 ================  ======  ======================  ==================
 
 Resets
