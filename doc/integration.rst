@@ -446,10 +446,10 @@ stage, and a four-phase handshake in flight in the other domain.
 =============  ======  =================  ================  =================================
 reset          clock   pin                minimum length    wire to the synchroniser
 =============  ======  =================  ================  =================================
-``rst_n``      clk     north, x 143.340   80 ns             at most 1.176 ns, route-6 slack
-                                          (69 clk cycles)   +1,109.3 ps at SS
-``presetn``    pclk    north, x 69.228    80 ns             at most 1.176 ns, route-6 slack
-                                          (8 pclk cycles)   +1,106.0 ps at SS
+``rst_n``      clk     north, x 143.340   80 ns             at most 1.176 ns, route-7 slack
+                                          (69 clk cycles)   +1,110.9 ps at SS
+``presetn``    pclk    north, x 69.228    80 ns             at most 1.176 ns, route-7 slack
+                                          (8 pclk cycles)   +1,102.1 ps at SS
 =============  ======  =================  ================  =================================
 
 The interface relies on the warp launcher and the L2 port that serves the
@@ -469,25 +469,25 @@ edge, and those of chain 31 beside the ``apb_`` pins.
 ==================================  ======  ======================  ==============
 chains                              clock   flops each              pins (x, um)
 ==================================  ======  ======================  ==============
-0, 8, 11, 12, 14, 18, 20, 25, 29    clk     604                     10.860 to
+0, 1, 5, 10, 12, 16, 21, 22, 28     clk     604                     10.860 to
                                                                     281.868
 the other 22 of 0 to 30             clk     603
 31                                  pclk    153                     65.292, 65.388
 all 32                                      18,855
 ==================================  ======  ======================  ==============
 
-The lengths are those of route-6's scan chain table, which the views target
+The lengths are those of route-7's scan chain table, which the views target
 traces in the routed netlist from each ``scan_in[k]`` to its ``scan_out[k]``.
 In ``shift`` both clocks run at 10 ns, ``scan_en`` is held high, and
 ``scan_in``, ``scan_out`` and ``scan_en`` each have 4.0 ns of the period
 against the mean arrival of their clock. ``scan_en`` drives the scan enable of
 every flop and the test enable of every clock gate, and changes only around a
-shift. In ``func`` it is held low. ``make scan-shift`` passed on route-6's
+shift. In ``func`` it is held low. ``make scan-shift`` passed on route-7's
 routed netlist, and so did the sign-off's gate simulations. Shift timing on
-route-6 has 5.5 ns or more of setup slack at the scan ports at SS. Hold at
-the scan inputs is met, with +0.1 ps at FF at ``scan_in[22]``, into
-``u_store.g_bank[6].u_queue.g_entry[2].stored_payload[40]`` (+8.6 ps at TT
-and +17.9 ps at SS). In route-3 the scan inputs missed hold by 8.3 ps at FF.
+route-7 has 5.4 ns or more of setup slack at the scan ports at SS. Hold at
+the scan inputs is met, with +4.4 ps at FF at ``scan_in[30]``, into
+``u_store.g_bank[4].u_queue.g_entry[2].stored_payload[59]`` (+15.3 ps at TT
+and +38.4 ps at SS). In route-6 the least was +0.1 ps at FF.
 
 Since both modes hold ``scan_en`` constant, the sign-off does not time it. We
 timed it once on route-6 in ``shift`` with the case analysis on ``scan_en``
@@ -518,44 +518,44 @@ Power
 -----
 
 The sign-off measured power on the sustained workload of the testbench (run
-``test=workload,seed=1``, 13,553 ns) on route-6's netlist with extracted
+``test=workload,seed=1``, 13,553 ns) on route-7's netlist with extracted
 parasitics, at TT with ``clk`` at 1.176 ns and ``pclk`` at 10 ns. The activity
 comes from a simulation without cell delays, so glitches are not counted.
 
 ============================================  ============
-part (route-6)                                power (mW)
+part (route-7)                                power (mW)
 ============================================  ============
 SRAM macros                                   92.8
 of which the specification's figures          44.0
-clock network                                 9.7
+clock network                                 9.1
 registers                                     5.2
-combinational cells                           9.2
-total                                         116.9
+combinational cells                           9.3
+total                                         116.4
 leakage, included above                       2.8
 ============================================  ============
 
 The macro figure is the Liberty power of the fakeram views on the workload
 (48.8 mW) with the specification's 2 mW or 3 mW added to each macro, as the
-IR analysis also counts it. The total is 0.6 mW above route-3's 116.3 mW, with
-the clock network 0.5 mW and the combinational cells 0.1 mW higher.
+IR analysis also counts it. The total is 0.5 mW below route-6's 116.9 mW,
+nearly all of it in the clock network, which fell from 9.7 to 9.1 mW.
 
 Threshold voltages
 ------------------
 
-``make vt-share`` on route-6's ``final.odb`` counts the standard cells with
+``make vt-share`` on route-7's ``final.odb`` counts the standard cells with
 signal pins, so taps and fill are left out. The specification allows at most
 32% SLVT.
 
 =======  ==========  ======
 flavour  cells       share
 =======  ==========  ======
-RVT      86,990      69.5%
-LVT      33,303      26.6%
-SLVT     4,901       3.9%
-all      125,194
+RVT      87,656      70.0%
+LVT      33,338      26.6%
+SLVT     4,279       3.4%
+all      125,273
 =======  ==========  ======
 
-The SLVT share rose from route-3's 2.5% and stays far below the bar.
+The SLVT share fell from route-6's 3.9% and stays far below the bar.
 
 Estimates
 ---------
@@ -567,22 +567,23 @@ gives their cell delays twice the derate of the standard cells (0.90 early,
 includes a macro is therefore an estimate.
 
 ================================================  ===============================================
-figure (route-6)                                  why it is an estimate
+figure (route-7)                                  why it is an estimate
 ================================================  ===============================================
 setup and hold slack of paths that start or       the SRAM clock-to-output, setup and hold come
 end at an SRAM (bank reads, descriptor and        from the typical view at every corner
 refill buffer reads and writes), among them
-five of the seven hold misses at FF
+the block's least hold slack at FF (+3.3 ps,
+at ``wd_in[222]`` of refill buffer 0)
 SRAM minimum period (slack +1.019 ns at the       the same view
 refill buffer macros)
-power, 116.9 mW, and its macro share of 92.8 mW   the views' typical states, plus the
+power, 116.4 mW, and its macro share of 92.8 mW   the views' typical states, plus the
                                                   specification's added figures
 IR drop (1.32% and 1.30%) and the pin currents    they follow from that power
 ================================================  ===============================================
 
 The port budgets and port slacks, the clock arrivals and the timing models'
 port arcs do not pass through a macro. Every port is registered, and in
-route-6's routed database no port reaches an SRAM pin without a register
+route-7's routed database no port reaches an SRAM pin without a register
 between. The clock tree's loads include the SRAM clock pins, whose
 capacitance comes from the same typical views.
 
