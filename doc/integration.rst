@@ -234,6 +234,8 @@ ports                  setup at SS (ps)          worst endpoint                 
 
 Some rows are worse than in route-6. The setup slack of ``in_ready`` fell
 from +227.2 to +126.2 ps, and it is now the least output setup slack of the
+block. In route-7 the path from that register's output to its pin takes
+305 ps at SS, through two buffers that also drive about 40 loads inside the
 block. The hold slack of ``l2w_ready`` fell from +40.0 to +29.9 ps and that
 of the ``l2r_`` inputs from +10.3 to +6.9 ps. Every other figure of the
 table gained, or lost less than 20 ps and keeps at least 40 ps. route-6's one
@@ -372,12 +374,12 @@ of skew at SS, and a maximum of 202.5 ps with 39.8 ps of skew at FF. At the
 tree stage, with placement parasitics, the same tree read 231.8 / 258.5 /
 270.6 ps at SS with 38.8 ps of skew. The tree stage's figures at FF were not
 recorded for route-7. Global route moved no clock cell this time, so the
-routed tree kept its balance to within 12.6 ps of skew at SS, where route-6
-lost 71.4 ps when global route moved gate copies up to 48 um. No register is
-later than 300 ps at SS. The latest are flops of the queue of bank 3
-(``u_store.g_bank[3].u_queue``), at up to 276.9 ps. ``pclk`` is better than
-in route-6 and far inside both limits. Its spread at SS fell from 22.0 to
-15.1 ps and its latest register from 125.3 to 112.0 ps.
+skew at SS rose by only 12.6 ps from the tree stage to the routed design,
+where route-6's rose by 71.4 ps after global route moved gate copies up to
+48 um. No register is later than 300 ps at SS. The latest are flops of the
+queue of bank 3 (``u_store.g_bank[3].u_queue``), at up to 276.9 ps.
+``pclk`` is better than in route-6 and far inside both limits. Its spread at
+SS fell from 22.0 to 15.1 ps and its latest register from 125.3 to 112.0 ps.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -490,29 +492,31 @@ the scan inputs is met, with +4.4 ps at FF at ``scan_in[30]``, into
 and +38.4 ps at SS). In route-6 the least was +0.1 ps at FF.
 
 Since both modes hold ``scan_en`` constant, the sign-off does not time it. We
-timed it once on route-6 in ``shift`` with the case analysis on ``scan_en``
-removed, so that its 4.0 ns budget against ``clk`` applies. On the worst
+timed it on route-7 in ``shift`` with the case analysis on ``scan_en``
+removed, so that its 4.0 ns budget against ``clk`` applies, and with the
+reference registers that the sign-off names at each corner. On the worst
 setup path its buffer tree reaches the scan enable pin of
-``u_output.skid_beat[309]`` 2.78 ns after the pin at SS, which leaves
-+3,086.3 ps of setup slack (+4,119.6 ps at FF). Hold
-misses by 25.5 ps at FF at the first stage of the core reset synchroniser
+``u_output.skid_beat[339]`` 2.71 ns after the pin at SS, which leaves
++3,160.4 ps of setup slack (+4,161.6 ps at FF). Hold misses by 19.1 ps at FF
+and by 15.0 ps at SS at the first stage of the core reset synchroniser
 (``u_core_reset_sync.stage[0]``), which ``scan_en`` reaches through its input
-buffer alone. It is met by +5.1 ps there at SS, and every other scan enable
-pin of a ``clk`` register has at least +1.1 ps at FF. The chip would
-therefore have to hold ``scan_en`` for 25.5 ps after the reference edge at
-FF, where the budget lets it change at that edge. The ``pclk`` registers of
-chain 31 have no budget in this reading, since ``scan_en`` is timed against
-``clk`` only. A second reading on route-6, with the reference registers that
-the sign-off's ``shift`` constraints name at each corner, found the same
-endpoint and path at -10.1 ps at FF and -2.6 ps at SS (run record
-scan-en-hold, section Reading on route-6).
+buffer alone. That register's clock arrives 24.9 ps after the reference
+register's at FF, which the 21.8 ps through the buffer does not cover. Every
+other scan enable pin of a ``clk`` register has at least +12.8 ps at FF. The
+chip would therefore have to hold ``scan_en`` for 19.1 ps after the
+reference edge at FF, where the budget lets it change at that edge. The
+``pclk`` registers of chain 31 have no budget in this reading, since
+``scan_en`` is timed against ``clk`` only. The same reading on route-6 found
+the same endpoint and path at -10.1 ps at FF and -2.6 ps at SS (run record
+scan-en-hold, section Reading on route-6), so route-7 misses by more.
 
 The flow now times the hold of ``scan_en``. Its own mode gives the port the
 minimum input delay of ``shift``, 0 against the mean arrival of ``clk``, and
 keeps the 6.0 ns maximum delay of the ``scan_en`` tree as it was. The tree
-stage and the ECO stage repair hold with it, so the next routed run carries
-the fix, and route-6's figures above stay as measured. The sign-off modes are
-unchanged and still hold ``scan_en`` constant.
+stage and the ECO stage repair hold with it. route-7 was built from a commit
+before this change, so its figures above are unrepaired, and the next routed
+run carries the fix. The sign-off modes are unchanged and still hold
+``scan_en`` constant.
 
 Power
 -----
@@ -590,79 +594,64 @@ capacitance comes from the same typical views.
 Open items
 ----------
 
-The sign-off run of route-6 ended with SIGNOFF OPEN. 22 checks passed,
-routing, lvs, slack, clocks and electrical are open, and seven checks did
-not apply to this run (lock, frozen, antenna, rebuilt, levels, faults and
-record). The IR and DRC checks, which were open in route-3, pass. DRC ran on
-105 of the die's 522 windows, as the sign-off draws them. Every miss stands
-in ``signoff/pending`` with its route-6 figure, and the table gives each of
-them.
+The sign-off run of route-7 ended with SIGNOFF FAIL. 22 checks passed,
+routing, lvs and electrical are open, and seven checks did not apply to this
+run (lock, frozen, antenna, rebuilt, levels, faults and record). The slack
+and clocks checks failed only on three rows of ``signoff/pending`` (setup,
+hold and clock pin slew) that had no miss left to cover, and the sign-off
+fails such a row. Those rows have since been removed. Every design check of
+slack and clocks passed, at every corner and in both modes. DRC ran on 105
+of the die's 522 windows, as the sign-off draws them, and passed. Every miss
+stands in ``signoff/pending`` with its route-7 figure, and the table gives
+each of them.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 40 38
 
    * - item
-     - figure in route-6
+     - figure in route-7
      - cause and next step
-   * - ``ska:slack:setup/*``
-     - -157.7 ps at SS in ``func``, 209 of 41,203 endpoints, worst
-       ``u_directory.d1_key[3][6]`` to ``d2_hit_count[3][2]``, launched
-       52.6 ps after its capture register (route-3: -191.9 ps, 770 endpoints)
-     - global route moved gate copies up to 48 um after the tree's balance,
-       and the ECO's full reroute undid its repair (+5.4 ps on its estimate).
-       The tree stage now clears its cells before the balance and global
-       route repairs every endpoint, which reads +45.1 ps at global route on
-       route-6's placement, not yet routed
-   * - ``ska:slack:hold/*``
-     - -2.4 ps at FF on 7 endpoints in ``func`` and ``shift``, worst
-       ``u_refill.return_data[153]`` to the refill buffer's ``wd_in[153]``,
-       met at SS and TT (route-3: -20.3 ps on 88 endpoints). Five of the
-       seven end at SRAM pins and are estimates
-     - the ECO repaired hold on its own extraction (370 hold buffers), and
-       these remain after its full reroute. Open
    * - ``ska:electrical:slew/*``
-     - 304 pins over the 320 ps slew limit at SS, 167 at TT, 174 at FF,
-       worst the SE pins of ``u_store.g_bank[12].u_queue`` clock gates at
-       536 ps (route-3: 912 at SS)
-     - the worst pins are on the scan enable tree, which the ECO's
-       ``repair_design`` did not reach. Open
+     - 32 pins over the 320 ps slew limit at SS, 26 at TT, 37 at FF. The
+       worst are the A inputs of eight placement buffers (``place29554`` to
+       ``place29557``, ``place31406`` to ``place31411``) at up to 563 ps,
+       then four more data pins and 20 SE pins on the ``scan_en`` tree
+       (route-6: 304 at SS)
+     - the ``scan_en`` tree is now split at the tree stage and in the ECO
+       (run record se-slew), after route-7's commit and not yet routed. The
+       placement buffers' inputs are open
    * - ``ska:routing:*``
-     - one violation at sign-off, an M2 short between ``_085850_`` and
-       ``net31049`` at (58.05, 107.42) um in the directory's key compare,
-       the one router violation that the ECO's full reroute left (route-3:
-       372). No net is open
+     - two violations at sign-off, M2 shorts between ``net25428`` and
+       ``net32299`` at (203.71, 52.77) um and between ``net26464`` and
+       ``net32464`` at (203.58, 53.07) um, both left by the ECO's detailed
+       route. The detailed route stage itself left none (route-6: 1). No net
+       is open
      - open
    * - ``ska:lvs:shorts``
-     - one short, ``_085850_`` to ``net31049`` on M2, the routing violation
-       above (route-3: 36)
+     - two shorts, ``net25428`` to ``net32299`` and ``net26464`` to
+       ``net32464`` on M2, the routing violations above (route-6: 1)
      - the same
-   * - ``ska:clocks:slew/*``
-     - 9 register clock pins over the 60 ps clock slew limit at TT, worst
-       61.6 ps at ``u_store.group_beat_data[495]`` (route-3: 32, 156.2 ps)
-     - gate copies moved away from their registers at global route, so the
-       tree stage's fix above
    * - ``check_rules.clock_trunk``
-     - 455 clock trunk wire and via pieces below M6, more than the pin access
-       length from a pin of their net (route-3: 2,982)
-     - links between close pins of one net on M2 and M3 and steps between
-       tracks on M5 that the detailed router takes to save vias. A detailed
-       route of the trunks alone leaves none on route-6's global route, and
-       is not yet in the chain
-   * - ``clock_report.skew``
-     - 94.6 ps of ``clk`` skew at SS in both modes against 80 ps, 67.5 ps at
-       FF (route-3: 100.3 ps at SS, 89.0 ps at FF)
-     - gate copies moved at global route. With the tree stage's fix the
-       global route estimate reads 46.4 ps at SS, not yet routed
-   * - ``clock_report.ports``
-     - the south port register ``u_refill.return_data[403]`` at +41.8 ps
-       from the ``clk`` mean at SS, against the project's bar of 40 ps
-       (route-3: 44.1 ps)
-     - a moved gate copy, so the same fix
+     - 259 clock trunk wire and via pieces below M6, more than the pin access
+       length from a pin of their net, one of them behind a clock gate
+       (route-6: 455)
+     - route-6's pieces were links between close pins of one net on M2 and
+       M3 and steps between tracks on M5 that the detailed router takes to
+       save vias. route-7's were not classified. A detailed route of the
+       trunks alone leaves none on route-6's global route, and is not in the
+       chain, since the ECO routes the whole design again
 
-The ``scan_en`` hold figure of the Scan section is not among these items,
-since the sign-off does not time ``scan_en``. The flow times and repairs it
-from the next run on.
+route-6's misses of setup (-157.7 ps at SS), hold (-2.4 ps at FF), clock pin
+slew (9 pins over 60 ps at TT), ``clk`` skew (94.6 ps at SS) and the south
+port registers (+41.8 ps from the mean) are all met in route-7. Its worst
+setup slack is +12.8 ps at SS and its worst hold slack +3.3 ps at FF, both
+in ``func`` (``shift``: +964.2 ps and +3.3 ps), and its worst register clock
+pin slew is 53.4 ps at TT. The clock figures are in the Clock section.
+
+The ``scan_en`` hold miss of the Scan section (-19.1 ps at FF) is not among
+these items, since the sign-off does not time ``scan_en``, but it is open in
+route-7. The flow times and repairs it from the next run on.
 
 Where the figures come from
 ---------------------------
@@ -674,29 +663,31 @@ Each table is to be read again from the next routed run and its sign-off run.
    :widths: 30 70
 
    * - section
-     - read from (route-6)
+     - read from (route-7)
    * - Outline, rows, macros, M5 and M8 straps
-     - the DEF that the sign-off wrote from route-6's ``final.odb`` (DIEAREA,
-       ROW, COMPONENTS, SPECIALNETS)
+     - the DEF that the sign-off wrote from route-7's ``final.odb`` (DIEAREA,
+       ROW, COMPONENTS, SPECIALNETS), which has route-6's outline, rows,
+       macro places and supply stripes
    * - Pins, supply pins, feedthrough groups
-     - route-6's abstract ``views/ska.lef`` and its check against the GDS,
-       ``make check-rules`` on the routed database (``views/check_rules.rpt``),
-       the M6 and M7 supply straps of the sign-off's DEF, and the floorplan
-       check on the routed database as the run record gives it
+     - route-7's abstract ``views/ska.lef`` (the same file as route-6's) and
+       its check against the GDS, ``make check-rules`` on the routed database
+       (``views/check_rules.rpt``), the M6 and M7 supply straps of the
+       sign-off's DEF, and the floorplan check on the routed database as the
+       run record gives it
    * - Port slack, reference registers, insertion, reset wires
      - the sign-off's timing, both modes and three corners (worst path of each
        endpoint and the clock arrival of each register), and its ``clocks``
        check
    * - Clock tree cells, tree stage insertion, ``make clock-report``
-     - route-6's tree stage log, and the run record for ``make clock-report``
+     - route-7's tree stage log, and the run record for ``make clock-report``
        on the routed database, whose report is not in the build folder
    * - Port registers
-     - an OpenROAD session that read route-6's ``final.odb`` and traced each
+     - an OpenROAD session that read route-7's ``final.odb`` and traced each
        interface port through the logic to its registers, as
        ``make clock-report`` does, with the arrivals from the sign-off's
        timing
    * - Timing model clock pins
-     - route-6's ``build/flow/views/ska_ss.lib``, ``ska_tt.lib`` and
+     - route-7's ``build/flow/views/ska_ss.lib``, ``ska_tt.lib`` and
        ``ska_ff.lib``
    * - IR drop, pin currents
      - the sign-off's ``ir`` check and its ``ir/VDD.current.csv`` and
@@ -706,14 +697,18 @@ Each table is to be read again from the next routed run and its sign-off run.
      - the sign-off's ``power`` check (``report.json``) and its power of each
        instance, and ``runs/signoff.csv`` for the total
    * - Scan chains
-     - ``views/scan_chains.rpt``, ``make scan-shift`` on route-6's routed
+     - ``views/scan_chains.rpt``, ``make scan-shift`` on route-7's routed
        netlist as the run record gives it, and the sign-off's timing in
        ``shift``
-   * - ``scan_en`` timing
-     - an OpenSTA session on route-6's ``final.odb`` with ``final_ss.spef``
-       and ``final_ff.spef``, ``constraints/ska.sdc`` read in ``shift`` and
-       the case analysis on ``scan_en`` removed
+   * - ``scan_en`` timing, ``in_ready`` path
+     - OpenSTA sessions on route-7's ``final.odb``, one with
+       ``final_ss.spef`` and one with ``final_ff.spef``, each with its
+       corner's libraries loaded as the view sessions load them,
+       ``constraints/ska.sdc`` read in ``shift`` (which names the sign-off's
+       reference registers at that corner) and the case analysis on
+       ``scan_en`` removed
    * - Threshold voltages
-     - ``make vt-share`` with ``CHECK_ODB`` set to route-6's final database
+     - ``make vt-share`` on a linked copy of route-7's build folder, run
+       beside the sign-off as the run record gives it
    * - Open items
      - ``signoff/pending`` and the sign-off's verdict
