@@ -13,10 +13,10 @@ Every figure here comes from run route-7, the block's release candidate, and
 from the sign-off run on it. route-7 took the frozen RTL (commit ``049e831``)
 from synthesis through GDS and the hand-off views in one ``make signoff`` of
 a clean checkout with an empty build folder. The stages up to global route
-ran from commit ``9beb10d``, and the make went on from commit ``ed87083``,
-which changes only the ECO stage, so the detailed route and everything after
-it ran from there. The sign-off and the project's own checks ran on its final
-database from ``ed87083`` (run record route-7). The figures stand in tables
+ran from commit ``9beb10d``. The make was then started again from commit
+``ed87083``, which changes only the ECO stage, and went on from the detailed
+route. The sign-off and the project's own checks ran on its final database
+from ``ed87083`` (run record route-7). The figures stand in tables
 so that a later run can replace them, and the last section says where each
 table was read. The block is not signed off, and the open items are listed
 at the end. How the ports behave is in the interface document, and how
@@ -501,7 +501,8 @@ setup path its buffer tree reaches the scan enable pin of
 and by 15.0 ps at SS at the first stage of the core reset synchroniser
 (``u_core_reset_sync.stage[0]``), which ``scan_en`` reaches through its input
 buffer alone. That register's clock arrives 24.9 ps after the reference
-register's at FF, which the 21.8 ps through the buffer does not cover. Every
+register's at FF, and with the 10 ps uncertainty and the hold time this is
+more than the 21.8 ps through the buffer. Every
 other scan enable pin of a ``clk`` register has at least +12.8 ps at FF. The
 chip would therefore have to hold ``scan_en`` for 19.1 ps after the
 reference edge at FF, where the budget lets it change at that edge. The
