@@ -76,8 +76,7 @@ What is closed:
 
 - The specification, interface and review table (`doc/`), and the
   integration notes for the chip team (`doc/integration.rst`, with
-  route-6's figures, the run whose text views are published in `views/`;
-  route-7's are in its run record and not yet carried over).
+  route-7's figures, the run whose text views are published in `views/`).
 - The RTL at BINS = 48, frozen at `049e831`, with its reference model and the
   self-checking bench, whose runs meet the workload goals, catch the mutants
   above both bars and cover over 99% of the RTL's lines and branches.
