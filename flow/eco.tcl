@@ -490,7 +490,7 @@ write_guides $guides
 
 # route
 set nets [dict keys $touched]
-set passes 14
+set passes 24
 if {$eco_reroute eq "full"} {
     set nets {}
     foreach net [$block getNets] {

@@ -1,6 +1,9 @@
 # ska ECO round's detailed route, a child session of flow/eco.tcl
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/eco_wires.tcl
+source $flow_dir/trunk_route.tcl
+source $project_dir/scripts/trunk_guides.tcl
 
 read_db $::env(SKA_ECO_ROUTE_IN)
 set block [ord::get_db_block]
@@ -54,9 +57,23 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
+# held trunks
+# The clock trunks that the round left alone keep their wires as fixed metal, as in the detailed route stage, so
+# that the route does not bring back their pieces below M6.
+set trunk_nets {}
+foreach entry [trunk_guide_nets] {
+    set net [lindex $entry 0]
+    if {![dict exists $listed [$net getName]] && [$net getWire] ne "NULL"} {
+        lappend trunk_nets $net
+    }
+}
+set trunk_file [file rootname $::env(SKA_ECO_ROUTE_OUT)]_trunks.txt
+eco_write_wires $block [lmap net $trunk_nets {$net getName}] $trunk_file
+set held [hold_wires $trunk_nets]
+
 # wires
-# With SKA_ECO_ROUTE_ALL at 1 every signal wire goes and the router lays the whole design again on the guides.
-# Otherwise only the listed nets lose theirs.
+# With SKA_ECO_ROUTE_ALL at 1 every other signal wire goes and the router lays the whole design again on the
+# guides. Otherwise only the listed nets lose theirs.
 set unwired 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"
@@ -74,7 +91,8 @@ dict for {name net} $listed {
 if {[llength $unguided]} {
     error "eco route: [llength $unguided] nets to route have no guides: [lrange $unguided 0 9]"
 }
-puts "eco route: [dict size $listed] nets with new guides ($guided in the global route), wires of $unwired nets taken off"
+puts "eco route: [dict size $listed] nets with new guides ($guided in the global route), wires of $unwired nets taken off,\
+    [llength $held] trunk nets held"
 
 # route
 # Given wires, the router keeps them and routes only the nets without wires.
@@ -82,6 +100,9 @@ set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M2-[lindex $signa
 detailed_route -droute_end_iter $::env(SKA_ECO_ROUTE_PASSES) -output_drc $::env(SKA_ECO_ROUTE_DRC) \
     -drc_report_iter_step 10 -verbose 1
 set violations [drt::detailed_route_num_drvs]
+release_wires $held
+eco_read_wires $block $trunk_file
+file delete $trunk_file
 
 set unrouted 0
 foreach net [$block getNets] {

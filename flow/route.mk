@@ -25,22 +25,22 @@ global_route: cts
 		scripts/trunk_guides.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
 		$(OPENROAD) flow/global_route.tcl)
 
-# The clock trunks alone, in routing sessions of their own (runs/trunk-below-m6.rst). This target is a trial beside
-# the chain: the detailed route does not yet start from it, since the ECO stage's full reroute takes the trunk
-# wires off again.
+# The clock trunks alone, in routing sessions of their own (runs/trunk-below-m6.rst). The detailed route and the
+# ECO's route hold their wires as fixed metal.
 detail_route_trunks: global_route
 	$(call stage,$(FLOW_BUILD)/5_2_trunk_route.odb,$(FLOW_BUILD)/5_1_global_route.odb.sha256 flow/detail_route_trunks.tcl \
 		flow/detail_route_trunks_session.tcl flow/trunk_route.tcl flow/eco_wires.tcl scripts/trunk_guides.tcl $(STAGE_FILES),\
 		$(OPENROAD) flow/detail_route_trunks.tcl)
 
-detail_route: global_route
-	$(call stage,$(FLOW_BUILD)/5_2_detail_route.odb,$(FLOW_BUILD)/5_1_global_route.odb.sha256 flow/detail_route.tcl $(STAGE_FILES),\
+detail_route: detail_route_trunks
+	$(call stage,$(FLOW_BUILD)/5_2_detail_route.odb,$(FLOW_BUILD)/5_2_trunk_route.odb.sha256 flow/detail_route.tcl \
+		flow/trunk_route.tcl flow/eco_wires.tcl $(STAGE_FILES),\
 		$(OPENROAD) flow/detail_route.tcl)
 
 # timing and electrical repair on the extracted parasitics, routing again only what it changed, one session a round
 # until a round writes eco/done
 eco: detail_route
-	$(call stage,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_detail_route.odb.sha256 flow/eco.tcl flow/eco_extract.tcl flow/eco_droute.tcl flow/clock_eco.tcl flow/clock.tcl flow/global_route_common.tcl flow/scan_enable.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
+	$(call stage,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_detail_route.odb.sha256 flow/eco.tcl flow/eco_extract.tcl flow/eco_droute.tcl flow/trunk_route.tcl flow/eco_wires.tcl scripts/trunk_guides.tcl flow/clock_eco.tcl flow/clock.tcl flow/global_route_common.tcl flow/scan_enable.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
 		rm -rf $(FLOW_BUILD)/eco && for round in 1 2 3 4 5 6; do \
 			SKA_ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl || exit 1; \
 			[ -f $(FLOW_BUILD)/eco/done ] && break; \

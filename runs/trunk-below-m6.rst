@@ -250,3 +250,27 @@ Not run and open
   as 0.5 um windows for all pins at once left router violations at pins by the top edge. Such a net keeps its
   earlier wire and its pieces, and the stage lists it. The third round, with 0.45 um windows, was not reached here.
 * The stage took 23 minutes at four threads here. It has not run at the flow's eight threads, nor through make.
+
+In the chain
+------------
+
+The detailed route now starts from the trunk route stage and holds its wires (``hold_wires``) while the signals
+route, then writes them back from the stage's own copy and counts the pieces below M6 again. The ECO's route
+holds every trunk net that its round did not change in the same way, and takes the wires off the rest as before,
+so a trunk net at a resized, moved or new cell, or at a leftover violation, is routed again with the signals on
+any layer. Both routes now stop at pass 24 at the latest instead of 14.
+
+The trunk stage ran on route-7's global route (``5_1_global_route.odb`` of that run) at four threads, outside make:
+
+.. code-block:: text
+
+   trunk route: session all, 1334 nets routed beside 0 held, reach open, 0 router violations, 10.3 minutes
+   trunk route: all 1334 trunk nets routed, 133 pieces below M6 on 69 nets
+   trunk route: after round 1, 5 pieces below M6 on 5 nets
+   trunk route: after round 2, 0 pieces below M6 on 0 nets
+   trunk route: 1334 trunk wires, 0 router violations in the first session, 0 nets kept at violations of their windows, 19.2 minutes
+
+The new holding code of both routes was run once on route-7's databases with the router call replaced by a stub:
+the detailed route held 1,334 trunk nets, wrote them back with 0 pieces below M6 and then stopped, as it must,
+on 126,303 signal nets without wire; the ECO's route held 1,334 trunk nets beside two listed nets and stopped on
+those two. No detailed route of the whole design with held trunks has run yet; the next full run is the first.
