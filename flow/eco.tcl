@@ -5,6 +5,7 @@ source $flow_dir/corners.tcl
 source $flow_dir/clock_eco.tcl
 source $flow_dir/global_route_common.tcl
 source $flow_dir/scan_enable.tcl
+source $flow_dir/slew_leftovers.tcl
 
 # Make runs this script once a round (SKA_ECO_ROUND 1, 2, ...) until a round writes eco/done. Round N reads the
 # routed database of round N-1 (the detailed route stage's for the first), and its detailed route runs in a child
@@ -362,6 +363,7 @@ set before [cell_states]
 # route, and on route-6 the full reroute then put 133 SE pins of other nets over it.
 split_scan_enable_nets
 repair_design -slew_margin 10 -cap_margin 10
+repair_slew_leftovers 10
 set clock_sizing [size_clock_leaves]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {

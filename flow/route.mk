@@ -40,7 +40,7 @@ detail_route: global_route
 # timing and electrical repair on the extracted parasitics, routing again only what it changed, one session a round
 # until a round writes eco/done
 eco: detail_route
-	$(call stage,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_detail_route.odb.sha256 flow/eco.tcl flow/eco_extract.tcl flow/eco_droute.tcl flow/clock_eco.tcl flow/clock.tcl flow/global_route_common.tcl flow/scan_enable.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
+	$(call stage,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_detail_route.odb.sha256 flow/eco.tcl flow/eco_extract.tcl flow/eco_droute.tcl flow/clock_eco.tcl flow/clock.tcl flow/global_route_common.tcl flow/scan_enable.tcl flow/slew_leftovers.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
 		rm -rf $(FLOW_BUILD)/eco && for round in 1 2 3 4 5 6; do \
 			SKA_ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl || exit 1; \
 			[ -f $(FLOW_BUILD)/eco/done ] && break; \
