@@ -322,6 +322,10 @@ Records
   route-6 at FF it misses by 10.1 ps at the first core reset synchroniser stage, reached through the input buffer
   alone. The flow's mode now gives ``scan_en`` shift's minimum input delay, which adds that one hold miss and
   changes no max delay check. Checked with the ECO's hold repair on a copy of route-6, not run through the flow.
+* ``slew-data.rst``: why 12 data pins of route-7 stay over 320 ps at SS after the ECO. repair_design finds their
+  nets on the extracted wires but buffers on the Steiner tree, which reads a third of the routed slew where the
+  router went around the SRAMs. The ECO now repairs such nets once more with a longest wire scaled from their own
+  routed slew (7 buffers on 5 nets). Checked on route-7's database up to the ECO's global route, not routed.
 * ``views-route2.rst``: the hand-off views built from route-2's routed files alone: the abstract against the GDS,
   the timing models against the routed timing at a few ports of each interface, and the stand-alone SDC of each
   mode against ``constraints/ska.sdc`` on every endpoint at SS.
