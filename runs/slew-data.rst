@@ -1,5 +1,5 @@
 slew-data: data nets that the ECO's repair_design leaves over the slew limit
-=========================================================================
+============================================================================
 
 Route-7's sign-off lists 32 pins over the 320 ps slew limit at SS. Apart from the SE pins of the scan_en tree,
 12 pins on 5 data nets are over it, and 8 of them at FF too. All 5 nets were over the limit already at global
