@@ -212,7 +212,30 @@ The command took 87 minutes (its routing check 5,189 s) and ended:
    SIGNOFF FAIL ska (not signed off): 22 passed; failed: slack, clocks; open: routing, lvs, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The two failed checks failed only on the three stale rows, which this record's commit removes, together with the
-clock report's rows. ``runs/signoff.csv`` holds the run's recorded figures. The ``--release`` run on this build was
-not made in the same working session; the command refuses ``--release`` together with ``--record``. The make went on
+clock report's rows. ``runs/signoff.csv`` holds the run's recorded figures. The ``--release`` run on this build came
+later, in a run of its own (below), since the command refuses ``--release`` together with ``--record``. The make went on
 to its own checks one after another; the same checks had already run beside the command, above. The lock check read
 N/A, since the worktree of the run has no locked copy beside it.
+
+Release 1.0
+-----------
+
+``signoff run signoff/ska.toml --release -j 8`` ran on this build from a checkout of ``3a32664`` beside the project
+folder, so that the lock check had the locked copy to read. That commit carries route-7's published views and the
+pending rows above. The run took 86 minutes, its routing check 5,178 s, while route-8's synthesis to global route
+ran beside it. Every check gave the same result as in the run above, and the record check found the main figures
+within 2% of ``runs/signoff.csv``. The release bars allow no open item, so the three checks with pending rows fail:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 1962 s
+           fail slew/func/SS: 32 pins over; worst place31411/A 0.5632 ns (at most 0.32), place31409/A 0.5611 ns (at most 0.32)
+   FAIL  lvs          6 of 7 items passed, 2090 s
+           fail shorts: 2 shorts: net25428 to net32299, net26464 to net32464
+   FAIL  routing      4 of 6 items passed, 5178 s
+           fail rules/Short/M2: 2 in .../routing/violations.txt: net25428 and net32299 at 203.706 52.767 um, net26464 and net32464 at 203.580 53.073 um
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL ska (not signed off): 26 passed; failed: routing, lvs, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 is therefore route-7 at ``3a32664``, not signed off. The routing check names the first short at x =
+203.706 um in one line and 203.607 um in the other.

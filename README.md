@@ -18,21 +18,29 @@ orange.
 
 ## Release
 
-Release 1.0 has not been made. route-7 is the second `make signoff` of a
-clean checkout with an empty build folder. It started from commit `9beb10d`
-at eight threads and, once its global route had finished, went on from
-commit `ed87083` at eleven threads, which changes only the ECO stage, so
-every earlier stage was found up to date by its inputs' hashes
-(`runs/route-7.rst`). It took 4 hours 37 minutes from synthesis to the end
-of its views and 1 hour 27 minutes for the sign-off command. Its design meets
-setup and hold at every corner in both modes, and the clock report passes.
-The sign-off command ended in SIGNOFF FAIL (22 checks pass; routing, lvs
-and electrical open on their rows). Its two failed checks, slack and clocks,
-failed only on three pending rows of its commit (setup, hold, clock pin
-slew) that no longer had a miss to cover; this commit removes them. The
-`signoff run signoff/ska.toml --release` run on route-7's build, after its
-record run, is the next step; it did not fit into the same working session.
-The design is not signed off.
+Release 1.0 is route-7's design at commit `3a32664`, and it is not signed
+off. `signoff run signoff/ska.toml --release` on route-7's build, from a
+checkout of `3a32664` (route-7's published views and the pending rows that
+route-7 left), ended in
+
+    SIGNOFF FAIL ska (not signed off): 26 passed; failed: routing, lvs, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+after 1 hour 26 minutes at eight jobs (`runs/route-7.rst`, release 1.0).
+The release bars allow no open item, so the three checks with pending rows
+fail there: 32 pins over the slew limit at SS, and two M2 shorts that the
+ECO's route left, which routing and LVS both count. Its record check found
+every main figure within 2% of route-7's `runs/signoff.csv`.
+
+route-7 is the second `make signoff` of a clean checkout with an empty
+build folder. It started from commit `9beb10d` at eight threads and, once
+its global route had finished, went on from commit `ed87083` at eleven
+threads, which changes only the ECO stage, so every earlier stage was found
+up to date by its inputs' hashes. It took 4 hours 37 minutes from synthesis
+to the end of its views and 1 hour 27 minutes for the sign-off command. Its
+design meets setup and hold at every corner in both modes, and the clock
+report passes. Its own sign-off run also failed slack and clocks on three
+pending rows of its commit that no longer had a miss to cover, which were
+then removed.
 
 ## Targets and results
 
@@ -81,8 +89,7 @@ What is closed:
   self-checking bench, whose runs meet the workload goals, catch the mutants
   above both bars and cover over 99% of the RTL's lines and branches.
 - The constraints for both modes, and stand-alone SDCs written from them
-  that time every endpoint the same (`views/`, from route-6; route-7's views
-  passed the same comparison).
+  that time every endpoint the same (`views/`, from route-7).
 - The flow from synthesis to GDS and hand-off views (`make signoff`, run
   from a clean checkout as route-6 and route-7), and the project's own checks
   (rules, SLVT share, scan shift, four-state reset, clock report on the
@@ -95,26 +102,29 @@ What is closed:
 What is open is listed in `signoff/pending`, one row for each miss, with its
 figure. In short, in the order we will take them:
 
-1. Release 1.0: `signoff run signoff/ska.toml --record`, then `--release`,
-   on route-7's build, with the pending rows of this commit. route-7's own
-   sign-off run read the pending rows of its commit, three of which (setup,
-   hold and clock pin slew) no longer had a miss to cover, and the command
-   fails on such a row (`runs/route-7.rst`).
-2. Routing and LVS: the two M2 shorts that the ECO's detailed route left
-   (route-7's detailed route stage left none).
-3. Slew: 32 pins over 320 ps at SS in route-7 (route-6: 304). 20 are SE
+1. Routing and LVS: the two M2 shorts that the ECO's detailed route left
+   (route-7's detailed route stage left none). The detailed route and the
+   ECO's route now run to pass 24 instead of 14, since the ECO's route
+   stopped one pass after going from 35 violations to 2.
+2. Slew: 32 pins over 320 ps at SS in route-7 (route-6: 304). 20 are SE
    pins on the scan_en tree, which the tree stage and the ECO now split
-   (`runs/se-slew.rst`, after route-7's commit, not yet routed); the rest are
-   the inputs of placement buffers and cells in the directory, up to 563 ps.
-4. The clock trunks: 259 pieces below M6 in route-7 (route-6: 455). A
-   detailed route of the trunks alone (`make detail_route_trunks`,
-   `runs/trunk-below-m6.rst`) left none on route-6's global route. It is not
-   in the chain, since the ECO routes the whole design again on its guides,
-   trunks included.
-5. scan_en's hold, which sign-off does not time since both modes hold the
-   port constant: the flow mode now times it (`runs/scan-en-hold.rst`, after
-   route-7's commit). On route-6 it missed by 10.1 ps at FF at the core reset
-   synchroniser.
+   (`runs/se-slew.rst`). The other 12 are on five nets that repair_design
+   leaves because its own estimate of their wire reads a third of the routed
+   slew. The ECO now repairs them again with a longest wire scaled from each
+   net's routed slew (`runs/slew-data.rst`). Neither fix is routed yet.
+3. The clock trunks: 259 pieces below M6 in route-7 (route-6: 455). The
+   trunks' own detailed route (`runs/trunk-below-m6.rst`) is now in the
+   chain, and the detailed route and the ECO's route hold its wires. On
+   route-7's global route it left none. No full route has used it yet.
+4. scan_en's hold, which sign-off does not time since both modes hold the
+   port constant. On route-7 it misses by 19.1 ps at FF (15.0 ps at SS) at
+   the core reset synchroniser, timed in `shift` without the case analysis
+   (`doc/integration.rst`). The flow mode times and repairs it since
+   `2097b1f`, after route-7's commit.
+
+route-8, a `make signoff` of a clean checkout with all four fixes, is under
+way; its global route met setup (+45.0 ps at SS) and hold (+3.4 ps at FF)
+with no overflow.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
@@ -201,7 +211,7 @@ installed.
 | `make cts clock-report-cts` | clock tree stage (SLVT tree, scan chains stitched again in tree order) and its clock report at both corners and modes on the placement estimate |
 | `make clock-report check-floorplan-routed` | the clock report (insertion, skew, port registers of each edge) on the routed database with its SPEF at both corners and modes, and the floorplan check on the routed database |
 | `make global_route detail_route eco final gds views` | routing (detailed routing took 1.5 hours at eight threads and 25 GB in route-5), the timing and electrical ECO on extracted parasitics, which gives the changed nets new guides, keeps every other net's and routes the design again on them (`SKA_ECO_REROUTE=incremental` keeps the other wires, `full` gives every net new guides, `SKA_ECO_ROUNDS` sets the rounds), fill, extraction, GDS, Liberty views at SS and FF and the abstract LEF |
-| `make detail_route_trunks` | the trunks' own detailed route, a trial beside the chain (22 minutes at four threads and 8.5 GB on route-6's global route) |
+| `make detail_route_trunks` | the trunks' own detailed route on M6 and M7, which the detailed route and the ECO hold as fixed metal (19 minutes at four threads on route-7's global route) |
 | `make views-only FLOW_BUILD=FOLDER` | the hand-off views of a routed build folder without the stages before them; `make views-publish` copies the text views into `views/` |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/ska.toml` on the routed design and the own checks on it; fails unless all pass. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make -f flow/route.mk route-image` | the routed layout picture from the GDS |
