@@ -224,6 +224,15 @@ name) where the working tree was ahead of the last commit.
      - 0 (global route)
      - 2 routing violations (M2 shorts), DRC clean
      - 28,448 (58%, ECO)
+   * - route-8
+     - ``3a32664`` to global route, ``70bca72`` after (RTL of ``6f985d8``), clean-checkout make in three calls
+     - detailed route (trunks held), ECO stopped in its route by the end of the working session
+     - +45.0 (global route), +2.3 (detailed route, the ECO's first reading)
+     - 0.0
+     - +3.4 FF (global route), -11.3 FF (detailed route)
+     - 0 (global route)
+     - 0 router violations after the detailed route
+     - not read
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
 
@@ -314,6 +323,10 @@ Records
 * ``route-7.rst``: the second ``make signoff`` of a clean checkout, with the tree and global route fixes and the
   ECO on kept guides: setup +45.1 ps at global route, the detailed route with no violation, and setup +12.8 ps and
   FF hold +3.3 ps after the ECO, with two M2 shorts left. SIGNOFF FAIL on three stale pending rows (setup, hold, clock pin slew met); routing, lvs and electrical open.
+* ``route-8.rst``: a make run of a clean checkout with the trunk route stage in the chain and its wires held by
+  the detailed route and the ECO's route, the scan_en split, scan_en's hold in the flow mode, the ECO's slew
+  leftovers and routes to pass 24. The detailed route left no violation (at pass 15) and no trunk piece below M6.
+  The ECO did not finish in the working session; no sign-off run yet.
 * ``se-slew.rst``: why 133 SE pins of route-6 read over 320 ps at SS. The tree stage's gate copies joined their
   gates' scan_en nets and spread them over up to 190 um, the estimates read those nets as fine, and the ECO's full
   reroute put other SE nets over the limit than the ones it had repaired. The tree stage and the ECO now split the

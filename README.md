@@ -122,9 +122,13 @@ figure. In short, in the order we will take them:
    (`doc/integration.rst`). The flow mode times and repairs it since
    `2097b1f`, after route-7's commit.
 
-route-8, a `make signoff` of a clean checkout with all four fixes, is under
-way; its global route met setup (+45.0 ps at SS) and hold (+3.4 ps at FF)
-with no overflow.
+route-8, a make run of a clean checkout with all four fixes
+(`runs/route-8.rst`), was stopped in its ECO's route by the end of a
+working session, with 237 router violations left after pass 9. Its global route met setup
+(+45.0 ps at SS) and hold (+3.4 ps at FF) with no overflow, and its
+detailed route, with the trunks held, left no violation and no trunk piece
+below M6 (the rule report reads zero on that database). The ECO starts
+again from that database, and the sign-off command has not run on it.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
@@ -162,8 +166,9 @@ route of eight threads each, one in 18 minutes 22 seconds at `7007917`
 beside the synthesis and placement of a `make signoff` run, one in 16
 minutes 2 seconds at `1b8f6b0`, beside that run's sign-off command, one in 17
 minutes 12 seconds at `9c3585a` beside route-7's detailed route of eleven
-threads, and the last one in 20 minutes 22 seconds at `c1db371`, beside
-route-7's finish, GDS and views stages.
+threads, one in 20 minutes 22 seconds at `c1db371`, beside route-7's
+finish, GDS and views stages, and the last one in 23 minutes 36 seconds at
+`70bca72`, beside route-8's detailed route of eleven threads.
 
 | step of that run | seconds |
 |---|---|
