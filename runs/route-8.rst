@@ -87,9 +87,9 @@ RSZ-0069 ("-net argument is ignored if there is only one load pin") 19 times, as
 The ECO's route held 1,323 of the 1,334 trunk nets; the other 11 are at cells that the round resized or moved and
 were routed again with the signals.
 
-The ECO's route laid the whole design again on the guides, the 1,323 held trunks aside. It was still running when
-this record was written, in its tenth pass, and it converged more slowly than route-7's ECO route or this run's
-detailed route. The violations after each pass:
+The ECO's route laid the whole design again on the guides, the 1,323 held trunks aside. It was still running at the
+end of the working session, after 117, 81 and 45 violations at passes 10 to 12 and nine to ten minutes a pass,
+and it converged more slowly than route-7's ECO route or this run's detailed route. The violations after each pass:
 
 .. list-table::
    :header-rows: 1

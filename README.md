@@ -124,7 +124,7 @@ figure. In short, in the order we will take them:
 
 route-8, a make run of a clean checkout with all four fixes
 (`runs/route-8.rst`), was stopped in its ECO's route by the end of a
-working session, with 237 router violations left after pass 9. Its global route met setup
+working session, with 45 router violations left after pass 12. Its global route met setup
 (+45.0 ps at SS) and hold (+3.4 ps at FF) with no overflow, and its
 detailed route, with the trunks held, left no violation and no trunk piece
 below M6 (the rule report reads zero on that database). The ECO starts
