@@ -189,21 +189,28 @@ proc peak_memory {} {
 # A round routes its changes in one of three ways (SKA_ECO_REROUTE). Each takes the wires off the changed nets and
 # the nets at the last route's leftover violations, and gives those nets guides from a trunk-first global route of
 # the whole design without wires, as in the global route stage.
-# - "guides", the default, takes every other wire off as well, keeps the other nets' guides and runs the detailed
-#   router as the detailed route stage does. A route on the same guides lays the unchanged nets much as before.
-# - "incremental" keeps every other wire, and the router, given the routed database, routes only the nets without
-#   wires. On route-6's database it stopped with DRT-1231 (no access point) on the SE pins of two untouched flops
-#   whose scan enable nets the round had changed.
+# - "incremental", the default, keeps every other wire, and the router, given the routed database, routes only the
+#   nets without wires. The unchanged nets keep the wires, and so the parasitics, that the repair timed. On
+#   route-6's database it stopped with DRT-1231 (no access point) on the SE pins of two untouched flops whose scan
+#   enable nets the round had changed; route_round then takes the wires off the nets around such a pin too, and
+#   falls back to "guides" for the round if the router still finds no access.
+# - "guides" takes every other wire off as well, keeps the other nets' guides and runs the detailed router as the
+#   detailed route stage does. A route on the same guides lays the unchanged nets much as before, but it is a whole
+#   detailed route: route-8's took over two hours and was still at 45 violations after pass 12.
 # - "full" gives every net new guides and routes the whole design again. On route-6 that undid the round's setup
 #   repair: +5.4 ps on the repair's estimate, -157.7 ps on the new wires (runs/route-6.rst).
 # An incremental global route in the routed database, which takes the routed wires as blockages, sent 554 nets of
 # route-6's round more than 20 um beyond their pins and one 183.5 um, so it is not used.
-set eco_reroute guides
+set eco_reroute incremental
 if {[info exists ::env(SKA_ECO_REROUTE)]} {
     set eco_reroute $::env(SKA_ECO_REROUTE)
 }
 if {$eco_reroute ni {guides incremental full}} {
     error "eco: SKA_ECO_REROUTE is guides, incremental or full, not $eco_reroute"
+}
+# A round that fell back to "guides" has routed the whole design; the next round does not route again.
+if {[file exists $build_dir/eco/fallback]} {
+    set eco_reroute guides
 }
 
 proc leftover_violations {report} {
@@ -245,28 +252,82 @@ proc report_guide_excess {round} {
 # The detailed route runs in a child session on the round's saved database (flow/eco_droute.tcl), which gives the
 # listed nets their new guides and takes their wires off. It can stop with DRT-1231 where a pin has no access
 # point, at times on a net that the round did not touch. We then add that net to the list and start a new child.
-# A second call of the router in one session routed the whole design anew on route-4 (46,008 violations after its
-# first pass).
+# Where the pin's net is listed already (route-6's SE pins), the signal nets of the cells within a micron and a
+# row of the pin's cell lose their wires too; clock nets and the held trunks keep theirs. After three such
+# attempts an incremental round falls back to "guides", which routes every net on the guides and found every
+# pin on route-7 and route-8. A second call of the router in one session routed the whole design anew on route-4
+# (46,008 violations after its first pass), so each attempt is a new child.
+proc neighbour_nets {inst} {
+    global block
+    set micron [$block getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $micron}]
+    set x2 [expr {[$box xMax] + $micron}]
+    set y1 [expr {[$box yMin] - 270 * $micron / 1000}]
+    set y2 [expr {[$box yMax] + 270 * $micron / 1000}]
+    set trunks [dict create]
+    foreach net [clock_trunk_nets] {
+        dict set trunks [$net getName] 1
+    }
+    set names {}
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x1 || [$other_box xMin] > $x2 || [$other_box yMax] < $y1 || [$other_box yMin] > $y2} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
+                    || [dict exists $trunks [$net getName]]} {
+                continue
+            }
+            set clocked 0
+            foreach pin [$net getITerms] {
+                if {[[$pin getMTerm] getSigType] eq "CLOCK"} {
+                    set clocked 1
+                    break
+                }
+            }
+            if {!$clocked} {
+                lappend names [$net getName]
+            }
+        }
+    }
+    lsort -unique $names
+}
+
 proc route_round {round passes nets guides} {
-    global block eco_dir build_dir flow_dir thread_count
+    global block eco_dir build_dir flow_dir thread_count eco_reroute
     set ::env(SKA_ECO_ROUTE_IN) $eco_dir/edit_$round.odb
     set ::env(SKA_ECO_ROUTE_OUT) $eco_dir/round_$round.odb
     set ::env(SKA_ECO_ROUTE_DRC) $build_dir/reports/eco_drc_$round.rpt
-    set ::env(SKA_ECO_ROUTE_PASSES) $passes
     set ::env(SKA_ECO_ROUTE_NETS) $eco_dir/nets_$round.txt
     set ::env(SKA_ECO_ROUTE_GUIDES) $guides
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set mode $eco_reroute
+    set first_nets $nets
+    set neighbour_attempts 0
+    for {set attempt 1} {$attempt <= 6} {incr attempt} {
+        set ::env(SKA_ECO_ROUTE_ALL) [expr {$mode ne "incremental"}]
+        set ::env(SKA_ECO_ROUTE_PASSES) [expr {$mode eq "incremental" ? $passes : 24}]
         set out [open $eco_dir/nets_$round.txt w]
         puts $out [join $nets "\n"]
         close $out
         set log $eco_dir/route_${round}_$attempt.log
+        set started [clock seconds]
         set failed [catch {exec openroad -exit -no_init -threads $thread_count $flow_dir/eco_droute.tcl \
             > $log 2>@1} message]
         set text [exec cat $log]
+        puts [format "eco route: attempt %d (%s, %d nets) %s after %.1f minutes" $attempt $mode [llength $nets] \
+            [expr {$failed ? "stopped" : "ended"}] [expr {([clock seconds] - $started) / 60.0}]]
         if {!$failed} {
             file delete $eco_dir/edit_$round.odb
             if {![regexp {eco route: (\d+) router violations} $text -> violations]} {
                 error "eco route: no result line in $log"
+            }
+            if {$mode ne $eco_reroute} {
+                set channel [open $eco_dir/fallback w]
+                puts $channel "round $round fell back from $eco_reroute to $mode"
+                close $channel
             }
             return $violations
         }
@@ -275,6 +336,7 @@ proc route_round {round passes nets guides} {
             error "eco route: the routing session failed ($log): $message"
         }
         set added {}
+        set listed_pins {}
         foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $text] {
             foreach {pin inst_name pin_name} [regexp -all -inline {([^\s/()]+)/([^\s/().,]+)} $line] {
                 set inst [$block findInst $inst_name]
@@ -285,16 +347,36 @@ proc route_round {round passes nets guides} {
                 if {$net ne "NULL" && [$net getName] ni $nets} {
                     lappend nets [$net getName]
                     lappend added [$net getName]
+                } else {
+                    lappend listed_pins $inst
+                }
+            }
+        }
+        if {[llength $listed_pins] && $mode eq "incremental" && $neighbour_attempts < 3} {
+            incr neighbour_attempts
+            foreach inst [lsort -unique $listed_pins] {
+                foreach name [neighbour_nets $inst] {
+                    if {$name ni $nets} {
+                        lappend nets $name
+                        lappend added $name
+                    }
                 }
             }
         }
         if {![llength $added]} {
+            if {$mode eq "incremental"} {
+                puts "eco route: DRT-1231 on pins whose nets and neighbours are routed again already ($log);\
+                    falling back to guides for this round"
+                set mode guides
+                set nets $first_nets
+                continue
+            }
             puts [exec tail -n 20 $log]
             error "eco route: DRT-1231 names no pin of a net not yet routed again ($log)"
         }
-        puts "eco route: DRT-1231 in attempt $attempt, [llength $added] more nets routed again: [join $added {, }]"
+        puts "eco route: DRT-1231 in attempt $attempt, [llength $added] more nets routed again: [lrange $added 0 19]"
     }
-    error "eco route: DRT-1231 after four attempts"
+    error "eco route: DRT-1231 after six attempts"
 }
 
 # finish
@@ -334,13 +416,27 @@ close $out
 # rounds. A round that routes the whole design takes as long as the detailed route stage, so there is one unless
 # told otherwise.
 set eco_rounds [expr {$eco_reroute eq "incremental" ? 2 : 1}]
+if {[file exists $eco_dir/fallback]} {
+    set eco_rounds [expr {$round - 1}]
+}
 if {[info exists ::env(SKA_ECO_ROUNDS)]} {
     set eco_rounds $::env(SKA_ECO_ROUNDS)
 }
-if {[clean $figures]} {
+# The last round's router violations count too: a round whose timing is clean still routes again the nets at
+# them, as long as rounds are left.
+set route_left 0
+if {$round > 1} {
+    set in [open $eco_dir/violations_[expr {$round - 1}].txt]
+    set route_left [string trim [read $in]]
+    close $in
+    if {![string is integer -strict $route_left]} {
+        error "eco: no router violation count in violations_[expr {$round - 1}].txt"
+    }
+}
+if {[clean $figures] && !$route_left} {
     finish_stage "clean after [expr {$round - 1}] rounds"
 }
-if {$round > 1} {
+if {$round > 1 && !$route_left} {
     set in [open $eco_dir/figures_[expr {$round - 1}].txt]
     set previous [read $in]
     close $in
@@ -503,9 +599,11 @@ if {$eco_reroute eq "full"} {
 } elseif {$eco_reroute eq "incremental"} {
     set passes 8
 }
-set ::env(SKA_ECO_ROUTE_ALL) [expr {$eco_reroute ne "incremental"}]
 set violations [route_round $round $passes $nets $guides]
 file delete $guides
 puts "eco round $round: $violations router violations left"
+set out [open $eco_dir/violations_$round.txt w]
+puts $out $violations
+close $out
 puts [format "eco round %d: %.1f minutes, peak memory %.1f GB in this session" $round \
     [expr {([clock seconds] - $round_start) / 60.0}] [peak_memory]]
