@@ -519,6 +519,25 @@ before this change, so its figures above are unrepaired, and the next routed
 run carries the fix. The sign-off modes are unchanged and still hold
 ``scan_en`` constant.
 
+``make scan-en-hold`` makes the reading above on a routed database
+(``CHECK_ODB``, by default ``build/flow/final.odb``) and the SPEF files
+beside it, in one session for each of SS and FF. It reports the worst hold
+slack and its path, the endpoints under 0 and under +10 ps, and the
+worst setup slack, in ``build/checks/scan_en_hold_ss.rpt`` and
+``scan_en_hold_ff.rpt``. Each report ends in one summary line:
+
+.. code-block:: text
+
+   scan_en_hold ff: worst hold <ps> ps at <pin>, <n> endpoints under 0, <n> under +10 ps, worst setup <ps> ps, PASS
+
+The target fails if hold, or setup at a ``clk`` endpoint, is under 0 at
+either corner, or if an endpoint in the fanout of ``scan_en`` has no check
+(``pclk`` endpoints need a setup check only). A missing file or a reading
+that can't be judged also fails. ``make scan-en-hold-fails`` gives
+``scan_en`` a minimum input delay of -1 ns in a copy of the SDC in the build
+folder, and passes only if the reading fails on it at both corners with a
+hold miss of more than 500 ps. Neither target is part of ``make signoff``.
+
 Power
 -----
 

@@ -1,4 +1,5 @@
-# manufacturability rule, Vt share and routed floorplan checks on a database, with their planted failing cases
+# manufacturability rule, Vt share, routed floorplan and scan_en timing checks on a database, with their planted
+# failing cases
 
 CHECK_ODB ?= build/flow/final.odb
 CHECKS_BUILD ?= build/checks
@@ -7,7 +8,7 @@ CHECK_FLOORPLAN_ODB ?= $(dir $(CHECK_ODB))2_2_scan_swap.odb
 GUIDES_ODB ?= $(dir $(CHECK_ODB))5_1_global_route.odb
 
 .PHONY: check-rules check-rules-fails vt-share vt-share-fails check-floorplan-routed check-floorplan-routed-fails \
-	trunk-guides trunk-guides-fails
+	trunk-guides trunk-guides-fails scan-en-hold scan-en-hold-fails
 
 check-rules:
 	@mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/check_rules.rpt
@@ -112,3 +113,52 @@ trunk-guides-fails:
 		cat $(CHECKS_BUILD)/trunk_guides_plant.rpt; echo "trunk_guides missed the planted guide ($${base:-?} before, $${planted:-?} after)"; exit 1; \
 	fi; \
 	echo "trunk_guides: $$base guide boxes outside pin gcells before the plant, $$planted after, as it must"
+
+# scan_en hold and setup in shift at SS and FF, one session a corner, on the SPEF files beside the database
+# SCAN_EN_ESTIMATE=placement times a placed database on the placement estimate instead.
+SCAN_EN_ESTIMATE ?=
+SCAN_EN_PASS = worst hold [+-][0-9]+\.[0-9] ps at [^ ]+, [0-9]+ endpoints under 0, [0-9]+ under \+10 ps, worst setup [+-][0-9]+\.[0-9] ps, PASS
+
+# $(1) corner, $(2) SDC, $(3) name of the report and log
+scan_en_hold_run = SCAN_EN_DATABASE=$(CHECK_ODB) SCAN_EN_CORNER=$(1) SCAN_EN_SDC=$(2) \
+	$(if $(SCAN_EN_ESTIMATE),SCAN_EN_ESTIMATE=$(SCAN_EN_ESTIMATE),SCAN_EN_SPEF=$(CHECK_ODB:.odb=)_$(1).spef) \
+	SCAN_EN_REPORT=$(CHECKS_BUILD)/$(3)_$(1).rpt SKA_THREADS=2 \
+	$(CHECKS_OPENROAD) scripts/scan_en_hold.tcl > $(CHECKS_BUILD)/$(3)_$(1).log 2>&1
+
+scan-en-hold:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	for corner in ss ff; do \
+		rm -f $(CHECKS_BUILD)/scan_en_hold_$$corner.rpt; \
+		$(call scan_en_hold_run,$$corner,constraints/ska.sdc,scan_en_hold) || status=1; \
+		report=$(CHECKS_BUILD)/scan_en_hold_$$corner.rpt; \
+		if [ -f $$report ]; then grep -v "^  hold " $$report; else tail -n 20 $(CHECKS_BUILD)/scan_en_hold_$$corner.log; fi; \
+		grep -Eq "^scan_en_hold $$corner: $(SCAN_EN_PASS)$$" $$report 2>/dev/null || status=1; \
+	done; \
+	[ $$status -eq 0 ] && echo "scan_en_hold: PASS at SS and FF" || echo "scan_en_hold: FAIL, see $(CHECKS_BUILD)/scan_en_hold_*.rpt"; \
+	exit $$status
+
+# The plant is a copy of the SDC in which scan_en may change 1 ns before the clk edge in shift. The reading must
+# fail at both corners with a hold miss of more than 500 ps, on a reading it could judge.
+scan-en-hold-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	@sed 's|^\(    set_input_delay {\*}\$$core -min\) 0 \(\[get_ports scan_en\]\)$$|\1 -1000 \2|' constraints/ska.sdc \
+		> $(CHECKS_BUILD)/scan_en_hold_plant.sdc
+	@changed=$$(diff constraints/ska.sdc $(CHECKS_BUILD)/scan_en_hold_plant.sdc | grep -c '^>'); \
+	[ "$$changed" -eq 1 ] || { echo "scan_en_hold_plant.sdc: $$changed lines changed, not the one min input delay of scan_en"; exit 1; }
+	@status=0; \
+	for corner in ss ff; do \
+		rm -f $(CHECKS_BUILD)/scan_en_hold_plant_$$corner.rpt; \
+		$(call scan_en_hold_run,$$corner,$(CHECKS_BUILD)/scan_en_hold_plant.sdc,scan_en_hold_plant); \
+		code=$$?; \
+		report=$(CHECKS_BUILD)/scan_en_hold_plant_$$corner.rpt; \
+		worst=$$(sed -n "s|^scan_en_hold $$corner: worst hold \([+-][0-9]*\.[0-9]\) ps at .*, FAIL$$|\1|p" $$report 2>/dev/null); \
+		if [ $$code -ne 1 ] || [ -z "$$worst" ] || ! awk "BEGIN { exit !($$worst < -500) }"; then \
+			tail -n 20 $(CHECKS_BUILD)/scan_en_hold_plant_$$corner.log; \
+			echo "scan_en_hold did not fail on the planted SDC at $$corner (exit $$code, worst hold $${worst:-unread})"; status=1; \
+		else \
+			tail -n 1 $$report; \
+		fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "scan_en_hold rejected the planted min input delay of scan_en at SS and FF, as it must"; \
+	exit $$status

@@ -22,6 +22,15 @@ proc ungated_copy {file} {
 # Each view is written in a session with one corner loaded. With two, the fast model took the slow corner's
 # clock-to-output, which hides hold misses at the parent.
 proc read_corner_design {corner} {
+    read_corner_libraries $corner
+    read_db $::build_dir/final.odb
+
+    # The kit has one set of extraction rules, so the typical corner reads the slow corner's file, which is the same.
+    set spef_corner [expr {$corner eq "tt" ? "ss" : $corner}]
+    read_spef $::build_dir/final_$spef_corner.spef
+}
+
+proc read_corner_libraries {corner} {
     set lib_dir $::platform_dir/lib/NLDM
     set tag [string toupper $corner]
     foreach vt {RVT LVT SLVT} {
@@ -40,11 +49,6 @@ proc read_corner_design {corner} {
     foreach macro {fakeram7_128x64 fakeram_256x64 fakeram7_64x256} {
         read_liberty $lib_dir/$macro.lib
     }
-    read_db $::build_dir/final.odb
-
-    # The kit has one set of extraction rules, so the typical corner reads the slow corner's file, which is the same.
-    set spef_corner [expr {$corner eq "tt" ? "ss" : $corner}]
-    read_spef $::build_dir/final_$spef_corner.spef
 }
 
 # Sign-off's settings after its SDC: propagated clocks, on-chip variation, and the recovery, removal and clock

@@ -183,11 +183,91 @@ The other 55 went to the endpoints that already read under the 5 ps margin at FF
 The buffer at the port delays every path of the tree by about 12 ps at FF and 30 ps at SS, which the 3.1 ns of
 max delay slack takes easily.
 
+Scripted reading
+----------------
+
+``make scan-en-hold`` makes the reading of section Reading on route-6 on a routed database (``CHECK_ODB``), in one
+openroad session at two threads for each of SS and FF. Each session loads its corner as the view sessions do and
+reads the SPEF beside the database before the SDC, so that the reference register is chosen on the routed clock.
+It then reads ``constraints/ska.sdc`` in ``shift``, removes the case analysis on ``scan_en`` and times as sign-off
+does. One path to each endpoint from ``scan_en`` is timed for hold and for setup, and the endpoints are matched
+against the port's fanout, so that an endpoint without its check fails the reading. The pass rule and the report
+format are given in the integration notes, section Scan. ``make scan-en-hold-fails`` lowers the minimum input delay
+of ``scan_en`` in ``shift`` to -1 ns in a copy of the SDC in the build folder and must see the reading fail.
+
+No routed database with the change existed yet, so we tried the script on a copy of the next routed run's tree
+stage database (``4_cts.odb``) with ``SCAN_EN_ESTIMATE=placement``, which estimates the parasitics from placement
+in place of the SPEF. The figures below are from that placement estimate, not from a routed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``4_cts.odb``, placement estimate, ``make scan-en-hold``
+     - SS
+     - FF
+   * - worst hold, ``u_core_reset_sync.stage[0]/SE``
+     - +111.2 ps
+     - +42.8 ps
+   * - endpoints under 0 / under +10 ps
+     - 0 / 0
+     - 0 / 0
+   * - ``clk`` SE pins timed for hold and setup
+     - 20,352
+     - 20,352
+   * - worst setup at a ``clk`` SE pin, ``u_output.port_beat[339]``
+     - +1,936.1 ps
+     - +3,884.9 ps
+   * - ``pclk`` SE pins, setup only and not judged, worst
+     - 157, -4,645.0 ps
+     - 157, -3,816.9 ps
+   * - ``clk`` reference register
+     - ``u_output.u_group_fifo.g_entry[0].stored[149]``
+     - ``u_output.u_group_fifo.g_entry[0].stored[101]``
+   * - session
+     - 141 s
+     - 145 s
+
+The tree stage's hold repair has put three buffers on the path to the synchroniser, two ahead of the input buffer
+and one at the SE pin. At FF:
+
+.. code-block:: text
+
+     1    1.0    7.0    0.9   94.0 v scan_en (in)
+     1    0.5    4.7   12.0  105.9 v hold44106/Y (BUFx2_ASAP7_75t_R)
+     1    0.5    4.7   11.3  117.2 v hold39937/Y (BUFx2_ASAP7_75t_R)
+     3   12.2   37.0   22.0  139.2 v input34451/Y (BUFx2_ASAP7_75t_R)
+     1    1.3    7.6   21.1  160.3 v hold39938/Y (BUFx2_ASAP7_75t_R)
+                 7.6    0.1  160.3 v u_core_reset_sync.stage[0]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+                              42.8   slack (MET)
+
+``make scan-en-hold-fails`` on the same copy read -888.8 ps at SS and -957.2 ps at FF at the same pin, 1,000 ps
+below the reading without the plant, with 5,403 and 15,853 endpoints under 0, and passed. Three more inputs were
+tried by hand, and each ended in ``could not judge`` with exit status 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - no SPEF and no estimate (``make scan-en-hold`` on ``4_cts.odb``)
+     - ``4_cts_ss.spef is missing`` at both corners
+   * - a SPEF with one net renamed
+     - ``1 warnings while reading``, after 32 s
+   * - an SDC without the input delays of ``scan_en`` in ``shift``
+     - ``no clk endpoint of scan_en timed (0 for hold, 0 for setup)``
+
+The SPEF path of the script was run on a SPEF that ``estimate_parasitics -spef_file`` wrote from the same
+estimate. It read every figure in the table above the same to 0.1 ps, with sessions of about 2.5 minutes.
+
 Not run
 -------
 
-- No flow stage was run with the new SDC, so the tree stage's repair of this path and its figures on the
-  placement estimate are not read, and the next routed run will be the first to carry the change.
+- No flow stage was run with the new SDC in the probe sessions. The tree stage's repair of this path was read
+  later on its placement estimate only (section Scripted reading), and no routed database carries the change yet.
+- ``make scan-en-hold`` has not run on a routed database with its extracted SPEF files. A routed SPEF is larger
+  than the estimate's, so its sessions will take longer than those above.
+- The script's reference registers were not compared with those of sign-off's own ``shift`` SDC, which it does
+  not read.
 - The repair probe did not legalise or route its buffers, and timed their nets without wire.
 - Sign-off was not run. It holds ``scan_en`` constant in both modes and does not time this path.
 - The ``pclk`` registers of chain 31 have no hold check on ``scan_en`` in either reading, since the hold between

@@ -223,6 +223,7 @@ installed.
 | `make timing-compare` | the flow's worst setup and hold paths of a routed database (`COMPARE_ODB`) beside sign-off's reports (`COMPARE_SIGNOFF`), within 10 ps, and its planted failing case (`runs/route-2-timing.rst`) |
 | `make ir-estimate ir-estimate-fails` | static IR drop estimate of a placed database (`IR_ODB`), and its planted mesh cut (`runs/ir-estimate.rst`) |
 | `make trunk-guides` | clock trunk guides below M6 on the global route (`GUIDES_ODB`), outside the gcells of each net's pins, by cause, with `trunk-guides-fails` for its planted case |
+| `make scan-en-hold` | hold and setup of `scan_en` in `shift` without its case analysis, at SS and FF on a routed database (`CHECK_ODB`) and its SPEF files, with `scan-en-hold-fails` for its planted case (run record scan-en-hold, section Scripted reading) |
 | `make handoff-image` | the README's picture from a routed DEF (`HANDOFF_DEF`, `HANDOFF_NOTE`) |
 
 `THREADS` sets the threads of every flow stage and of the sign-off runs, eight
