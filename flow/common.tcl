@@ -29,21 +29,17 @@ proc read_slow_libraries {} {
 }
 
 # Read the SDC and stop on any warning, since a name that matches nothing only warns.
-proc read_constraints {{path ""}} {
-    if {$path eq ""} {
-        set path $::project_dir/constraints/ska.sdc
-    }
-    set name [file tail $path]
+proc read_constraints {} {
     sta::redirect_string_begin
-    set failed [catch {read_sdc $path} message]
+    set failed [catch {read_sdc $::project_dir/constraints/ska.sdc} message]
     set text [sta::redirect_string_end]
     puts -nonewline $text
     if {$failed} {
-        error "$name: $message"
+        error "ska.sdc: $message"
     }
     set warnings [regexp -all -line {^\[(WARNING|ERROR)} $text]
     if {$warnings} {
-        error "$name: $warnings warnings while reading, see above"
+        error "ska.sdc: $warnings warnings while reading, see above"
     }
 }
 

@@ -117,7 +117,17 @@ set ::SIGNOFF_MODE shift
 set ::SIGNOFF_CORNER [string toupper $corner]
 set clock_tree_built 1
 if {[catch {
-    read_constraints $sdc_path
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $sdc_path} sdc_message]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$failed} {
+        error "[file tail $sdc_path]: $sdc_message"
+    }
+    set warnings [regexp -all -line {^\[(WARNING|ERROR)} $text]
+    if {$warnings} {
+        error "[file tail $sdc_path]: $warnings warnings while reading"
+    }
     unset_case_analysis [get_ports scan_en]
     time_as_signoff
 } message]} {
