@@ -52,13 +52,13 @@ check-early: global_place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_2_scan_stitch.odb -j $(THREADS) --out build/signoff-early
 
 # The whole sign-off from a clean checkout: the flow to GDS and views, the sign-off command on the routed design,
-# then the own checks on it (rules, SLVT share, scan shift, four-state reset, clock report) with their planted
+# then the own checks on it (rules, SLVT share, scan shift, scan_en hold, four-state reset, clock report) with their planted
 # failing cases. Every step runs; the target fails unless the command says SIGNOFF PASS and every own check passes.
 SIGNOFF_OUT ?= build/signoff
 # extra options for the command, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS := check-rules check-rules-fails trunk-guides-fails vt-share vt-share-fails scan-shift reset-x clock-report \
-	check-floorplan-routed
+SIGNOFF_CHECKS := check-rules check-rules-fails trunk-guides-fails vt-share vt-share-fails scan-shift scan-en-hold \
+	scan-en-hold-fails reset-x clock-report check-floorplan-routed
 signoff:
 	@$(MAKE) --no-print-directory gds views
 	@status=0; \

@@ -536,7 +536,7 @@ either corner, or if an endpoint in the fanout of ``scan_en`` has no check
 that can't be judged also fails. ``make scan-en-hold-fails`` gives
 ``scan_en`` a minimum input delay of -1 ns in a copy of the SDC in the build
 folder, and passes only if the reading fails on it at both corners with a
-hold miss of more than 500 ps. Neither target is part of ``make signoff``.
+hold miss of more than 500 ps. ``make signoff`` runs both among its own checks.
 
 Power
 -----
