@@ -233,6 +233,15 @@ name) where the working tree was ahead of the last commit.
      - 0 (global route)
      - 0 router violations after the detailed route
      - not read
+   * - route-9
+     - ``8ace575`` to detailed route, ``e3683e0`` after (RTL of ``6f985d8``), clean-checkout make in two calls
+     - ECO's incremental route running at the time of this row
+     - +45.0 (global route), +2.3 (detailed route, the ECO's first reading)
+     - 0.0
+     - +3.4 FF (global route), -11.3 FF (detailed route)
+     - 0 (global route)
+     - 0 router violations after the detailed route, 14,951 after the ECO route's first pass
+     - not read
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
 
@@ -327,6 +336,9 @@ Records
   the detailed route and the ECO's route, the scan_en split, scan_en's hold in the flow mode, the ECO's slew
   leftovers and routes to pass 24. The detailed route left no violation (at pass 15) and no trunk piece below M6.
   The ECO did not finish in the working session; no sign-off run yet.
+* ``route-9.rst``: route-8's flow again on a new machine, with the ECO's changes routed incrementally around every
+  kept wire. The same figures as route-8 up to the detailed route; the ECO route's first pass left 14,951
+  violations (route-8's whole-design ECO route: 100,044).
 * ``se-slew.rst``: why 133 SE pins of route-6 read over 320 ps at SS. The tree stage's gate copies joined their
   gates' scan_en nets and spread them over up to 190 um, the estimates read those nets as fine, and the ECO's full
   reroute put other SE nets over the limit than the ones it had repaired. The tree stage and the ECO now split the

@@ -1,0 +1,81 @@
+route-9: route-8's flow again, with the ECO's changes routed incrementally
+==========================================================================
+
+route-9 is a make run from a clean checkout with an empty build folder, on a new machine that kept no build of
+route-8. The flow up to the detailed route is route-8's, and so is every figure up to there. The ECO stage is new:
+it routes a round's changes with every other wire kept (section ECO), where route-8's ECO laid the whole design
+again on the guides and was still at 45 violations after two hours.
+
+It ran in two make calls in one build folder: ``make detail_route THREADS=11`` from ``8ace575`` at 02:10, then
+``make signoff THREADS=11 SIGNOFF_ARGS=--record`` from ``e3683e0``, which changes only the ECO stage, the views'
+loading and the own checks, so every earlier stage was found up to date by its inputs' hashes.
+
+Placement, tree and global route
+--------------------------------
+
+Every figure matched route-8's to the digit, at the same thread counts:
+
+.. code-block:: text
+
+   [INFO GPL-1005] Routability final weighted congestion: 0.9628
+   scan enable: 1525 buffers, at most 32 loads within 40 um on a net of the scan_en tree
+   [INFO RSZ-0032] Inserted 5614 hold buffers.
+   clk at SS: 18722 sinks, insertion 231.8 / 258.5 / 270.6 ps (min / mean / max), skew 38.8 ps
+   global route ss setup: worst slack 45.0 ps, tns 0.0 ps
+   global route ff hold: worst slack 3.4 ps, tns 0.0 ps
+   trunk_guides: 1334 trunk nets, 19747 guide boxes below M6, 19747 of them in a gcell of the net's own pins, 0 outside on 0 nets
+
+Synthesis to the placed database took 24 minutes, the tree stage 26 and the global route 47. The global route and
+the trunk stage (19.2 minutes against route-8's 10.7) ran beside a CI dry run pinned to five cores.
+
+Trunk route and detailed route
+------------------------------
+
+The trunk stage and the detailed route gave route-8's figures again. The detailed route took 2 hours 32 minutes
+at eleven threads (route-8: 93 minutes) for the same passes, 23.2 CPU hours at a peak of 25.6 GB. Nothing else ran
+beside it, so this machine's cores are the slower:
+
+.. code-block:: text
+
+   trunk route: after round 2, 0 pieces below M6 on 0 nets
+   violations after passes 0 to 15: 101079 36468 35883 4742 1545 597 329 186 138 107 74 29 24 24 1 0
+   detail route: 0 violations
+   detail route: 1334 trunk wires written back, 0 trunk pieces below M6
+   [INFO DRT-0267] cpu time = 23:12:05, elapsed time = 02:31:53, memory = 19117.94 (MB), peak = 25562.57 (MB)
+
+ECO
+---
+
+The ECO's repair read the detailed route as route-8's did and made the same changes, since its inputs were the
+same:
+
+.. code-block:: text
+
+   eco round 1 before: setup ss 2.3 ps, tns 0.0 ps, 0 endpoints; hold ss 13.7 ps, 0; hold ff -11.3 ps, tns -37.2 ps, 18; slew 397 ss, 105 ff; cap 0; fanout 0
+   scan enable: 39 buffers, at most 32 loads within 40 um on a net of the scan_en tree
+   [INFO RSZ-0038] Inserted 208 buffers in 239 nets.
+   slew leftovers: 36 nets repaired again (net, longest wire um): net31412 44.4 _011194_ 24.0 ...
+   clock leaf sizing: 15 drivers resized (5 ICGx4 to ICGx5, 2 ICGx4 to ICGx5p33DC, 1 BUFx2 to BUFx3, 6 ICGx2 to ICGx3, 1 ICGx2 to ICGx4), 0 pins over 68.0 ps after
+   [INFO RSZ-0032] Inserted 110 hold buffers.
+   eco round 1: 394 cells added, 0 removed, 22 resized (1 more swapped for the same pins), 1132 reconnected, 11 moved; 820 nets to route again
+   eco round 1: 462 nets with guides over 20 um beyond their pins, worst 59.1 um (net23634), see build/flow/reports/eco_guide_excess_1.rpt
+
+Its route is where route-9 differs. The round now keeps every wire but those of the 820 changed nets (426 of them
+had wires, the rest are new) and the router, given the routed database, lays only the nets without wires and
+mends what they break. This is the stage's ``incremental`` mode, which stopped with DRT-1231 on route-6's database
+(``runs/eco-guides.rst``). It found every pin here, so none of the new retries (the signal nets around a pin without
+access losing their wires too) and no fallback to the whole-design route was needed:
+
+.. code-block:: text
+
+   eco route: 820 nets with new guides (820 in the global route), wires of 426 nets taken off, 1323 trunk nets held
+   [INFO DRT-0199]   Number of violations = 14951.
+
+Pass 0 took 14 minutes and left 14,951 violations, against 100,044 in route-8's whole-design ECO route. The
+unchanged nets keep the wires whose parasitics the repair timed, where the whole-design route changed every net's.
+
+Not run yet
+-----------
+
+At the commit of this record the ECO's route was in its second pass. Its final count, the ECO's timing on the
+new wires, the finish, GDS and views stages, the sign-off command and the own checks had not run.

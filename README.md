@@ -94,7 +94,7 @@ What is closed:
   from a clean checkout as route-6 and route-7), and the project's own checks
   (rules, SLVT share, scan shift, four-state reset, clock report on the
   routed design, floorplan check, IR estimate, trunk guides, timing against
-  sign-off), each seen to fail on a planted case.
+  sign-off, scan_en hold), each seen to fail on a planted case.
 - Setup and hold at every corner in both modes, the clock tree (insertion,
   skew, the port registers of each edge and the clock pin slew), DRC, IR
   drop and the power grid, in route-7.
@@ -120,15 +120,26 @@ figure. In short, in the order we will take them:
    port constant. On route-7 it misses by 19.1 ps at FF (15.0 ps at SS) at
    the core reset synchroniser, timed in `shift` without the case analysis
    (`doc/integration.rst`). The flow mode times and repairs it since
-   `2097b1f`, after route-7's commit.
+   `2097b1f`, after route-7's commit, and `make scan-en-hold`, now among
+   `make signoff`'s own checks, reads it on the routed design.
 
 route-8, a make run of a clean checkout with all four fixes
 (`runs/route-8.rst`), was stopped in its ECO's route by the end of a
-working session, with 45 router violations left after pass 12. Its global route met setup
-(+45.0 ps at SS) and hold (+3.4 ps at FF) with no overflow, and its
-detailed route, with the trunks held, left no violation and no trunk piece
-below M6 (the rule report reads zero on that database). The ECO starts
-again from that database, and the sign-off command has not run on it.
+working session, with 45 router violations left after pass 12. The ECO
+then laid the whole design again on the guides, which took over two hours.
+It now routes only the changed nets and keeps every other wire
+(`runs/route-9.rst`).
+
+route-9 is the same flow from a clean checkout on a new machine, from
+commit `8ace575` to the detailed route and `e3683e0` after, with the new
+ECO route. Its placement, tree, global route and detailed route gave
+route-8's figures to the digit: setup +45.0 ps at SS and hold +3.4 ps at
+FF at global route with no overflow, and a detailed route with no
+violation and no trunk piece below M6. Its ECO made route-8's repair (394
+cells, 820 nets to route again), and its route kept the wires of every
+other net and found every pin. At this commit that route was in its
+second pass, after 14,951 violations in its first (route-8's whole-design
+route: 100,044), and the sign-off command had not yet run on route-9.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
