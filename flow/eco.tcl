@@ -308,7 +308,7 @@ proc route_round {round passes nets guides} {
     set neighbour_attempts 0
     for {set attempt 1} {$attempt <= 6} {incr attempt} {
         set ::env(SKA_ECO_ROUTE_ALL) [expr {$mode ne "incremental"}]
-        set ::env(SKA_ECO_ROUTE_PASSES) [expr {$mode eq "incremental" ? $passes : 24}]
+        set ::env(SKA_ECO_ROUTE_PASSES) $passes
         set out [open $eco_dir/nets_$round.txt w]
         puts $out [join $nets "\n"]
         close $out
@@ -587,6 +587,9 @@ set guides $eco_dir/guides_$round.txt
 write_guides $guides
 
 # route
+# Each mode runs to pass 24, as the detailed route stage does. route-9's incremental route, then limited to 8
+# passes, left 200 violations after its last, and a new round spends about 40 minutes on extraction, repair and
+# global route before its router starts again at the first pass.
 set nets [dict keys $touched]
 set passes 24
 if {$eco_reroute eq "full"} {
@@ -596,8 +599,6 @@ if {$eco_reroute eq "full"} {
             lappend nets [$net getName]
         }
     }
-} elseif {$eco_reroute eq "incremental"} {
-    set passes 8
 }
 set violations [route_round $round $passes $nets $guides]
 file delete $guides
