@@ -588,8 +588,8 @@ write_guides $guides
 
 # route
 # Each mode runs to pass 24, as the detailed route stage does. route-9's incremental route, then limited to 8
-# passes, left 200 violations after its last, and a new round spends about 40 minutes on extraction, repair and
-# global route before its router starts again at the first pass.
+# passes, left 164 violations, and a new round spends about 20 minutes on extraction, repair and global route
+# before its router starts again at the first pass.
 set nets [dict keys $touched]
 set passes 24
 if {$eco_reroute eq "full"} {
