@@ -71,8 +71,36 @@ access losing their wires too) and no fallback to the whole-design route was nee
    eco route: 820 nets with new guides (820 in the global route), wires of 426 nets taken off, 1323 trunk nets held
    [INFO DRT-0199]   Number of violations = 14951.
 
-Pass 0 took 14 minutes and left 14,951 violations, against 100,044 in route-8's whole-design ECO route. The
-unchanged nets keep the wires whose parasitics the repair timed, where the whole-design route changed every net's.
+Pass 0 took 14 minutes and left 14,951 violations, against 100,044 in route-8's whole-design ECO route. The route
+then ran its eight passes in 62.4 minutes and left 164 violations, so the stage started a second round:
+
+.. code-block:: text
+
+   violations after passes 0 to 7: 14951 2872 2120 790 472 330 249 200
+   eco route: attempt 1 (incremental, 820 nets) ended after 62.4 minutes
+   eco round 1: 164 router violations left
+   eco round 1: 81.4 minutes, peak memory 8.8 GB in this session
+   eco round 2 before: setup ss -59.4 ps, tns -537.0 ps, 17 endpoints; hold ss 23.3 ps, 0; hold ff 4.7 ps, tns 0.0 ps, 0; slew 50 ss, 20 ff; cap 0; fanout 0
+
+The round mended hold (-11.3 to +4.7 ps at FF) and most of the slew (397 to 50 pins at SS), but setup went from
++2.3 to -59.4 ps at SS on the new wires. A probe session extracted ``round_1.odb`` as the stage does and read the
+same worst slack. The worst path runs from the directory's key registers through a BUFx2 that the round added
+(``load_slew44935``, not in the detailed route's database), which drives 39.4 fF at a slew of 197 ps:
+
+.. code-block:: text
+
+     9   19.8   48.2   42.7  363.4 v place31767/Y (BUFx6f_ASAP7_75t_R)
+     5   39.4  197.1   96.8  460.1 v load_slew44935/Y (BUFx2_ASAP7_75t_L)
+     6    9.5   45.7  217.2  677.3 v place31765/Y (BUFx5_ASAP7_75t_R)
+   ...
+                             -59.4   slack (VIOLATED)
+
+The repair times the nets of its new buffers without wire (the repair comment in ``flow/eco.tcl``), so it saw this
+buffer drive pin loads alone. The second round reads the wires and repairs on them.
+
+The route now runs to pass 24 in every mode (commit ``3a97b73``), since passes 8 to 15 of the detailed route took
+under six minutes each, and a new round spent 19 minutes on extraction, repair and global route before its
+router started over at pass 0.
 
 Not run yet
 -----------
