@@ -52,8 +52,10 @@ check-early: global_place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_2_scan_stitch.odb -j $(THREADS) --out build/signoff-early
 
 # The whole sign-off from a clean checkout: the flow to GDS and views, the sign-off command on the routed design,
-# then the own checks on it (rules, SLVT share, scan shift, scan_en hold, four-state reset, clock report) with their planted
-# failing cases. Every step runs; the target fails unless the command says SIGNOFF PASS and every own check passes.
+# and beside it the own checks (rules, SLVT share, scan shift, scan_en hold, four-state reset, clock report) with
+# their planted failing cases. Every step runs; the target fails unless the command says SIGNOFF PASS and every own
+# check passes. The checks run in the background, one after another, since in sequence after the command they
+# added about 40 minutes to a chain that must fit a working session.
 SIGNOFF_OUT ?= build/signoff
 # extra options for the command, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -61,12 +63,19 @@ SIGNOFF_CHECKS := check-rules check-rules-fails trunk-guides-fails vt-share vt-s
 	scan-en-hold-fails reset-x clock-report check-floorplan-routed
 signoff:
 	@$(MAKE) --no-print-directory gds views
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.out; \
-	tail -n 1 build/signoff.out | grep -q '^SIGNOFF PASS' || { echo "signoff: the command did not pass"; status=1; }; \
+	@rm -f build/own-checks.out build/own-checks.status; \
+	( status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check SCAN_DATABASE=build/flow/final.odb || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	echo $$status > build/own-checks.status ) > build/own-checks.out 2>&1 & \
+	checks=$$!; \
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.out; \
+	tail -n 1 build/signoff.out | grep -q '^SIGNOFF PASS' || { echo "signoff: the command did not pass"; status=1; }; \
+	wait $$checks; \
+	cat build/own-checks.out; \
+	[ "$$(cat build/own-checks.status 2>/dev/null)" = 0 ] || { echo "signoff: an own check failed or did not finish"; status=1; }; \
 	exit $$status
 
 clean:
