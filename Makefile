@@ -54,8 +54,8 @@ check-early: global_place
 # The whole sign-off from a clean checkout: the flow to GDS and views, the sign-off command on the routed design,
 # and beside it the own checks (rules, SLVT share, scan shift, scan_en hold, four-state reset, clock report) with
 # their planted failing cases. Every step runs; the target fails unless the command says SIGNOFF PASS and every own
-# check passes. The checks run in the background, one after another, since in sequence after the command they
-# added about 40 minutes to a chain that must fit a working session.
+# check passes. The checks run in the background, one after another, so that they do not lengthen the chain,
+# which took about eight hours from synthesis to the sign-off command on route-9's machine.
 SIGNOFF_OUT ?= build/signoff
 # extra options for the command, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
