@@ -55,7 +55,7 @@ check-early: global_place
 # and beside it the own checks (rules, SLVT share, scan shift, scan_en hold, four-state reset, clock report) with
 # their planted failing cases. Every step runs; the target fails unless the command says SIGNOFF PASS and every own
 # check passes. The checks run in the background, one after another, so that they do not lengthen the chain,
-# which took about eight hours from synthesis to the sign-off command on route-9's machine.
+# which on route-9 took 4 hours 34 minutes from synthesis to the end of the detailed route alone.
 SIGNOFF_OUT ?= build/signoff
 # extra options for the command, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
