@@ -148,6 +148,30 @@ proc cell_states {} {
     return $states
 }
 
+# The nets of the cells that the repair added have no parasitics, so the timer takes their pin loads alone. Each
+# gets a placement estimate of its wire before the next repair step. On route-9 a BUFx2 that the first round added
+# to the directory key fan-out drove 3.5 fF of pins without wire and 39.4 fF once routed, and setup went from +2.3 to
+# -59.4 ps at SS.
+proc estimate_new_nets {before} {
+    set nets [dict create]
+    foreach inst [$::block getInsts] {
+        if {[dict exists $before [$inst getName]]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net]} {
+                dict set nets [get_full_name $net] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        est::estimate_parasitic_net $net
+    }
+    sta::delays_invalid
+    puts "new nets: [dict size $nets] nets of added cells estimated from the placement"
+}
+
 # Two masters of one size whose pins have the same shapes, such as the RVT, LVT and SLVT versions of a cell. A
 # swap between them leaves every wire of the cell's nets in place.
 proc same_pins {name other} {
@@ -451,17 +475,19 @@ if {$round > $eco_rounds} {
 # repair
 # The clk leaf cells are sized right after repair_design, since the resizer leaves clock nets alone, and before
 # timing repair, so that setup and hold see the new clock arrivals. A swap keeps its nets' extracted parasitics.
-# The nets of new buffers have none until they are routed, so the repair times them without wire. With the
-# placement as the parasitics' source they would be estimated, but every swapped cell's nets would then lose their
-# extracted parasitics too (the clk leaf sizing stops on that).
+# The nets of new cells have none until they are routed, and estimate_new_nets estimates them one by one. With the
+# placement as the parasitics' source for the whole design, every swapped cell's nets would lose their extracted
+# parasitics too (the clk leaf sizing stops on that).
 set before [cell_states]
 # The scan_en tree is split first. repair_design alone works only on the SE nets that are over the limit on this
 # route, and on route-6 the full reroute then put 133 SE pins of other nets over it.
 split_scan_enable_nets
 repair_design -slew_margin 10 -cap_margin 10
 repair_slew_leftovers 10
+estimate_new_nets $before
 set clock_sizing [size_clock_leaves]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+estimate_new_nets $before
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
     if {![string match *RSZ-0060* $message]} {
         error $message
