@@ -95,8 +95,24 @@ same worst slack. The worst path runs from the directory's key registers through
    ...
                              -59.4   slack (VIOLATED)
 
-The repair times the nets of its new buffers without wire (the repair comment in ``flow/eco.tcl``), so it saw this
-buffer drive pin loads alone. The second round reads the wires and repairs on them.
+The repair timed the nets of its new buffers without wire, so it saw this buffer drive 3.5 fF of pins alone. The
+second round reads the wires and repairs on them. For the next run the stage estimates each new cell's nets from
+the placement (``est::estimate_parasitic_net``) before the setup repair and again before the hold repair (commit
+``877881f``). A probe on ``round_1.odb`` and its extraction inserted one more BUFx2 after ``load_slew44935``: the
+path through it read +11.1 ps without wire and -23.5 ps with the estimate (7.3 fF of wire).
+
+The second round repaired 30 slew nets with 13 buffers, swapped 5 cells to a faster Vt and added one hold buffer,
+and routed 186 nets again, 128 of them at the first round's violations. Its first router session stopped after
+10.7 minutes with DRT-1231 on a net that neither round had touched, and the retry took that net's wires off too:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_store.group_beat_data\[332\]$_DFF_P_/SE does not have access point
+   eco route: attempt 1 (incremental, 186 nets) stopped after 10.7 minutes
+   eco route: DRT-1231 in attempt 1, 1 more nets routed again: net9087
+
+This is the retry for untouched nets that the stage had before. The net is the scan enable net that route-6's
+trial stopped on (``runs/eco-guides.rst``), there at ``group_beat_data[319]`` and after the round had changed it.
 
 The route now runs to pass 24 in every mode (commit ``3a97b73``), since passes 8 to 15 of the detailed route took
 under six minutes each, and a new round spent 19 minutes on extraction, repair and global route before its
