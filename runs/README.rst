@@ -235,12 +235,12 @@ name) where the working tree was ahead of the last commit.
      - not read
    * - route-9
      - ``8ace575`` to detailed route, ``e3683e0`` after (RTL of ``6f985d8``), clean-checkout make in two calls
-     - ECO's incremental route running at the time of this row
-     - +45.0 (global route), +2.3 (detailed route, the ECO's first reading)
-     - 0.0
-     - +3.4 FF (global route), -11.3 FF (detailed route)
+     - ECO round 1 routed, round 2 routing at the time of this row
+     - +45.0 (global route), +2.3 (detailed route), -59.4 (ECO round 1)
+     - -0.54 (ECO round 1)
+     - +3.4 FF (global route), -11.3 FF (detailed route), +4.7 FF (ECO round 1)
      - 0 (global route)
-     - 0 router violations after the detailed route, 14,951 after the ECO route's first pass
+     - 0 router violations after the detailed route, 164 after the ECO's first round
      - not read
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
@@ -337,8 +337,8 @@ Records
   leftovers and routes to pass 24. The detailed route left no violation (at pass 15) and no trunk piece below M6.
   The ECO did not finish in the working session; no sign-off run yet.
 * ``route-9.rst``: route-8's flow again on a new machine, with the ECO's changes routed incrementally around every
-  kept wire. The same figures as route-8 up to the detailed route; the ECO route's first pass left 14,951
-  violations (route-8's whole-design ECO route: 100,044).
+  kept wire. The same figures as route-8 up to the detailed route. The ECO's first round left 164 router
+  violations and setup at -59.4 ps on a buffer that its repair timed without wire; the ECO now estimates such nets.
 * ``se-slew.rst``: why 133 SE pins of route-6 read over 320 ps at SS. The tree stage's gate copies joined their
   gates' scan_en nets and spread them over up to 190 um, the estimates read those nets as fine, and the ECO's full
   reroute put other SE nets over the limit than the ones it had repaired. The tree stage and the ECO now split the

@@ -137,9 +137,13 @@ route-8's figures to the digit: setup +45.0 ps at SS and hold +3.4 ps at
 FF at global route with no overflow, and a detailed route with no
 violation and no trunk piece below M6. Its ECO made route-8's repair (394
 cells, 820 nets to route again), and its route kept the wires of every
-other net and found every pin. At this commit that route was in its
-second pass, after 14,951 violations in its first (route-8's whole-design
-route: 100,044), and the sign-off command had not yet run on route-9.
+other net. After eight passes it left 164 router violations (route-8's
+whole-design route: 100,044 after its first pass), and on the new wires
+hold was met (+4.7 ps at FF) but setup read -59.4 ps at SS, on a BUFx2
+that the repair had timed without wire. A second round was routing at
+the last commit of this session, and the sign-off command had not run on
+route-9. The ECO now estimates the wires of the nets that its repair
+creates and runs its route to pass 24 (`runs/route-9.rst`).
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
