@@ -121,5 +121,9 @@ router started over at pass 0.
 Not run yet
 -----------
 
-At the commit of this record the ECO's route was in its second pass. Its final count, the ECO's timing on the
-new wires, the finish, GDS and views stages, the sign-off command and the own checks had not run.
+At the last commit of this record the ECO's second round was routing. Its result, the finish, GDS and views
+stages, the sign-off command and the own checks had not run on route-9. Three changes after ``e3683e0`` have run
+in no flow stage: the estimate of new nets (checked only by the probe above), the ECO route's 24 passes, and
+``make signoff`` running the own checks beside the command. The stage's retry for a pin without access on a
+listed net (the nets around it lose their wires) and its fallback to the whole-design route have not been met by
+any run.
