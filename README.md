@@ -183,9 +183,10 @@ minutes 2 seconds at `1b8f6b0`, beside that run's sign-off command, one in 17
 minutes 12 seconds at `9c3585a` beside route-7's detailed route of eleven
 threads, one in 20 minutes 22 seconds at `c1db371`, beside route-7's
 finish, GDS and views stages, one in 23 minutes 36 seconds at `70bca72`,
-beside route-8's detailed route of eleven threads, and the last one in 33
-minutes 35 seconds at `e3683e0`, pinned to five of the cores beside
-route-9's global route and trunk stage.
+beside route-8's detailed route of eleven threads, one in 33 minutes 35
+seconds at `e3683e0`, pinned to five of the cores beside route-9's global
+route and trunk stage, and the last one in 34 minutes 27 seconds at
+`98605b6`, pinned to four cores beside route-9's second ECO round.
 
 | step of that run | seconds |
 |---|---|
