@@ -235,7 +235,7 @@ name) where the working tree was ahead of the last commit.
      - not read
    * - route-9
      - ``8ace575`` to detailed route, ``e3683e0`` after (RTL of ``6f985d8``), clean-checkout make in two calls
-     - ECO round 1 routed, round 2 routing at the time of this row
+     - ECO round 1 routed; round 2's router crashed writing pin access points (signal 11), stage failed
      - +45.0 (global route), +2.3 (detailed route), -59.4 (ECO round 1)
      - -0.54 (ECO round 1)
      - +3.4 FF (global route), -11.3 FF (detailed route), +4.7 FF (ECO round 1)
@@ -339,6 +339,7 @@ Records
 * ``route-9.rst``: route-8's flow again on a new machine, with the ECO's changes routed incrementally around every
   kept wire. The same figures as route-8 up to the detailed route. The ECO's first round left 164 router
   violations and setup at -59.4 ps on a buffer that its repair timed without wire; the ECO now estimates such nets.
+  The second round's router crashed (signal 11) while writing pin access points, and the ECO stage failed.
 * ``se-slew.rst``: why 133 SE pins of route-6 read over 320 ps at SS. The tree stage's gate copies joined their
   gates' scan_en nets and spread them over up to 190 um, the estimates read those nets as fine, and the ECO's full
   reroute put other SE nets over the limit than the ones it had repaired. The tree stage and the ECO now split the

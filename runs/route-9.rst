@@ -118,12 +118,28 @@ The route now runs to pass 24 in every mode (commit ``3a97b73``), since passes 8
 under six minutes each, and a new round spent 19 minutes on extraction, repair and global route before its
 router started over at pass 0.
 
-Not run yet
------------
+The second attempt routed on. Its passes left 6533 1536 965 441 296 159 109 97 76 violations, and then the router
+crashed while it wrote its result back to the database, after 59.8 minutes:
 
-At the last commit of this record the ECO's second round was routing. Its result, the finish, GDS and views
-stages, the sign-off command and the own checks had not run on route-9. Three changes after ``e3683e0`` have run
-in no flow stage: the estimate of new nets (checked only by the probe above), the ECO route's 24 passes, and
-``make signoff`` running the own checks beside the command. The stage's retry for a pin without access on a
-listed net (the nets around it lose their wires) and its fallback to the whole-design route have not been met by
-any run.
+.. code-block:: text
+
+   Signal 11 received
+    2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*) in /usr/local/bin/openroad.bin
+    3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*) in /usr/local/bin/openroad.bin
+    4# drt::io::Writer::updateDb(odb::dbDatabase*, drt::RouterConfiguration*, bool, bool) in /usr/local/bin/openroad.bin
+   Error: eco.tcl, 602 eco route: the routing session failed (build/flow/eco/route_2_2.log): child killed: segmentation violation
+
+The ECO stage failed on that, so ``make signoff`` stopped at 09:34 without a final database. The crash is in
+OpenROAD's writing of pin access points, on the second incremental route of one database. The first round's
+route, on the detailed route stage's database, wrote its access points without trouble. The cause was not looked
+into before the end of the working session. The first round's database (``eco/round_1.odb``, 164 router
+violations, setup -59.4 ps) is kept in the build folder.
+
+Not run
+-------
+
+The finish, GDS and views stages, the sign-off command and the own checks did not run on route-9. Three changes
+after ``e3683e0`` have run in no flow stage: the estimate of new nets (checked only by the probe above), the ECO
+route's 24 passes, and ``make signoff`` running the own checks beside the command. The stage's retry for a pin
+without access on a listed net (the nets around it lose their wires) and its fallback to the whole-design route
+have not been met by any run.

@@ -140,10 +140,12 @@ cells, 820 nets to route again), and its route kept the wires of every
 other net. After eight passes it left 164 router violations (route-8's
 whole-design route: 100,044 after its first pass), and on the new wires
 hold was met (+4.7 ps at FF) but setup read -59.4 ps at SS, on a BUFx2
-that the repair had timed without wire. A second round was routing at
-the last commit of this session, and the sign-off command had not run on
+that the repair had timed without wire. The second round's router
+crashed (signal 11) while it wrote its pin access points back to the
+database, so the ECO stage failed and the sign-off command did not run on
 route-9. The ECO now estimates the wires of the nets that its repair
-creates and runs its route to pass 24 (`runs/route-9.rst`).
+creates and runs its route to pass 24 (`runs/route-9.rst`). The crash of
+a second incremental route is open.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
