@@ -357,6 +357,21 @@ proc route_round {round passes nets guides} {
         }
         if {![string match *DRT-1231* $text]} {
             puts [exec tail -n 20 $log]
+            # A router that crashes has written nothing. From the second round on, the last round's routed
+            # database stands as this round's result, and the next round ends the stage on it.
+            if {$round > 1 && [string match "*Signal * received*" $text]} {
+                set previous [expr {$round - 1}]
+                file copy -force $eco_dir/round_$previous.odb $eco_dir/round_$round.odb
+                file copy -force $build_dir/reports/eco_drc_$previous.rpt $build_dir/reports/eco_drc_$round.rpt
+                set in [open $eco_dir/violations_$previous.txt]
+                set violations [string trim [read $in]]
+                close $in
+                set channel [open $eco_dir/crashed w]
+                puts $channel "the router of round $round crashed ($log); round $previous's routed database stands"
+                close $channel
+                puts "eco route: attempt $attempt crashed; round $previous's routed database stands for round $round"
+                return $violations
+            }
             error "eco route: the routing session failed ($log): $message"
         }
         set added {}
@@ -435,6 +450,12 @@ print_figures "eco round $round before" $figures
 set out [open $eco_dir/figures_$round.txt w]
 puts $out $figures
 close $out
+if {[file exists $eco_dir/crashed]} {
+    set in [open $eco_dir/crashed]
+    set reason [string trim [read $in]]
+    close $in
+    finish_stage "stopping: $reason"
+}
 
 # Rounds end once all is clean, once no class with violations moved in the last round, or after SKA_ECO_ROUNDS
 # rounds. A round that routes the whole design takes as long as the detailed route stage, so there is one unless

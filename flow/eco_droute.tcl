@@ -5,6 +5,43 @@ source $flow_dir/eco_wires.tcl
 source $flow_dir/trunk_route.tcl
 source $project_dir/scripts/trunk_guides.tcl
 
+# Takes every access point out of the database: each instance's index and its pins' preferred points, each
+# master pin's slots, and what is left in the block's list. Fails if any is left.
+proc wipe_access_points {block} {
+    set masters [dict create]
+    set iterms 0
+    foreach inst [$block getInsts] {
+        $inst setPinAccessIdx -1
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+            incr iterms
+        }
+        dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    }
+    set before [llength [$block getAccessPoints]]
+    dict for {name master} $masters {
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                for {set slot 0} {$slot < 16} {incr slot} {
+                    $mpin clearPinAccess $slot
+                }
+            }
+        }
+    }
+    # the list is read again, since the masters' clear has freed most of it
+    set destroyed 0
+    foreach ap [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $ap
+        incr destroyed
+    }
+    set left [llength [$block getAccessPoints]]
+    puts "eco route: pin access catalog taken off: $before access points, $destroyed of them outside the masters'\
+        slots, preferred points of $iterms pins, [dict size $masters] masters"
+    if {$left} {
+        error "eco route: $left access points left in the block after the catalog was taken off"
+    }
+}
+
 read_db $::env(SKA_ECO_ROUTE_IN)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -93,6 +130,17 @@ if {[llength $unguided]} {
 }
 puts "eco route: [dict size $listed] nets with new guides ($guided in the global route), wires of $unwired nets taken off,\
     [llength $held] trunk nets held"
+
+# pin access catalog
+# The router works out every pin's access points afresh in each session, and at its end writes them back into the
+# database: for each master, it clears the slots that it computed and stores new points there, and points each
+# instance's pins at them. A database that an earlier route has written already holds such a catalog, and after
+# the round's edit it mixes instances that point into it with new and resized ones that point nowhere. route-9's
+# second round, on such a database, routed to its end and then stopped with signal 11 in that write-back
+# (odb::dbITerm::setAccessPoint); its first, on the detailed route stage's database, did not. So the catalog goes
+# before the route: no instance, pin or master keeps an access point. The router computes the same points either
+# way, since it reads none of them.
+wipe_access_points $block
 
 # route
 # Given wires, the router keeps them and routes only the nets without wires.
