@@ -20,10 +20,13 @@ export DONT_USE_CELLS
 
 .PHONY: synth floorplan global_place place place-image place-congestion check-floorplan check-floorplan-fails clean-flow
 
+# the hash of a stage's inputs: $(1) files that it depends on
+stage_hash = $$({ cat $(1); echo '$(DONT_USE_CELLS) $(RTL)'; } | sha256sum | cut -d' ' -f1)
+
 # $(1) database, $(2) files that it depends on, $(3) commands that build it
 define stage
 	@mkdir -p $(FLOW_BUILD)/logs
-	@hash=$$({ cat $(2); echo '$(DONT_USE_CELLS) $(RTL)'; } | sha256sum | cut -d' ' -f1); \
+	@hash=$(call stage_hash,$(2)); \
 	if [ -f $(1) ] && [ "$$(cat $(1).sha256 2>/dev/null)" = "$$hash" ]; then \
 		echo "$(notdir $(1)) is up to date"; \
 	else \

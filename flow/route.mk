@@ -18,7 +18,7 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: global_route detail_route_trunks detail_route eco final gds views route-image
+.PHONY: global_route detail_route_trunks detail_route eco eco-hash final gds views route-image
 
 global_route: cts
 	$(call stage,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_BUILD)/4_cts.odb.sha256 flow/global_route.tcl flow/global_route_common.tcl flow/clock.tcl \
@@ -39,12 +39,28 @@ detail_route: detail_route_trunks
 
 # timing and electrical repair on the extracted parasitics, routing again only what it changed, one session a round
 # until a round writes eco/done
+# A round takes over an hour, so the rounds that an earlier run of the same inputs finished (eco/inputs.sha256
+# holds their hash, and violations_N.txt ends round N) are kept, and the stage goes on from the next. Each round's
+# session writes eco/session_N.log, which then goes into the stage's log.
+ECO_INPUTS = $(FLOW_BUILD)/5_2_detail_route.odb.sha256 flow/eco.tcl flow/eco_extract.tcl flow/eco_droute.tcl flow/trunk_route.tcl flow/eco_wires.tcl scripts/trunk_guides.tcl flow/clock_eco.tcl flow/clock.tcl flow/global_route_common.tcl flow/scan_enable.tcl flow/slew_leftovers.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl)
+ECO_DIR = $(FLOW_BUILD)/eco
 eco: detail_route
-	$(call stage,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_detail_route.odb.sha256 flow/eco.tcl flow/eco_extract.tcl flow/eco_droute.tcl flow/trunk_route.tcl flow/eco_wires.tcl scripts/trunk_guides.tcl flow/clock_eco.tcl flow/clock.tcl flow/global_route_common.tcl flow/scan_enable.tcl flow/slew_leftovers.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
-		rm -rf $(FLOW_BUILD)/eco && for round in 1 2 3 4 5 6; do \
-			SKA_ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl || exit 1; \
-			[ -f $(FLOW_BUILD)/eco/done ] && break; \
-		done && [ -f $(FLOW_BUILD)/eco/done ])
+	$(call stage,$(FLOW_BUILD)/5_3_eco.odb,$(ECO_INPUTS),\
+		if [ -f $(ECO_DIR)/done ] || [ "$$(cat $(ECO_DIR)/inputs.sha256 2>/dev/null)" != "$$hash" ]; then \
+			rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR) && echo $$hash > $(ECO_DIR)/inputs.sha256; \
+		fi && first=1 && while [ -f $(ECO_DIR)/violations_$$first.txt ]; do first=$$((first + 1)); done && \
+		if [ $$first -gt 1 ]; then echo "eco: rounds 1 to $$((first - 1)) of an earlier run of the same inputs kept"; fi && \
+		for round in 1 2 3 4 5 6; do \
+			[ $$round -lt $$first ] && continue; \
+			SKA_ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $(ECO_DIR)/session_$$round.log 2>&1; status=$$?; \
+			cat $(ECO_DIR)/session_$$round.log; \
+			[ $$status = 0 ] || exit 1; \
+			[ -f $(ECO_DIR)/done ] && break; \
+		done && [ -f $(ECO_DIR)/done ])
+
+# the hash that the ECO stage keeps its rounds by
+eco-hash:
+	@echo $(call stage_hash,$(ECO_INPUTS))
 
 final: eco
 	$(call stage,$(FLOW_BUILD)/final.odb,$(FLOW_BUILD)/5_3_eco.odb.sha256 flow/finish.tcl $(ROUTE_FILES),\
