@@ -242,6 +242,15 @@ name) where the working tree was ahead of the last commit.
      - 0 (global route)
      - 0 router violations after the detailed route, 164 after the ECO's first round
      - not read
+   * - route-10
+     - route-9's stages to the detailed route; ECO from ``fb25f13`` (``95d8f28`` from its second round), make in route-9's build
+     - ECO of two rounds, both routed; finish stage and later not finished in the working session
+     - +2.3 (detailed route), -44.8 (after the ECO)
+     - -0.30 (after the ECO)
+     - -11.3 FF (detailed route), +4.6 FF (after the ECO)
+     - 0 (global route)
+     - 2 router violations after the ECO's first round, 6 M6 shorts after its second
+     - not read
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
 
@@ -340,6 +349,10 @@ Records
   kept wire. The same figures as route-8 up to the detailed route. The ECO's first round left 164 router
   violations and setup at -59.4 ps on a buffer that its repair timed without wire; the ECO now estimates such nets.
   The second round's router crashed (signal 11) while writing pin access points, and the ECO stage failed.
+* ``route-10.rst``: route-9's detailed route taken on by the ECO with its pin access catalog taken off before
+  each route and 24 router passes. Both rounds routed and wrote back without a crash. After them, hold is met at
+  both corners and four slew pins are left at SS, but setup misses by 44.8 ps on two BUFx2 that the rounds' slew
+  repair put on the directory key fan-out, and six M6 shorts stand at macro edges. No sign-off run yet.
 * ``se-slew.rst``: why 133 SE pins of route-6 read over 320 ps at SS. The tree stage's gate copies joined their
   gates' scan_en nets and spread them over up to 190 um, the estimates read those nets as fine, and the ECO's full
   reroute put other SE nets over the limit than the ones it had repaired. The tree stage and the ECO now split the

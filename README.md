@@ -100,30 +100,30 @@ What is closed:
   drop and the power grid, in route-7.
 
 What is open is listed in `signoff/pending`, one row for each miss, with its
-figure. In short, in the order we will take them:
+figure from route-7, the last run that the sign-off command read. The flow's
+own figures of later runs, in the order we will take them:
 
-1. Routing and LVS: the two M2 shorts that the ECO's detailed route left
-   (route-7's detailed route stage left none). The detailed route and the
-   ECO's route now run to pass 24 instead of 14, since the ECO's route
-   stopped one pass after going from 35 violations to 2.
-2. Slew: 32 pins over 320 ps at SS in route-7 (route-6: 304). 20 are SE
-   pins on the scan_en tree, which the tree stage and the ECO now split
-   (`runs/se-slew.rst`). The other 12 are on five nets that repair_design
-   leaves because its own estimate of their wire reads a third of the routed
-   slew. The ECO now repairs them again with a longest wire scaled from each
-   net's routed slew (`runs/slew-data.rst`). Neither fix is routed yet.
-3. The clock trunks: 259 pieces below M6 in route-7 (route-6: 455). The
-   trunks' own detailed route (`runs/trunk-below-m6.rst`) is now in the
-   chain, and the detailed route and the ECO's route hold its wires. On
-   route-7's global route it left none. No full route has used it yet.
-4. scan_en's hold, which sign-off does not time since both modes hold the
-   port constant. On route-7 it misses by 19.1 ps at FF (15.0 ps at SS) at
-   the core reset synchroniser, timed in `shift` without the case analysis
-   (`doc/integration.rst`). The flow mode times and repairs it since
-   `2097b1f`, after route-7's commit, and `make scan-en-hold`, now among
-   `make signoff`'s own checks, reads it on the routed design.
+1. Setup: -44.8 ps at SS after route-10's ECO, on the directory key
+   fan-out, where each ECO round's slew repair added a BUFx2 whose routed
+   wire cost more than its repair had timed. The detailed route met setup
+   (+2.3 ps). route-7, with one ECO round on kept guides, met it (+12.8 ps).
+2. Routing and LVS: six M6 shorts at the edges of two SRAMs after
+   route-10's ECO (route-7: two M2 shorts). All six lie at macro edges
+   among kept wires, and routing again only a short's own two nets moved
+   one of them to another neighbour at the same place.
+3. Slew: four pins over 320 ps at SS by at most 3.6 ps after route-10's ECO
+   (route-7: 32). The scan_en split and the ECO's leftover slew repair are
+   in these figures.
+4. The clock trunks: route-9's detailed route (route-10's too) left no
+   trunk piece below M6 (route-7: 259). The rule check has not run after
+   an ECO that holds the trunk wires.
+5. scan_en's hold, which sign-off does not time since both modes hold the
+   port constant: `make scan-en-hold` reads it on a routed design and has
+   run on a placed one only (+42.8 ps at FF, route-9's placement). On
+   route-7 it missed by 19.1 ps at FF (`doc/integration.rst`), before the
+   flow mode timed it.
 
-route-8, a make run of a clean checkout with all four fixes
+route-8, a make run of a clean checkout with the fixes of route-7's open items
 (`runs/route-8.rst`), was stopped in its ECO's route by the end of a
 working session, with 45 router violations left after pass 12. The ECO
 then laid the whole design again on the guides, which took over two hours.
@@ -144,8 +144,18 @@ that the repair had timed without wire. The second round's router
 crashed (signal 11) while it wrote its pin access points back to the
 database, so the ECO stage failed and the sign-off command did not run on
 route-9. The ECO now estimates the wires of the nets that its repair
-creates and runs its route to pass 24 (`runs/route-9.rst`). The crash of
-a second incremental route is open.
+creates and runs its route to pass 24 (`runs/route-9.rst`).
+
+route-10 took route-9's detailed route on in the same build folder, with
+the ECO's router now clearing the database's pin access catalog before it
+routes (`runs/route-10.rst`). Both rounds routed to pass 24 and wrote
+their result back without a crash. The first left 2 router violations
+(route-9: 164), the second 6, all M6 shorts at SRAM edges. After the two
+rounds hold is met (+4.6 ps at FF), four pins are over the slew limit at
+SS by at most 3.6 ps, and setup misses by 44.8 ps at SS on the directory
+key fan-out, through two BUFx2 that the rounds' slew repair added there.
+The finish stage, GDS, views, the sign-off command and the own checks had
+not finished on route-10 when the working session ended.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
