@@ -18,7 +18,7 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: global_route detail_route_trunks detail_route eco eco-hash final gds views route-image
+.PHONY: global_route detail_route_trunks detail_route eco eco-hash closure final gds views route-image
 
 global_route: cts
 	$(call stage,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_BUILD)/4_cts.odb.sha256 flow/global_route.tcl flow/global_route_common.tcl flow/clock.tcl \
@@ -62,8 +62,24 @@ eco: detail_route
 eco-hash:
 	@echo $(call stage_hash,$(ECO_INPUTS))
 
-final: eco
-	$(call stage,$(FLOW_BUILD)/final.odb,$(FLOW_BUILD)/5_3_eco.odb.sha256 flow/finish.tcl $(ROUTE_FILES),\
+# one more round on the ECO's result whose setup repair adds no cell (flow/eco_closure.tcl), in a build folder of
+# its own: its input is the ECO's database and the router report of the ECO's last routed round (the detailed
+# route's where the ECO routed none), and it routes one round
+CLOSURE_DIR = $(FLOW_BUILD)/closure
+closure: eco
+	$(call stage,$(FLOW_BUILD)/5_4_closure.odb,$(FLOW_BUILD)/5_3_eco.odb.sha256 flow/eco_closure.tcl $(filter-out $(FLOW_BUILD)/5_2_detail_route.odb.sha256,$(ECO_INPUTS)),\
+		rm -rf $(CLOSURE_DIR) && mkdir -p $(CLOSURE_DIR)/reports && \
+		ln -s $(abspath $(FLOW_BUILD))/5_3_eco.odb $(CLOSURE_DIR)/5_2_detail_route.odb && \
+		last=$$(ls $(ECO_DIR)/violations_*.txt 2>/dev/null | wc -l) && \
+		if [ $$last -gt 0 ]; then report=$(FLOW_BUILD)/reports/eco_drc_$$last.rpt; else report=$(FLOW_BUILD)/reports/detail_route_drc.rpt; fi && \
+		echo "closure: leftover router violations from $$report" && cp $$report $(CLOSURE_DIR)/reports/detail_route_drc.rpt && \
+		for round in 1 2; do \
+			SKA_BUILD=$(CLOSURE_DIR) SKA_ECO_ROUNDS=1 SKA_ECO_ROUND=$$round $(OPENROAD) flow/eco_closure.tcl || exit 1; \
+			[ -f $(CLOSURE_DIR)/eco/done ] && break; \
+		done && [ -f $(CLOSURE_DIR)/eco/done ] && mv $(CLOSURE_DIR)/5_3_eco.odb $(FLOW_BUILD)/5_4_closure.odb)
+
+final: closure
+	$(call stage,$(FLOW_BUILD)/final.odb,$(FLOW_BUILD)/5_4_closure.odb.sha256 flow/finish.tcl $(ROUTE_FILES),\
 		$(OPENROAD) flow/finish.tcl)
 
 # DEF and the kit's cell GDS merged by KLayout, as the platform's own flow does it. The kit ships no GDS for the
