@@ -244,7 +244,7 @@ name) where the working tree was ahead of the last commit.
      - not read
    * - route-10
      - route-9's stages to the detailed route; ECO from ``fb25f13`` (``95d8f28`` from its second round), make in route-9's build
-     - ECO of two rounds, both routed; finish stage and later not finished in the working session
+     - ECO of two rounds, both routed; closure round repaired (30 Vt swaps), its route and the later stages not finished in the working session
      - +2.3 (detailed route), -44.8 (after the ECO)
      - -0.30 (after the ECO)
      - -11.3 FF (detailed route), +4.6 FF (after the ECO)
@@ -352,7 +352,8 @@ Records
 * ``route-10.rst``: route-9's detailed route taken on by the ECO with its pin access catalog taken off before
   each route and 24 router passes. Both rounds routed and wrote back without a crash. After them, hold is met at
   both corners and four slew pins are left at SS, but setup misses by 44.8 ps on two BUFx2 that the rounds' slew
-  repair put on the directory key fan-out, and six M6 shorts stand at macro edges. No sign-off run yet.
+  repair put on the directory key fan-out, and six M6 shorts stand at macro edges. The new closure stage's setup
+  repair without new cells read +9.8 ps with 30 Vt swaps; its route did not finish. No sign-off run yet.
 * ``se-slew.rst``: why 133 SE pins of route-6 read over 320 ps at SS. The tree stage's gate copies joined their
   gates' scan_en nets and spread them over up to 190 um, the estimates read those nets as fine, and the ECO's full
   reroute put other SE nets over the limit than the ones it had repaired. The tree stage and the ECO now split the

@@ -167,9 +167,45 @@ What the figures point to
   choice of a weak buffer on a setup-critical net, timed on an estimate that reads the routed wire short. Fixes to
   weigh for the next run: keep the ECO's slew repair off nets with little setup slack (size the driver instead),
   or keep the weakest buffers out of it; and read the slew misses of the detailed route's database at their cause,
-  since 397 pins at SS before the first round is what starts this.
+  since 397 pins at SS before the first round is what starts this. The closure stage below is the first of these
+  in the chain: it takes the ECO's result as it is and repairs setup without new cells.
 - Routing: the six M6 shorts stand where the kept wires of other nets leave the router no room at a macro's edge;
   routing only the two nets of a short again moved the short to another neighbour at the same place. Taking off
   the wires of the nets that pass near each leftover violation as well is the fix to try.
 - Time: each round took about two hours on this machine (132.3 and 123.5 minutes), most of it in the router's
   last passes over a few stubborn places.
+
+Closure stage
+-------------
+
+The ECO's result then went into the new closure stage (``519a924``, ``make closure THREADS=14`` in the same build
+folder from 14:59): one more round of ``flow/eco.tcl`` on the ECO's routed database, with the setup repair
+limited to moves that add no cell. The finish stage that ``make signoff`` had started on the ECO's result was
+stopped for it. The round read the ECO's figures again, and its setup repair met its margin with Vt swaps alone,
+on extracted wires for every net but the 20 of the four cells that the slew and hold repairs added:
+
+.. code-block:: text
+
+   eco round 1 before: setup ss -44.8 ps, tns -299.3 ps, 11 endpoints; hold ss 23.4 ps, 0; hold ff 4.6 ps, tns 0.0 ps, 0; slew 4 ss, 0 ff; cap 0; fanout 0
+   [INFO RSZ-0038] Inserted 2 buffers in 19 nets.
+   closure: repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffering -skip_gate_cloning
+   [INFO RSZ-0100] Repair move sequence: UnbufferMove VTSwapSpeed SizeUpMove SwapPinsMove
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -44.808 |   -12394.9 |     -299.3 |     12 | u_directory.d2_hit_bin\[1\]\[4\]$_DFF_P_/D
+       final |       0 |      30 |        0 |      0 |     0 |    +0.0% |    9.827 |   -12350.1 |        0.0 |      0 | u_directory.d2_hit_count\[0\]\[4\]$_DFF_P_/D
+   [INFO RSZ-0051] Resized 30 instances: 0 up, 0 up match, 0 down, 30 VT
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco round 1: 10 nets at the last route's leftover violations are routed again too
+   eco round 1: 12 cells added, 0 removed, 0 resized (30 more swapped for the same pins), 32 reconnected, 0 moved; 34 nets to route again
+
+A Vt swap keeps its cell's pins, so the 30 swaps need no new wire and keep their nets' extracted parasitics.
+
+Not run
+-------
+
+When the working session ended, the closure round's route was under way and was stopped with it, so the stage
+wrote no database. The finish, GDS and views stages, the sign-off command and the own checks have not run on
+route-10. The ECO's rounds are kept in the build folder (``5_3_eco.odb``, whose hash ``make eco-hash`` gives
+again), so a ``make signoff`` there starts at the closure stage. Neither the ECO stage's keeping of rounds across
+runs nor the router crash fallback was met by this run: route-10's ECO ran from ``fb25f13``'s makefile, which
+had no such keeping, and its router did not crash. The closure stage's setup repair has not been read on routed
+wires.

@@ -107,6 +107,8 @@ own figures of later runs, in the order we will take them:
    fan-out, where each ECO round's slew repair added a BUFx2 whose routed
    wire cost more than its repair had timed. The detailed route met setup
    (+2.3 ps). route-7, with one ECO round on kept guides, met it (+12.8 ps).
+   The closure stage's Vt swaps read +9.8 ps on extracted wires; its route
+   had not finished.
 2. Routing and LVS: six M6 shorts at the edges of two SRAMs after
    route-10's ECO (route-7: two M2 shorts). All six lie at macro edges
    among kept wires, and routing again only a short's own two nets moved
@@ -154,8 +156,12 @@ their result back without a crash. The first left 2 router violations
 rounds hold is met (+4.6 ps at FF), four pins are over the slew limit at
 SS by at most 3.6 ps, and setup misses by 44.8 ps at SS on the directory
 key fan-out, through two BUFx2 that the rounds' slew repair added there.
-The finish stage, GDS, views, the sign-off command and the own checks had
-not finished on route-10 when the working session ended.
+A new closure stage then ran one more round on that result with a setup
+repair that adds no cell: 30 Vt swaps took setup from -44.8 to +9.8 ps on
+the extracted wires, and the round routed its 34 changed nets again, 10 of
+them at the six shorts. That route, the finish stage, GDS, views, the
+sign-off command and the own checks had not finished on route-10 when the
+working session ended.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
