@@ -202,8 +202,8 @@ A Vt swap keeps its cell's pins, so the 30 swaps need no new wire and keep their
 Not run
 -------
 
-When the working session ended, the closure round's route was under way and was stopped with it, so the stage
-wrote no database. The finish, GDS and views stages, the sign-off command and the own checks have not run on
+The closure round's route had left 733, 130, 72 and 34 violations after passes 0 to 3 (22 minutes) when it was
+stopped at the end of the working session, so the stage wrote no database. The finish, GDS and views stages, the sign-off command and the own checks have not run on
 route-10. The ECO's rounds are kept in the build folder (``5_3_eco.odb``, whose hash ``make eco-hash`` gives
 again), so a ``make signoff`` there starts at the closure stage. Neither the ECO stage's keeping of rounds across
 runs nor the router crash fallback was met by this run: route-10's ECO ran from ``fb25f13``'s makefile, which
