@@ -203,8 +203,11 @@ threads, one in 20 minutes 22 seconds at `c1db371`, beside route-7's
 finish, GDS and views stages, one in 23 minutes 36 seconds at `70bca72`,
 beside route-8's detailed route of eleven threads, one in 33 minutes 35
 seconds at `e3683e0`, pinned to five of the cores beside route-9's global
-route and trunk stage, and the last one in 34 minutes 27 seconds at
-`98605b6`, pinned to four cores beside route-9's second ECO round.
+route and trunk stage, one in 34 minutes 27 seconds at `98605b6`, pinned
+to four cores beside route-9's second ECO round, and the last one in 37
+minutes 17 seconds at `95d8f28`, pinned to four cores beside route-10's
+first ECO route. Later commits change only the stages after the detailed
+route, which CI does not run, and documents.
 
 | step of that run | seconds |
 |---|---|
