@@ -56,6 +56,8 @@ check-early: global_place
 # their planted failing cases. Every step runs; the target fails unless the command says SIGNOFF PASS and every own
 # check passes. The checks run in the background, one after another, so that they do not lengthen the chain,
 # which on route-9 took 4 hours 34 minutes from synthesis to the end of the detailed route alone.
+# The checks' line calls plain make, not $(MAKE), since make -n runs every line that names $(MAKE) and would
+# start the sign-off command.
 SIGNOFF_OUT ?= build/signoff
 # extra options for the command, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -66,7 +68,7 @@ signoff:
 	@rm -f build/own-checks.out build/own-checks.status; \
 	( status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$check SCAN_DATABASE=build/flow/final.odb || { echo "signoff: $$check failed"; status=1; }; \
+		make --no-print-directory $$check SCAN_DATABASE=build/flow/final.odb || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	echo $$status > build/own-checks.status ) > build/own-checks.out 2>&1 & \
 	checks=$$!; \
