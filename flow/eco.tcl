@@ -210,9 +210,9 @@ proc peak_memory {} {
 }
 
 # routing
-# A round routes its changes in one of three ways (SKA_ECO_REROUTE). Each takes the wires off the changed nets and
-# the nets at the last route's leftover violations, and gives those nets guides from a trunk-first global route of
-# the whole design without wires, as in the global route stage.
+# A round routes its changes in one of three ways (SKA_ECO_REROUTE). Each takes the wires off the changed nets, the
+# nets at the last route's leftover violations and the nets that pass near them, and gives those nets guides from a
+# trunk-first global route of the whole design without wires, as in the global route stage.
 # - "incremental", the default, keeps every other wire, and the router, given the routed database, routes only the
 #   nets without wires. The unchanged nets keep the wires, and so the parasitics, that the repair timed. On
 #   route-6's database it stopped with DRT-1231 (no access point) on the SE pins of two untouched flops whose scan
@@ -256,6 +256,82 @@ proc leftover_violations {report} {
         }
     }
     close $in
+    return $nets
+}
+
+# The signal nets whose wires come within margin um of a leftover violation, on its layer or the routing layers
+# next to it (both sides of a cut layer's violation). Routing only a short's own two nets again moved route-10's
+# leftover shorts at the SRAM edges to other neighbours on the same crowded M5 to M7 tracks, so these nets lose
+# their wires too and the router has room there. Clock nets and the held trunks keep their wires. On route-10's
+# ECO report (6 M6 shorts) a margin of 1 um gave 256 nets, in 39 s on one thread.
+set leftover_margin 1.0
+proc nets_near_violations {report margin} {
+    global block
+    set tech [ord::get_db_tech]
+    set micron [$block getDbUnitsPerMicron]
+    set boxes {}
+    set in [open $report]
+    foreach line [split [read $in] "\n"] {
+        if {[string match "*bbox*" $line]} {
+            if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} \
+                    $line -> x1 y1 x2 y2 layer_name]} {
+                error "eco: unparsed violation box in $report: $line"
+            }
+            set layer [$tech findLayer $layer_name]
+            if {$layer eq "NULL"} {
+                error "eco: unknown layer $layer_name in $report"
+            }
+            set level [$layer getRoutingLevel]
+            if {$level == 0} {
+                set level [expr {[[$layer getUpperLayer] getRoutingLevel] - 0.5}]
+            }
+            lappend boxes [list [expr {round(($x1 - $margin) * $micron)}] [expr {round(($y1 - $margin) * $micron)}] \
+                [expr {round(($x2 + $margin) * $micron)}] [expr {round(($y2 + $margin) * $micron)}] $level]
+        }
+    }
+    close $in
+    set nets [dict create]
+    if {![llength $boxes]} {
+        return $nets
+    }
+    set trunks [dict create]
+    foreach net [clock_trunk_nets] {
+        dict set trunks [$net getName] 1
+    }
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [dict exists $trunks [$net getName]]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set iterator [odb::dbWirePathItr]
+        $iterator begin $wire
+        set near 0
+        while {!$near && [$iterator getNextPath $path]} {
+            while {!$near && [$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    continue
+                }
+                set level [[$shape getTechLayer] getRoutingLevel]
+                foreach box $boxes {
+                    lassign $box x1 y1 x2 y2 box_level
+                    if {abs($level - $box_level) <= 1 && [$shape xMax] >= $x1 && [$shape xMin] <= $x2
+                            && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} {
+                        set near 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$near} {
+            dict set nets [$net getName] $net
+        }
+    }
     return $nets
 }
 
@@ -610,6 +686,10 @@ set leftover_report [expr {$round == 1 ? "$build_dir/reports/detail_route_drc.rp
 set leftover_nets [leftover_violations $leftover_report]
 puts "eco round $round: [dict size $leftover_nets] nets at the last route's leftover violations are routed again too"
 set touched [dict merge $touched $leftover_nets]
+set near_nets [nets_near_violations $leftover_report $leftover_margin]
+puts "eco round $round: [dict size $near_nets] signal nets with wires within $leftover_margin um of those violations lose\
+    their wires too"
+set touched [dict merge $touched $near_nets]
 puts [format "eco round %d: %d cells added, %d removed, %d resized (%d more swapped for the same pins),\
     %d reconnected, %d moved; %d nets to route again" $round [llength $added] [llength $removed] \
     [llength $resized] [llength $swapped] [llength $reconnected] [llength $moved] [dict size $touched]]
