@@ -579,12 +579,24 @@ set before [cell_states]
 # The scan_en tree is split first. repair_design alone works only on the SE nets that are over the limit on this
 # route, and on route-6 the full reroute then put 133 SE pins of other nets over it.
 split_scan_enable_nets
+# The slew, capacitance and setup repairs add no BUFx2. On route-10 each ECO round's slew repair put a BUFx2 on the
+# directory key fan-out (load_slew44935 in round 1, wire45102 after it in round 2), timed on the placement estimate
+# of its new nets; routed, the second drove 22.3 fF at 114.4 ps of slew, the two read 79.5 and 63.3 ps of delay,
+# and setup went from +10.0 ps on the repair's estimate to -44.8 ps (runs/route-10.rst). With BUFx2 out, the
+# smallest buffer that these repairs can add is BUFx3, which leaves more drive for a wire that the router makes
+# longer than the estimate. The hold repair may still use BUFx2, since there a buffer is for its delay.
+set weak_buffers [get_lib_cells -quiet BUFx2_ASAP7_75t_*]
+if {![llength $weak_buffers]} {
+    error "eco: no BUFx2 in the libraries to keep out of the repairs"
+}
+set_dont_use $weak_buffers
 repair_design -slew_margin 10 -cap_margin 10
 repair_slew_leftovers 10
 estimate_new_nets $before
 set clock_sizing [size_clock_leaves]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 estimate_new_nets $before
+unset_dont_use $weak_buffers
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
     if {![string match *RSZ-0060* $message]} {
         error $message

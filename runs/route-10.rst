@@ -199,13 +199,36 @@ on extracted wires for every net but the 20 of the four cells that the slew and 
 
 A Vt swap keeps its cell's pins, so the 30 swaps need no new wire and keep their nets' extracted parasitics.
 
+Closure route, second try
+-------------------------
+
+The closure stage was run again in the same build folder (``make signoff THREADS=14 SIGNOFF_ARGS=--record``
+from ``3674b4a``, which found every stage up to the ECO up to date). Its repair gave the first try's lines to the
+digit (2 slew buffers, 30 Vt swaps to +9.8 ps, 2 hold buffers, 12 cells added, 34 nets to route again), and its
+route left these violations after passes 0 to 14, the first two passes taking 10 and 9 minutes and the later ones
+2 to 4 minutes:
+
+.. code-block:: text
+
+   violations after passes 0 to 14: 733 130 72 34 33 33 12 11 11 11 11 10 9 9 7
+
+The report after pass 10 holds 10 M6 shorts, all at x = 171.5 to 174.5 um and y = 70.7 to 81.2 um, over the east
+edge of ``u_store.g_bank[3].u_ram`` (157.626 to 174.346 um by 66.96 to 88.56 um). There the macro grid's M7
+straps (VSS at 171.136 to 171.68 um, VDD at 171.808 to 172.352 um), its M5 strap pairs every 2.7 um (at about
+166.7 and 166.9, 169.4 and 169.6, 172.1 and 172.3 um) and its M6 straps (y = 73.2 to 73.9, 81.4 to 82.1 and 89.6
+to 90.3 um) stand, and a probe of the ECO's routed database found the M5, M6 and M7 signal tracks there taken.
+East of it lies the 24 um channel between bank 3 and bank 10, whose west edge is at 198.3 um. It is the place of the ECO's first-round short and of three of its second round's six.
+
+The run was ended at pass 14 by a restart of the machine, before the stage wrote its database, and the build
+folder was lost with the machine. So no route-10 result exists past the ECO stage, whose figures are above.
+
 Not run
 -------
 
-The closure round's route had left 733, 130, 72 and 34 violations after passes 0 to 3 (22 minutes) when it was
-stopped at the end of the working session, so the stage wrote no database. The finish, GDS and views stages, the sign-off command and the own checks have not run on
-route-10. The ECO's rounds are kept in the build folder (``5_3_eco.odb``, whose hash ``make eco-hash`` gives
-again), so a ``make signoff`` there starts at the closure stage. Neither the ECO stage's keeping of rounds across
+The closure stage's first try had left 733, 130, 72 and 34 violations after passes 0 to 3 (22 minutes) when it was
+stopped at the end of a working session, and its second try is above; neither wrote a database. The finish, GDS
+and views stages, the sign-off command and the own checks have not run on route-10, and its build folder is gone.
+Neither the ECO stage's keeping of rounds across
 runs nor the router crash fallback was met by this run: route-10's ECO ran from ``fb25f13``'s makefile, which
 had no such keeping, and its router did not crash. The closure stage's setup repair has not been read on routed
 wires.
