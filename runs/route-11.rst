@@ -1,0 +1,50 @@
+route-11: the flow again from a clean build folder on a new machine, with the ECO's BUFx2 ban and neighbour rip-up
+===================================================================================================================
+
+route-11 is ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` in an empty build folder on a new machine, which kept
+no build of route-10. It started from commit ``f12aeef`` at 18:30 and its checkout was moved to ``08ab54d`` during
+the tree stage; that commit changes only the ECO stage (``flow/eco.tcl``) and documents, and the ECO stage hashes
+its inputs when it starts. The flow up to the detailed route is route-9's. The ECO stage differs from route-10's in
+two ways:
+
+- Each round also takes the wires off the signal nets that pass within 1 um of a leftover router violation, on
+  its layer and the routing layers beside it (``f12aeef``), since on route-10 routing again only a short's own two
+  nets moved the short to another neighbour at the same SRAM edge.
+- The slew, capacitance and setup repairs add no BUFx2 (``08ab54d``). On route-10 the two BUFx2 that the rounds'
+  slew repair put on the directory key fan-out read 79.5 and 63.3 ps on their routed wires and took setup to
+  -44.8 ps at SS. A probe on route-11's placed database (``3_place.odb``, one thread, the placement estimate, the
+  slew limit lowered to 150, 100 and 70 ps to make work) had ``repair_design`` add 1,722 BUFx2 among 10,585
+  buffers with no ban, none among 18,960 with the ban set after that first call, and 9,954 among 18,685 once it was
+  lifted.
+
+Placement and tree
+------------------
+
+Every figure matched route-9's to the digit:
+
+.. code-block:: text
+
+   [INFO GPL-1005] Routability final weighted congestion: 0.9628
+   worst slack max 43.3
+   scan enable: 1525 buffers, at most 32 loads within 40 um on a net of the scan_en tree
+   [INFO RSZ-0032] Inserted 5614 hold buffers.
+   clk at SS: 18722 sinks, insertion 231.8 / 258.5 / 270.6 ps (min / mean / max), skew 38.8 ps
+   pclk at SS: 153 sinks, insertion 100.0 / 109.3 / 114.2 ps (min / mean / max), skew 14.2 ps
+
+Synthesis to the placed database took 25 minutes and the tree stage 26, at twelve threads, beside a CI dry run
+pinned to three other cores (34 minutes 48 seconds, passed).
+
+Global route and trunk route
+----------------------------
+
+The global route (40 minutes) and the trunk stage (15.5 minutes) gave route-9's figures too:
+
+.. code-block:: text
+
+   global route after repair_timing_again: total overflow 0
+   global route ss setup: worst slack 45.0 ps, tns 0.0 ps
+   global route ss hold: worst slack 24.3 ps, tns 0.0 ps
+   global route ff setup: worst slack 247.9 ps, tns 0.0 ps
+   global route ff hold: worst slack 3.4 ps, tns 0.0 ps
+   trunk route: after round 2, 0 pieces below M6 on 0 nets
+   trunk route: 1334 trunk wires, 0 router violations in the first session, 0 nets kept at violations of their windows, 15.5 minutes

@@ -108,11 +108,16 @@ own figures of later runs, in the order we will take them:
    wire cost more than its repair had timed. The detailed route met setup
    (+2.3 ps). route-7, with one ECO round on kept guides, met it (+12.8 ps).
    The closure stage's Vt swaps read +9.8 ps on extracted wires; its route
-   had not finished.
+   never finished. The ECO's slew, capacitance and setup repairs now add no
+   BUFx2 (`08ab54d`); no run has routed that yet.
 2. Routing and LVS: six M6 shorts at the edges of two SRAMs after
    route-10's ECO (route-7: two M2 shorts). All six lie at macro edges
    among kept wires, and routing again only a short's own two nets moved
-   one of them to another neighbour at the same place.
+   one of them to another neighbour at the same place. The closure round's
+   route still had 7 violations after pass 14, 10 M6 shorts at bank 3's
+   east edge after pass 10. An ECO round now also takes the wires off the
+   nets that pass within 1 um of a leftover violation (`f12aeef`), which
+   only a probe on route-10's report has run.
 3. Slew: four pins over 320 ps at SS by at most 3.6 ps after route-10's ECO
    (route-7: 32). The scan_en split and the ECO's leftover slew repair are
    in these figures.
@@ -160,8 +165,9 @@ A new closure stage then ran one more round on that result with a setup
 repair that adds no cell: 30 Vt swaps took setup from -44.8 to +9.8 ps on
 the extracted wires, and the round routed its 34 changed nets again, 10 of
 them at the six shorts. That route, the finish stage, GDS, views, the
-sign-off command and the own checks had not finished on route-10 when the
-working session ended.
+sign-off command and the own checks never ran on route-10: its closure
+route was at pass 14 (7 violations) when the machine was restarted, and
+its build folder was lost with the machine.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
@@ -206,8 +212,10 @@ seconds at `e3683e0`, pinned to five of the cores beside route-9's global
 route and trunk stage, one in 34 minutes 27 seconds at `98605b6`, pinned
 to four cores beside route-9's second ECO round, and the last one in 37
 minutes 17 seconds at `95d8f28`, pinned to four cores beside route-10's
-first ECO route. Later commits change only the stages after the detailed
-route, which CI does not run, and documents.
+first ECO route, and the last one, on a new machine, in 34 minutes 48
+seconds at `f12aeef`, pinned to three cores beside route-11's synthesis,
+placement and tree. Later commits change only the stages after the
+detailed route, which CI does not run, and documents.
 
 | step of that run | seconds |
 |---|---|
