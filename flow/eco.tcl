@@ -534,9 +534,12 @@ if {[file exists $eco_dir/crashed]} {
 }
 
 # Rounds end once all is clean, once no class with violations moved in the last round, or after SKA_ECO_ROUNDS
-# rounds. A round that routes the whole design takes as long as the detailed route stage, so there is one unless
-# told otherwise.
-set eco_rounds [expr {$eco_reroute eq "incremental" ? 2 : 1}]
+# rounds, one unless told otherwise. A round that routes the whole design takes as long as the detailed route
+# stage. An incremental round took about two hours on route-10 (132.3 and 123.5 minutes), and the closure stage
+# that follows (flow/eco_closure.tcl) is one more round on this stage's result, so a second round here would make
+# three routes after the detailed route. On route-10 the second round took the router's leftovers from 2 to 6 and
+# setup from -59.4 to -44.8 ps, and the closure round then met setup with Vt swaps alone (runs/route-10.rst).
+set eco_rounds 1
 if {[file exists $eco_dir/fallback]} {
     set eco_rounds [expr {$round - 1}]
 }
