@@ -251,6 +251,15 @@ name) where the working tree was ahead of the last commit.
      - 0 (global route)
      - 2 router violations after the ECO's first round, 6 M6 shorts after its second
      - not read
+   * - route-11
+     - ``049e831`` (frozen RTL); make from ``f12aeef`` in an empty build folder, ``75a91d9`` from the ECO on
+     - detailed route; the ECO's first round repaired with the BUFx2 ban, its route stopped by the end of the working session
+     - +2.3 (detailed route), +13.2 (the ECO's repair estimate)
+     - 0.0 (detailed route)
+     - -11.3 FF (detailed route)
+     - 0 (global route)
+     - 0 (detailed route)
+     - not read
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
 
@@ -353,7 +362,11 @@ Records
   each route and 24 router passes. Both rounds routed and wrote back without a crash. After them, hold is met at
   both corners and four slew pins are left at SS, but setup misses by 44.8 ps on two BUFx2 that the rounds' slew
   repair put on the directory key fan-out, and six M6 shorts stand at macro edges. The new closure stage's setup
-  repair without new cells read +9.8 ps with 30 Vt swaps; its route did not finish. No sign-off run yet.
+  repair without new cells read +9.8 ps with 30 Vt swaps; its route did not finish, and the build folder was lost
+  with the machine. No sign-off run yet.
+* ``route-11.rst``: the flow again from an empty build folder on a new machine, with route-9's figures to the
+  digit up to the detailed route. The ECO's first round, with BUFx2 kept out of its slew and setup repairs, added
+  no BUFx2 but the 110 hold buffers; its route did not finish in the working session.
 * ``se-slew.rst``: why 133 SE pins of route-6 read over 320 ps at SS. The tree stage's gate copies joined their
   gates' scan_en nets and spread them over up to 190 um, the estimates read those nets as fine, and the ECO's full
   reroute put other SE nets over the limit than the ones it had repaired. The tree stage and the ECO now split the

@@ -48,3 +48,42 @@ The global route (40 minutes) and the trunk stage (15.5 minutes) gave route-9's 
    global route ff hold: worst slack 3.4 ps, tns 0.0 ps
    trunk route: after round 2, 0 pieces below M6 on 0 nets
    trunk route: 1334 trunk wires, 0 router violations in the first session, 0 nets kept at violations of their windows, 15.5 minutes
+
+Detailed route
+--------------
+
+The detailed route gave route-9's passes to the digit, in 2 hours 21 minutes at twelve threads (route-9: 2 hours
+32 minutes at eleven), 23.1 CPU hours at a peak of 25.7 GB:
+
+.. code-block:: text
+
+   violations after passes 0 to 15: 101079 36468 35883 4742 1545 597 329 186 138 107 74 29 24 24 1 0
+   detail route: 1334 trunk wires written back, 0 trunk pieces below M6
+   [INFO DRT-0267] cpu time = 23:06:42, elapsed time = 02:20:58, memory = 20061.20 (MB), peak = 25708.10 (MB)
+
+ECO, round 1
+------------
+
+The ECO stage started at 22:43 from ``75a91d9`` (one incremental round, then the closure stage). Its repair read
+route-9's figures on the extracted detailed route and made nearly route-9's changes; the BUFx2 ban left its slew
+repair one buffer more (209 buffers in 239 nets, route-9: 208), and its setup repair, like route-9's, swapped one
+cell's Vt:
+
+.. code-block:: text
+
+   eco round 1 before: setup ss 2.3 ps, tns 0.0 ps, 0 endpoints; hold ss 13.7 ps, 0; hold ff -11.3 ps, tns -37.2 ps, 18; slew 397 ss, 105 ff; cap 0; fanout 0
+   [INFO RSZ-0038] Inserted 209 buffers in 239 nets.
+   slew leftovers: 36 nets repaired again (net, longest wire um): net31412 44.4 _011194_ 24.0 ...
+       final |       0 |       1 |        0 |      0 |     0 |    +0.0% |   13.200 |   -12350.1 |        0.0 |      0 | u_directory.d2_hit_count\[2\]\[1\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 110 hold buffers.
+   eco round 1: 0 signal nets with wires within 1.0 um of those violations lose their wires too
+   eco round 1: 395 cells added, 0 removed, 24 resized (1 more swapped for the same pins), 1133 reconnected, 11 moved; 823 nets to route again
+
+A probe counted the masters of the 395 new cells in the round's edit database against the detailed route's: 125
+BUFx3 LVT, 91 BUFx3 RVT, 10 BUFx3 SLVT, 3 BUFx4f LVT, 12 BUFx6f LVT, 39 BUFx8 RVT, 4 BUFx12f RVT, 1 BUFx16f RVT and
+110 BUFx2 RVT, the last being the 110 hold buffers. So no slew or setup buffer is a BUFx2. The detailed route left
+no violation, so the neighbour rip-up had nothing to take off in this round.
+
+The round's route started at 23:01. Route-10's took 114 minutes at fourteen threads, so this one could not end
+before the end of the working session, which stops it; the stage writes no database until then, and a later run
+of the same inputs starts the round again. Nothing after the repair has been read on route-11.

@@ -109,7 +109,8 @@ own figures of later runs, in the order we will take them:
    (+2.3 ps). route-7, with one ECO round on kept guides, met it (+12.8 ps).
    The closure stage's Vt swaps read +9.8 ps on extracted wires; its route
    never finished. The ECO's slew, capacitance and setup repairs now add no
-   BUFx2 (`08ab54d`); no run has routed that yet.
+   BUFx2 (`08ab54d`): route-11's first round added none, and its route
+   did not finish.
 2. Routing and LVS: six M6 shorts at the edges of two SRAMs after
    route-10's ECO (route-7: two M2 shorts). All six lie at macro edges
    among kept wires, and routing again only a short's own two nets moved
@@ -168,6 +169,20 @@ them at the six shorts. That route, the finish stage, GDS, views, the
 sign-off command and the own checks never ran on route-10: its closure
 route was at pass 14 (7 violations) when the machine was restarted, and
 its build folder was lost with the machine.
+
+route-11 is the flow again from an empty build folder on a new machine,
+`make signoff THREADS=12 SIGNOFF_ARGS=--record` from `f12aeef`, and from
+`75a91d9` for the ECO stage on (`runs/route-11.rst`). Its placement, tree,
+global route and detailed route gave route-9's figures to the digit
+(setup +45.0 ps at SS and hold +3.4 ps at FF at global route, no overflow;
+no router violation and no trunk piece below M6 after the detailed route,
+which took 2 hours 21 minutes at twelve threads). The ECO now runs one
+round by default, since the closure stage that follows is a second one.
+Its first round's repair, with BUFx2 kept out of the slew and setup
+repairs, added 395 cells, none of them a BUFx2 besides the 110 hold
+buffers, and read +13.2 ps of setup on its estimate. That round's route
+could not end before the end of the working session, so route-11 has no
+result after the detailed route, and no later stage ran.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
