@@ -84,6 +84,7 @@ BUFx3 LVT, 91 BUFx3 RVT, 10 BUFx3 SLVT, 3 BUFx4f LVT, 12 BUFx6f LVT, 39 BUFx8 RV
 110 BUFx2 RVT, the last being the 110 hold buffers. So no slew or setup buffer is a BUFx2. The detailed route left
 no violation, so the neighbour rip-up had nothing to take off in this round.
 
-The round's route started at 23:01. Route-10's took 114 minutes at fourteen threads, so this one could not end
-before the end of the working session, which stops it; the stage writes no database until then, and a later run
+The round's route started at 23:01 and had left 14293, 2841, 2009, 694 and 427 violations after passes 0 to 4 at
+23:43 (route-10's first round: 14951, 2872, 2120, 790 and 472). Route-10's route took 114 minutes at fourteen
+threads, so this one could not end before the end of the working session, which stops it; the stage writes no database until then, and a later run
 of the same inputs starts the round again. Nothing after the repair has been read on route-11.

@@ -109,8 +109,8 @@ own figures of later runs, in the order we will take them:
    (+2.3 ps). route-7, with one ECO round on kept guides, met it (+12.8 ps).
    The closure stage's Vt swaps read +9.8 ps on extracted wires; its route
    never finished. The ECO's slew, capacitance and setup repairs now add no
-   BUFx2 (`08ab54d`): route-11's first round added none, and its route
-   did not finish.
+   BUFx2 (`08ab54d`): route-11's first round added none outside its hold
+   buffers, and its route did not finish.
 2. Routing and LVS: six M6 shorts at the edges of two SRAMs after
    route-10's ECO (route-7: two M2 shorts). All six lie at macro edges
    among kept wires, and routing again only a short's own two nets moved
@@ -227,10 +227,11 @@ seconds at `e3683e0`, pinned to five of the cores beside route-9's global
 route and trunk stage, one in 34 minutes 27 seconds at `98605b6`, pinned
 to four cores beside route-9's second ECO round, and the last one in 37
 minutes 17 seconds at `95d8f28`, pinned to four cores beside route-10's
-first ECO route, and the last one, on a new machine, in 34 minutes 48
-seconds at `f12aeef`, pinned to three cores beside route-11's synthesis,
-placement and tree. Later commits change only the stages after the
-detailed route, which CI does not run, and documents.
+first ECO route, one on a new machine in 34 minutes 48 seconds at
+`f12aeef`, pinned to three cores beside route-11's synthesis, placement
+and tree, and the last one in 38 minutes 1 second at `c853228`, pinned to
+three cores beside route-11's ECO route. Later commits change only
+documents.
 
 | step of that run | seconds |
 |---|---|
