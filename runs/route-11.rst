@@ -86,5 +86,5 @@ no violation, so the neighbour rip-up had nothing to take off in this round.
 
 The round's route started at 23:01 and had left 14293, 2841, 2009, 694 and 427 violations after passes 0 to 4 at
 23:43 (route-10's first round: 14951, 2872, 2120, 790 and 472). Route-10's route took 114 minutes at fourteen
-threads, so this one could not end before the end of the working session, which stops it; the stage writes no database until then, and a later run
+threads, so this one could not end before the end of the working session, and it was stopped at 23:44; the stage writes no database until then, and a later run
 of the same inputs starts the round again. Nothing after the repair has been read on route-11.
