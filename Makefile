@@ -24,11 +24,14 @@ all: place
 -include flow/compare.mk
 # static IR drop estimate of the placed grid
 -include flow/ir.mk
+# the top-level bench at BINS = 64, which the sign-off command does not run
+-include flow/bench.mk
 
 # the README's test command: what CI runs
 # Under make -j the function checks and the four-state simulation run beside synthesis and placement, and the
-# early run and the floorplan check start together once the scan chains are stitched.
-test: check-function reset-x check-early check-floorplan
+# early run and the floorplan check start together once the scan chains are stitched. bench-bins64 runs the bench at
+# BINS = 64 beside them.
+test: check-function bench-bins64 reset-x check-early check-floorplan
 
 # cores for the function checks while the flow takes its own eight
 FUNCTION_THREADS ?= $(THREADS)

@@ -59,8 +59,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=interleave16 +seed=1",
-      "+test=interleave32 +seed=1",
+      "+test=interleave +seed=1",
+      "+test=instep +seed=1",
       "+test=spill +seed=1",
       "+test=descfull +seed=1",
       "+test=l2w_stall +seed=1",
@@ -68,7 +68,8 @@
       "+test=timeout +seed=1",
       "+test=hazards +seed=1",
       "+test=reset +seed=1",
-      "+test=reset_sweep +seed=1"
+      "+test=reset_sweep +seed=1",
+      "+test=refill_loop +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,7 +6,9 @@ checks every transfer against a reference model written from the
 specification and the interface document. It instantiates ``ska`` once, as
 ``dut``, with its default parameters, and never looks inside it. The
 same bench gives the throughput figures and the activity for the power
-analysis.
+analysis. Built with ``+define+SKA_TB_BINS=64`` (``make bench-bins64``) it
+passes ``BINS`` = 64 to the block instead; the sign-off command never sets
+the define.
 
 Testbench
 ---------
@@ -144,13 +146,27 @@ reset values first.
        ten is replaced by a new one at a period. 40 periods, about 14 us.
      - Throughput figures, no spill and no partial group before the drain,
        all checks.
-   * - ``interleave16``
-     - 16 keys interleaved one record each, 2560 full quads.
+   * - ``interleave``
+     - 16 keys interleaved one record each, 2560 full quads, then after a
+       drain the reset settings again and the same with 32 keys, whose bins
+       run short, so it spills. ``+test=interleave16`` and
+       ``+test=interleave32`` run one half alone.
      - Keys filling their bins in step. Prints
-       ``interleave16_records_per_cycle``.
-   * - ``interleave32``
-     - The same with 32 keys. Bins run short, so it spills.
-     - Prints ``interleave32_records_per_cycle``.
+       ``interleave16_records_per_cycle`` and
+       ``interleave32_records_per_cycle``.
+   * - ``instep``
+     - Keys in step again, at 16, 24 and 32 keys one after another, each
+       after a drain (``+test=instep16``, ``instep24``, ``instep32`` run one
+       alone): quad ``q`` holds keys ``4q`` to ``4q+3`` modulo the key count,
+       a full quad offered every cycle, 2560 quads, every port ready, the L2
+       returning each read in the cycle after its request, the thresholds
+       at their reset values, the timeout 0 and the spill base programmed.
+     - Records per cycle over the 1792 cycles that follow 512 cycles of
+       warm-up from the first accepted quad, printed as
+       ``instep16_records_per_cycle`` and so on with the chunks spilled. The
+       16 keys must take a full quad in every cycle of the window, or the
+       run fails. The 24 and 32 keys are figures only: they spill, and at
+       ``BINS`` = 48 the 32 keys fall short of 4.0, a documented miss.
    * - ``spill``
      - 5000 cycles from pools of 160 and 120 keys in short runs with every
        bin taken, random back-pressure on ``l2w_`` and ``l2r_``, refill
@@ -236,6 +252,28 @@ reset values first.
        reset values afterwards, configuration-valid clear in every
        ``STATUS`` read through the core resets, and ``in_ready`` back within
        2000 cycles of each.
+   * - ``refill_loop``
+     - 30 cases, one after another, each with a new key K and each ended by a
+       drain: K in lanes 0 up, one quad every fourth (or seventh) cycle,
+       1 + (n / 3) mod 4 records in a quad where n records were sent
+       before (1, 1, 1, 2, 2, 3, 4, 1, 2, ...), 62 records in 27 quads, then
+       no input. Refill threshold 4, every port ready, the L2 returning
+       each read 1 to 5 cycles after its request. Timeout 2 at spill
+       thresholds ``BINS`` and 127, latencies 1 to 5, both quad spacings
+       (20 cases), then timeout 0 at both thresholds and latencies 1 to 5,
+       a quad every fourth cycle (10 cases).
+     - A spill threshold of ``BINS`` or more evicts K's bin as soon as it is
+       live, so K's records go round through the L2. With the timeout on,
+       every record of K must be out, exactly once, within 4000 cycles of
+       the last accepted quad, and the L2 ports must then stay idle for 500
+       cycles. With the timeout off the ports must come to rest: 1000
+       cycles with no ``l2w_valid``, no ``l2r_req_valid`` and no read
+       pending, starting within 4000 cycles of the last quad. Each case
+       prints a ``REFILL_LOOP PASS`` or ``FAIL`` line with the cycles taken,
+       the chunks and lines moved and the record written to the L2 most
+       often. A failed case prints the port trace and is ended by a core
+       reset, so the other cases still run; the run then fails with the
+       first failed case.
    * - ``reset_sweep``
      - A write of ``SPILL_BASE_LO`` followed by a core reset started 0 to 83
        ``clk`` cycles after the write (every cycle of the transfer and the
@@ -368,7 +406,12 @@ the pipeline table in the specification), which is the cycle after the quad
 was accepted at the port.
 
 The interleaved runs print ``interleave16_records_per_cycle`` and
-``interleave32_records_per_cycle`` over quads 512 to 2304.
+``interleave32_records_per_cycle`` over quads 512 to 2304. The ``instep``
+run prints ``instep16_records_per_cycle``, ``instep24_records_per_cycle`` and
+``instep32_records_per_cycle``, records accepted over cycles 512 to 2303
+counted from its first accepted quad, divided by 1792. The names differ
+from ``records_per_cycle``, so the sign-off command's goal figure and its
+minimum over the runs stay the workload's.
 
 Review findings
 ---------------
@@ -393,6 +436,10 @@ a bin given twice                           ``hazards`` (back-to-back new
                                             key): two keys in one group
 a refill overtaking its spill write         ``l2w_stall``: the L2 model fails
                                             the read of an unwritten line
+a refilled chunk that goes round between    ``refill_loop``: the key's
+the bins and the L2 (spill threshold of     records are not all out within
+``BINS`` or more)                           4000 cycles, or the L2 ports do
+                                            not come to rest
 a full descriptor table deadlocking         ``descfull``: the watchdog fires
 against a held quad                         after the release
 held quad keeps a stale match               ``hazards`` (holds after a fill,
@@ -518,8 +565,11 @@ Limits
 * With the east port stalled, the read sequencer waits inside a group for
   FIFO credit and spill reads stop, so the ``descfull`` run fills the table by
   refusing refill reads rather than by the output stall alone.
-* The bench runs with the default ``BINS`` only. It reads the bin count from
-  ``STATUS`` after the power-on reset and accepts 48 to 64.
+* The sign-off command runs the bench with the default ``BINS`` only.
+  ``make bench-bins64`` (``flow/bench.mk``, part of ``make test``) builds it
+  at ``BINS`` = 64 with the same Verilator flags and runs ``refill_loop``,
+  ``workload`` and ``instep``. The bench reads the bin count from ``STATUS``
+  after the power-on reset and accepts 48 to 64.
 * Several directed cases rest on the block's inner timing and on bins being
   handed out lowest first. The refused write case builds its bank conflict
   from the slot-to-bank map, and the cut merges depend on a read latency of
@@ -539,6 +589,12 @@ root::
 
 A run passes when its last line is ``BENCH PASS``. It ends with ``BENCH
 FAIL`` and the reason otherwise.
+
+``make bench-bins64`` builds the bench in ``build/bench-bins64`` with the
+sign-off command's bench flags and ``-DSKA_TB_BINS=64``, compiles the
+bench's long initial process without optimisation as that command does
+(``scripts/verilator_long.py``), runs each test of ``BENCH_BINS_TESTS``
+and fails unless every run passes.
 
 Coverage and mutants
 --------------------

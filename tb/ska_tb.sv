@@ -67,7 +67,14 @@ module ska_tb;
 
   logic scan_en = 1'b0;
 
+  // The sign-off bench instantiates the block with its default parameters. Other bin
+  // counts are built with +define+SKA_TB_BINS=N (flow/bench.mk); the bench learns the
+  // count from STATUS either way.
+`ifdef SKA_TB_BINS
+  ska #(.BINS(`SKA_TB_BINS)) dut (
+`else
   ska dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .pclk          (pclk),
@@ -211,6 +218,9 @@ module ska_tb;
   bit seen_write_valid = 0;
   logic [511:0] seen_write_data = '0;
   logic [23:0] spilled_keys[$];
+  // last cycle with l2w_valid, l2r_req_valid or a read return, and spill writes per record
+  longint l2_busy_cycle = 0;
+  int spill_writes[int];
 
   bit previous_open = 0;
   bit previous_out_valid = 0;
@@ -228,11 +238,7 @@ module ska_tb;
 
   trace_t trace[$];
 
-  function automatic void fail(string reason);
-    if (failed) begin
-      return;
-    end
-    failed = 1;
+  function automatic void show_trace();
     $display("TRACE  cycle rst | in v r mask | out v r last count key | l2w v r addr | l2r v r addr ret");
     foreach (trace[i]) begin
       $display("TRACE %6d  %0d  |  %0d %0d %4b  |  %0d %0d %0d %2d %06h  |  %0d %0d %09h  |  %0d %0d %09h %0d",
@@ -242,6 +248,14 @@ module ska_tb;
                trace[i].write_address, trace[i].read_valid, trace[i].read_ready,
                trace[i].read_address, trace[i].return_valid);
     end
+  endfunction
+
+  function automatic void fail(string reason);
+    if (failed) begin
+      return;
+    end
+    failed = 1;
+    show_trace();
     $display("SUMMARY %s", model.summary());
     $display("BENCH FAIL cycle %0d (%0.1f ns), test %s: %s", cycle, $realtime, test_name, reason);
     $finish;
@@ -456,6 +470,18 @@ module ska_tb;
         end
 
         // south
+        if (l2w_valid || l2r_req_valid || l2r_ret_valid || l2.returns.size() > 0) begin
+          l2_busy_cycle = cycle;
+        end
+        if (write_fire) begin
+          for (int lane = 0; lane < 8; lane++) begin
+            if (l2w_data[64 * lane + 56 +: 8] == RECORD_TAG) begin
+              int number;
+              number = int'(l2w_data[64 * lane +: 32]);
+              spill_writes[number] = spill_writes.exists(number) ? spill_writes[number] + 1 : 1;
+            end
+          end
+        end
         if (write_fire) begin
           int line;
           line = l2.write_line(l2w_addr, l2w_data);
@@ -2357,6 +2383,241 @@ module ska_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Refill loop: one key, spilled and refilled, must leave once input stops
+  // ------------------------------------------------------------------
+
+  // Every record of the case's key must be out within LOOP_BOUND cycles of the last accepted
+  // quad while the timeout is on, and the L2 ports must then stay quiet for LOOP_AFTER cycles.
+  // With the timeout off the ports must come to rest: LOOP_QUIET quiet cycles, starting
+  // within LOOP_BOUND cycles of the last accepted quad.
+  localparam int LOOP_RECORDS = 62;
+  localparam int LOOP_BOUND = 4000;
+  localparam int LOOP_AFTER = 500;
+  localparam int LOOP_QUIET = 1000;
+
+  int loop_cases = 0;
+  int loop_failed = 0;
+  string loop_first_failure = "";
+
+  // The record written to the L2 most often since the counts were cleared.
+  function automatic string most_spilled();
+    int most;
+    int number;
+    most = 0;
+    number = -1;
+    foreach (spill_writes[n]) begin
+      if (spill_writes[n] > most) begin
+        most = spill_writes[n];
+        number = n;
+      end
+    end
+    if (number < 0) begin
+      return "no record written to the L2";
+    end
+    return $sformatf("record %0d written to the L2 %0d times", number, most);
+  endfunction
+
+  task automatic refill_loop_case(int timeout, int threshold, int latency, int gap);
+    logic [23:0] key;
+    int sent;
+    int quads;
+    longint stop;
+    longint out_cycle;
+    longint groups;
+    longint chunks;
+    longint written;
+    longint read;
+    string name;
+    string problem;
+
+    loop_cases++;
+    name = $sformatf("case %0d: timeout %0d, spill threshold %0d, refill threshold 4, latency %0d, a quad every %0d cycles",
+                     loop_cases, timeout, threshold, latency, gap);
+    latency_min = latency;
+    latency_max = latency;
+    configure(timeout, threshold, 4);
+    spill_writes.delete();
+    groups = model.groups_out;
+    chunks = l2.chunks_started;
+    written = l2.lines_written;
+    read = l2.lines_read;
+
+    // one key in lanes from 0 up, quads of 1 + (n / 3) mod 4 records, n the records sent so far
+    key = new_key();
+    sent = 0;
+    quads = 0;
+    while (sent < LOOP_RECORDS) begin
+      int size;
+      size = 1 + (sent / 3) % 4;
+      if (size > LOOP_RECORDS - sent) begin
+        size = LOOP_RECORDS - sent;
+      end
+      push_quad(4'((1 << size) - 1), key, key, key, key);
+      sent += size;
+      quads++;
+      if (sent < LOOP_RECORDS) begin
+        push_idle(gap - 1);
+      end
+    end
+    wait_input_idle(4000);
+    stop = quad_accept_cycle[quad_accept_cycle.size() - 1];
+
+    problem = "";
+    out_cycle = 0;
+    if (timeout != 0) begin
+      while (model.outstanding_of(key) > 0 && cycle - stop <= LOOP_BOUND) begin
+        tick();
+      end
+      if (model.outstanding_of(key) > 0) begin
+        problem = $sformatf("%0d of %0d records of key %06h still inside at cycle %0d, %0d cycles after the last quad (cycle %0d); L2 ports last busy at cycle %0d",
+                            model.outstanding_of(key), LOOP_RECORDS, key, cycle, cycle - stop, stop,
+                            l2_busy_cycle);
+      end else begin
+        out_cycle = cycle;
+        while (cycle - out_cycle < LOOP_AFTER && l2_busy_cycle <= out_cycle) begin
+          tick();
+        end
+        if (l2_busy_cycle > out_cycle) begin
+          problem = $sformatf("an L2 port was busy at cycle %0d, after every record had left (cycle %0d)",
+                              l2_busy_cycle, out_cycle);
+        end
+      end
+    end else begin
+      // nothing leaves by the timeout, so a partial bin may stay; the ports must come to rest
+      watchdog_paused = 1;
+      while (cycle - (l2_busy_cycle > stop ? l2_busy_cycle : stop) < LOOP_QUIET
+             && l2_busy_cycle - stop <= LOOP_BOUND) begin
+        tick();
+      end
+      watchdog_paused = 0;
+      if (l2_busy_cycle - stop > LOOP_BOUND) begin
+        problem = $sformatf("L2 ports still busy at cycle %0d, %0d cycles after the last quad (cycle %0d), with %0d of %0d records of key %06h inside",
+                            l2_busy_cycle, l2_busy_cycle - stop, stop, model.outstanding_of(key),
+                            LOOP_RECORDS, key);
+      end
+    end
+
+    $display("REFILL_LOOP %s %s: input stopped at cycle %0d; %s; %0d records of the key inside; %0d groups out, %0d chunks spilled, %0d lines written, %0d read; %s",
+             problem == "" ? "PASS" : "FAIL", name, stop,
+             problem != "" ? problem
+               : timeout != 0 ? $sformatf("every record out %0d cycles after the last quad, L2 ports quiet %0d cycles after", out_cycle - stop, LOOP_AFTER)
+               : $sformatf("L2 ports at rest %0d cycles after the last quad", (l2_busy_cycle > stop ? l2_busy_cycle : stop) - stop),
+             model.outstanding_of(key), model.groups_out - groups, l2.chunks_started - chunks,
+             l2.lines_written - written, l2.lines_read - read, most_spilled());
+    if (problem == "") begin
+      drain($sformatf("refill_loop case %0d", loop_cases));
+      return;
+    end
+
+    // A stuck case is ended by a core reset, which drops its records, so the other cases run.
+    show_trace();
+    loop_failed++;
+    if (loop_first_failure == "") begin
+      loop_first_failure = {name, ": ", problem, "; ", most_spilled()};
+    end
+    core_reset_pulse();
+    wait_core_open(200, "refill_loop core reset");
+    settle(1);
+  endtask
+
+  task automatic test_refill_loop();
+    int thresholds[2];
+    program_base(region(13));
+    thresholds = '{BINS, 127};
+    foreach (thresholds[t]) begin
+      for (int latency = 1; latency <= 5; latency++) begin
+        refill_loop_case(2, thresholds[t], latency, 4);
+      end
+    end
+    foreach (thresholds[t]) begin
+      for (int latency = 1; latency <= 5; latency++) begin
+        refill_loop_case(2, thresholds[t], latency, 7);
+      end
+    end
+    foreach (thresholds[t]) begin
+      for (int latency = 1; latency <= 5; latency++) begin
+        refill_loop_case(0, thresholds[t], latency, 4);
+      end
+    end
+    $display("REFILL_LOOP %0d cases at BINS %0d, %0d failed; bound %0d cycles after the last quad",
+             loop_cases, BINS, loop_failed, LOOP_BOUND);
+    if (loop_failed > 0) begin
+      fail($sformatf("%0d of %0d refill_loop cases failed; the first: %s", loop_failed, loop_cases,
+                     loop_first_failure));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Keys in step: records per cycle with one record of each key in turn
+  // ------------------------------------------------------------------
+
+  localparam int INSTEP_WARMUP = 512;
+  localparam int INSTEP_WINDOW = 1792;
+
+  task automatic test_instep(int key_count);
+    logic [23:0] keys[$];
+    logic [23:0] records[$];
+    longint first;
+    longint window_start;
+    longint window_end;
+    longint chunks_before;
+    longint chunks_start;
+    longint chunks_end;
+    longint spilled_by_end;
+    int quads;
+    int first_index;
+    real records_per_cycle;
+
+    program_base(region(2));
+    configure(0, 4, 8);
+    latency_min = 1;
+    latency_max = 1;
+    for (int i = 0; i < key_count; i++) begin
+      keys.push_back(new_key());
+    end
+    // quad q holds keys 4q to 4q + 3, modulo the key count; enough quads for the whole window
+    for (int i = 0; i < 4 * (INSTEP_WARMUP + INSTEP_WINDOW + 256); i++) begin
+      records.push_back(keys[i % key_count]);
+    end
+    first_index = quad_accept_cycle.size();
+    chunks_before = model.spill_chunks;
+    push_records(records);
+    while (quad_accept_cycle.size() == first_index) begin
+      tick();
+    end
+    first = quad_accept_cycle[first_index];
+    window_start = first + INSTEP_WARMUP;
+    window_end = window_start + INSTEP_WINDOW;
+    while (cycle < window_start) begin
+      tick();
+    end
+    chunks_start = model.spill_chunks;
+    while (cycle < window_end) begin
+      tick();
+    end
+    chunks_end = model.spill_chunks;
+    spilled_by_end = chunks_end - chunks_before;
+    quads = 0;
+    for (int i = first_index; i < quad_accept_cycle.size(); i++) begin
+      if (quad_accept_cycle[i] >= window_start && quad_accept_cycle[i] < window_end) begin
+        quads++;
+      end
+    end
+    wait_input_idle(16 * (INSTEP_WARMUP + INSTEP_WINDOW + 256));
+    tick(100);
+    records_per_cycle = real'(4 * quads) / real'(INSTEP_WINDOW);
+    $display("INSTEP %0d keys at BINS %0d: %0d records in cycles %0d to %0d; chunks spilled: %0d in the window, %0d from the first quad to the window's end, %0d in all %0d quads",
+             key_count, BINS, 4 * quads, window_start, window_end - 1, chunks_end - chunks_start,
+             spilled_by_end, model.spill_chunks - chunks_before, records.size() / 4);
+    $display("FIGURE instep%0d_records_per_cycle %0.4f", key_count, records_per_cycle);
+    if (key_count <= 16 && quads != INSTEP_WINDOW) begin
+      fail($sformatf("%0d keys in step took %0d full quads in %0d cycles, not one a cycle",
+                     key_count, quads, INSTEP_WINDOW));
+    end
+    drain($sformatf("instep%0d", key_count));
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -2367,6 +2628,7 @@ module ska_tb;
     case (test_name)
       "workload": time_limit_ns = 40000.0;
       "reset_sweep": time_limit_ns = 200000.0;
+      "refill_loop": time_limit_ns = 400000.0;
       default: time_limit_ns = 150000.0;
     endcase
     $display("RUN test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -2375,6 +2637,21 @@ module ska_tb;
       "workload": test_workload();
       "interleave16": test_interleave(16);
       "interleave32": test_interleave(32);
+      // both interleaved runs in one, the second at the reset settings that the drain changed
+      "interleave": begin
+        test_interleave(16);
+        configure(64, 4, 8);
+        test_interleave(32);
+      end
+      "instep16": test_instep(16);
+      "instep24": test_instep(24);
+      "instep32": test_instep(32);
+      "instep": begin
+        test_instep(16);
+        test_instep(24);
+        test_instep(32);
+      end
+      "refill_loop": test_refill_loop();
       "spill": test_spill();
       "descfull": test_descfull();
       "l2w_stall": test_l2w_stall();
