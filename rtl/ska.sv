@@ -122,6 +122,7 @@ module ska #(
   logic [255:0] merge_payload;
   logic [23:0]  lookup_key;
   logic         lookup_hit;
+  logic         merge_active;
   logic         dir_holding;
   logic         tick;
 
@@ -210,6 +211,7 @@ module ska #(
     .merge_payload       (merge_payload),
     .lookup_key          (lookup_key),
     .lookup_hit          (lookup_hit),
+    .merge_active        (merge_active),
     .dir_holding         (dir_holding),
     .free_bins           (free_bins),
     .tick                (tick),
@@ -341,6 +343,7 @@ module ska #(
     .l2r_ret_data         (l2r_ret_data),
     .lookup_key           (lookup_key),
     .lookup_hit           (lookup_hit),
+    .merge_active         (merge_active),
     .merge_valid          (merge_valid),
     .merge_ready          (merge_ready),
     .merge_mask           (merge_mask),

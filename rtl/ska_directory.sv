@@ -31,6 +31,7 @@ module ska_directory
   input  logic [255:0]       merge_payload,
   input  logic [23:0]        lookup_key,
   output logic               lookup_hit,
+  input  logic               merge_active,
   output logic               dir_holding,
   output logic [6:0]         free_bins,
   output logic               tick,
@@ -210,6 +211,8 @@ module ska_directory
   logic                    flush;
   logic [3:0]              tick_count;
   logic [BINS-1:0]         lookup_match;
+  logic [BINS-1:0]         merge_target;
+  logic                    d1_merge;
   logic [6:0]              free_total;
 
   // write register
@@ -238,8 +241,10 @@ module ska_directory
   always_ff @(posedge clk) begin
     if (rst) begin
       d1_valid <= 1'b0;
+      d1_merge <= 1'b0;
     end else if (d1_accept) begin
       d1_valid <= (merge_valid || quad_valid) && (d1_next_mask != 4'b0);
+      d1_merge <= merge_valid;
     end
   end
 
@@ -600,7 +605,11 @@ module ska_directory
   end
 
   // Bins in use by the quad in D2 stay out of the victim choice and the
-  // flush, so they cannot leave LIVE while the quad waits.
+  // flush, so they cannot leave LIVE while the quad waits. The same holds for
+  // the key's bin that the refill lookup found, from the lookup until the
+  // last merge quad has left D1. Without it a threshold at or above BINS
+  // evicts that bin before the quads arrive, they take a new bin, and the
+  // chunk goes round between the bins and the L2 for ever.
   always_comb begin
     for (int other = 0; other < LANES; other++) begin
       prev_used[other] = 1'b0;
@@ -609,6 +618,9 @@ module ska_directory
       end
     end
     protect = '0;
+    if (merge_active || (d1_valid && d1_merge)) begin
+      protect = merge_target;
+    end
     if (d2_valid) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (d2_mask[lane] && d2_hit[lane]) begin
@@ -778,6 +790,8 @@ module ska_directory
   end
 
   // lookup port and free count
+  // A bin that leaves LIVE at this edge is no hit for the refill engine,
+  // like the D1 hits above.
   always_comb begin
     lookup_match = '0;
     free_total = '0;
@@ -802,7 +816,15 @@ module ska_directory
       free_bins <= free_total;
       dir_holding <= d2_valid && short_of_bins;
       evict_valid <= evict;
-      lookup_hit <= |lookup_match;
+      lookup_hit <= |(lookup_match & ~leaving);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_target <= '0;
+    end else begin
+      merge_target <= lookup_match & ~leaving;
     end
   end
 

@@ -3,9 +3,10 @@
 // in-order returns into the slot. Chunks are then handled in fetch order. We
 // look the key up in the directory and merge the chunk as quads of one key
 // if the key holds a LIVE bin and the directory holds no quad, or else emit
-// it to the output unit as a partial group. If the directory starts holding
-// a quad during a merge, the rest of the chunk is emitted as a group of its
-// own, moved down to lane 0.
+// it to the output unit as a partial group. The directory keeps the bin it
+// found LIVE until the merge ends. If the directory starts holding a quad
+// during a merge, the rest of the chunk is emitted as a group of its own,
+// moved down to lane 0.
 module ska_refill
   import ska_pkg::*;
 (
@@ -23,6 +24,7 @@ module ska_refill
   input  logic                         tick,
   output logic [KEY_BITS-1:0]          lookup_key,
   input  logic                         lookup_hit,
+  output logic                         merge_active,
   input  logic                         dir_holding,
   output logic                         merge_valid,
   input  logic                         merge_ready,
@@ -331,6 +333,7 @@ module ska_refill
   end
 
   assign lookup_key = chunk_key;
+  assign merge_active = handle_state == HANDLE_DECIDE || merging;
   assign merge_key = chunk_key;
   assign emit_beat_key = chunk_key;
   assign emit_beat_count = chunk_count;
