@@ -43,9 +43,10 @@ port                   dir  width  meaning
 =====================  ===  =====  =========================================
 
 A quad may hold any mix of keys, repeated or not, and any mask. A quad with a
-zero mask is taken and has no effect. ``in_ready`` is low while the core is in
-reset, in the first cycle of a core reset, and after a core reset until the
-configuration has arrived from the APB side (a few ``pclk`` cycles).
+zero mask is taken and has no effect. ``in_ready`` is low during a core reset
+(see Resets) and after it until the configuration has arrived from the APB
+side. It rises within five ``pclk`` cycles after ``rst_n`` rises, or after
+``presetn`` rises if the APB side leaves reset later.
 
 Group output (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -61,8 +62,10 @@ port                   dir  width  meaning
 ``out_data``           out  536    the beat
 =====================  ===  =====  =========================================
 
-A group is one to four beats, ``ceil(out_count/8)``. Its beats are
-contiguous on the port. Beat ``k`` carries records ``8k`` to ``8k+7``:
+A group is one to four beats, ``ceil(out_count/8)``. No beat of another group
+comes between a group's beats, though ``out_valid`` can drop between them (for
+example for a cycle after the second beat of a chunk emitted after refill).
+Beat ``k`` carries records ``8k`` to ``8k+7``:
 
 ================  ======================================================
 bits              contents
@@ -111,10 +114,11 @@ Spill region
 Chunk ``n`` (``n`` from 0 to 511, the descriptor index) is at line address
 ``SPILL_BASE + 4n``, up to four lines. The region is aligned to its own size
 (line address bits 10:0 of ``SPILL_BASE`` are zero), so a chunk's line address
-is the base with ``n`` and the line number in its low eleven bits. A chunk of ``c`` records is written as
-``ceil(c/8)`` lines, record ``r`` in line ``r/8`` at position ``r mod 8``;
-lanes beyond ``c`` in the last line are zero. The region is 128 KiB and must
-not be used by anyone else while the block runs.
+is the base with ``n`` and the line number in its low eleven bits. A chunk of
+``c`` records is written as ``ceil(c/8)`` lines, which hold the records in
+their first ``c`` positions, and lanes beyond ``c`` in the last line are zero.
+The order of the records within a chunk is free. The region is 128 KiB and
+must not be used by anyone else while the block runs.
 
 L2 port ordering
 ~~~~~~~~~~~~~~~~
@@ -147,10 +151,16 @@ port                   dir  width  meaning
 ``apb_slverr``         out  1      error, valid with ``apb_ready``
 =====================  ===  =====  =========================================
 
-Every access takes one wait state: ``apb_ready`` rises in the second cycle of
-the access phase. ``apb_ready`` is low while the APB side is in reset and in
-the first cycle of an APB reset. Writes with ``apb_sel`` and without
-``apb_enable`` have no effect.
+Outside an APB reset every access takes one wait state, with ``apb_ready``
+high in the second cycle of the access phase. ``apb_ready`` falls at the third
+rising ``pclk`` edge after ``presetn`` falls, and an access that ends at one of
+the first three edges completes as one made before the reset. An access still
+waiting at the third edge, which only a master not reset by ``presetn`` can
+start, is held through the reset and completed after it as an access made
+then. A write then takes effect, and a read returns the value after the reset.
+``apb_ready`` rises no earlier than the fourth rising ``pclk`` edge after
+``presetn`` rises, so an access started before then takes extra wait states.
+Writes with ``apb_sel`` and without ``apb_enable`` have no effect.
 
 Registers
 ---------
@@ -176,26 +186,34 @@ address      register                type  reset       contents
 ``0x014``    ``REFILL_THRESHOLD``    RW    8           bits 6:0, fetch spilled
                                                        chunks while at least
                                                        this many bins are free
-``0x018``    ``STATUS``              RO    0           see below
+``0x018``    ``STATUS``              RO    0x40000000  see below
 ===========  ======================  ====  ==========  ===========================
 
 ``STATUS`` holds a recent sample of the core: bits 6:0 the free bins, bits
 25:16 the descriptors in use (0 to 512), bit 30 set while a configuration
-transfer to the core is in flight, bit 31 the core's configuration-valid bit.
-The sample is refreshed continuously and is a few ``pclk`` cycles old.
+transfer to the core is waiting or in flight, bit 31 the core's
+configuration-valid bit. While the core runs, a new sample arrives every six
+``pclk`` cycles, and the sample is at most ten ``pclk`` cycles old when a read
+of ``STATUS`` ends. After an APB reset ``STATUS`` reads 0x40000000 until the
+first sample arrives. That sample can date from before the release, so a read
+shows a current sample only if it ends at the twelfth rising ``pclk`` edge
+after ``presetn`` rises or later.
 
 A write of ``SPILL_BASE_LO`` or ``SPILL_BASE_HI`` marks the spill base as
-programmed. Every write of a register starts a transfer of all the writable
-registers and that mark to the core; writes that come while a transfer is in
-flight are sent by the next one. The new values take effect in the core a
-few ``pclk`` cycles after the write. Configuration-valid is set in the core
-when a transfer with the mark arrives, and cleared by a core reset and by the
+programmed. Every write that ends without ``apb_slverr`` starts a transfer of
+all the writable registers and that mark to the core, and writes that come
+while a transfer is in flight are sent by the next one. While the core is out
+of reset, the new values take effect there within seven ``pclk`` cycles of the
+edge that ends the write. Configuration-valid is set in the core when a
+transfer with the mark arrives, and cleared by a core reset and by the
 transfer of reset values after an APB reset. While it is clear the block
 starts no spill; a quad that needs a bin then waits until a bin is freed by a
 full group, by the timeout or by a spill after the base is programmed.
 
-Changing ``SPILL_BASE`` while descriptors are in use is allowed: each chunk
-keeps the address it was written to.
+``SPILL_BASE`` can be changed while descriptors are in use, and each chunk
+keeps the address it was written to. The old region stays in use until a read
+of ``STATUS`` that ends at least 17 ``pclk`` cycles after the change was
+written shows no descriptor in use.
 
 Resets
 ------
@@ -206,19 +224,28 @@ at least 80 ns. Either can be asserted alone or with the other.
 ================  =====================================================
 reset             effect
 ================  =====================================================
-``rst_n``         every record inside the block is dropped, with the
-                  bins, queues, buffers and descriptors. ``in_ready``,
-                  ``out_valid``, ``l2w_valid`` and ``l2r_req_valid`` fall
-                  in the first cycle of the reset. A group on the east
-                  port is cut without ``out_last``; the warp launcher,
-                  which shares ``rst_n``, discards it. The APB registers
-                  are kept and sent to the core again after the reset,
-                  and ``in_ready`` stays low until they arrive.
+``rst_n``         ``in_ready``, ``out_valid``, ``l2w_valid`` and
+                  ``l2r_req_valid`` fall at the third rising ``clk`` edge
+                  after ``rst_n`` falls, so transfers can still take
+                  place at the first three edges. Every record inside
+                  the block is then dropped, with the bins, queues,
+                  buffers and descriptors, and so are the quads taken at
+                  those edges. A group that has begun on the east port
+                  but whose last beat has not left by the third edge is
+                  cut without ``out_last``, and the warp launcher, which
+                  shares ``rst_n``, discards it. The APB registers are
+                  kept and sent to the core again after the reset, and
+                  ``in_ready`` stays low until they arrive. ``STATUS``
+                  keeps its last sample from before the reset, and bit
+                  30 is set from within three ``pclk`` cycles of
+                  ``rst_n`` falling until the transfer that sends the
+                  registers to the core after the reset has ended.
 ``presetn``       the registers return to their reset values, which are
                   sent to the core, so configuration-valid clears there.
                   The core keeps sorting and sending groups, but starts no
                   spill until the spill base is written again.
-                  ``apb_ready`` is low during the reset.
+                  ``apb_ready`` is low during the reset, as the APB
+                  section describes.
 ================  =====================================================
 
 An APB write during a core reset completes on the APB side as usual, and its

@@ -229,8 +229,9 @@ Output
 The output unit holds a four-beat FIFO for groups read from the store and a
 two-beat FIFO for chunks emitted by the refill engine. Each returns a credit
 to its source when a beat leaves. An arbiter takes whole groups from the two
-FIFOs in turn, so a group's beats are contiguous on the port. The east port
-is an output register and a skid buffer, so ``out_ready`` meets only flops.
+FIFOs in turn, so no beat of another group comes between a group's beats. The
+east port is an output register and a skid buffer, so ``out_ready`` meets only
+flops.
 
 Spill engine
 ~~~~~~~~~~~~
@@ -264,8 +265,10 @@ buffer has a free chunk slot and any of these holds:
 
 * at least the refill threshold of bins are ``FREE``;
 * the descriptor table holds 480 or more entries;
-* the group timeout is not 0 and the oldest descriptor has waited that many
-  ticks since the last fetch.
+* the group timeout is not 0 and a complete descriptor has waited that many
+  ticks with no fetch started (ticks are counted while the timeout is 0 too,
+  so a chunk that has waited long is fetched at once when the timeout is
+  turned on).
 
 The third rule gives every spilled record a bounded time in the L2. A timeout
 of 0 turns it off, as it turns off the flush of partial bins.
@@ -288,9 +291,9 @@ APB slave and configuration
 
 The registers live on ``pclk``. Their values cross into ``clk`` as one word by
 a four-phase request and acknowledge handshake, the word held stable while the
-request is up. A transfer starts after a register write, after an APB reset
-(carrying the reset values), and when the core asks for the registers after a
-core reset. Status crosses back the same way, continuously.
+request is up. A transfer starts after a write to a writable register, after
+an APB reset (carrying the reset values), and when the core asks for the
+registers after a core reset. Status crosses back the same way, continuously.
 
 The core holds two bits. ``loaded`` is cleared by a core reset and set by the
 first transfer that arrives after it. ``valid`` is cleared by a core reset and
@@ -302,10 +305,10 @@ eviction starts while ``valid`` is clear.
 Order
 -----
 
-Within a group that neither spilled nor merged, records are in the order they
-entered (quad order, lane 0 first). Records of a merged or emitted chunk can
-come in any order relative to other records of their key. The order of groups
-on the east port is free, apart from a group's beats being contiguous.
+In every group the records that were never spilled are in the order they
+entered (quad order, lane 0 first). The records of a merged or emitted chunk
+can come anywhere among the other records of their key. The order of groups
+on the east port is free, apart from a group's beats staying together.
 
 Resets
 ------

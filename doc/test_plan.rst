@@ -91,9 +91,11 @@ ports closed in reset              ``in_ready``, ``out_valid``, ``l2w_valid``
 unknown values                     X or Z on a handshake output after reset,
                                    or on data that is offered
 APB                                ``apb_ready`` not exactly in the second
-                                   cycle of the access phase, an unexpected
-                                   ``apb_slverr``, a register that reads back
-                                   wrong
+                                   cycle of the access phase (except for an
+                                   access started in the first ``pclk``
+                                   cycle after an APB reset, which may wait
+                                   longer), an unexpected ``apb_slverr``, a
+                                   register that reads back wrong
 STATUS                             undefined bits set, a count out of range,
                                    free bins other than ``BINS`` or
                                    descriptors other than 0 after a drain
@@ -114,8 +116,8 @@ run checks this with a read in flight.
 
 The model checks order only for groups none of whose records was ever
 spilled. Such a group cannot have merged a chunk, and its bin held an
-unbroken run of its key, because a key holds at most one ``LIVE`` bin. Groups
-with spilled records may be in any order.
+unbroken run of its key, because a key holds at most one ``LIVE`` bin. In a
+group with spilled records the order of the other records is not checked.
 
 The drain at the end of each run stops the input, opens every port, and
 programs a timeout of 1, a refill threshold of 0 and a spill threshold of 0.
@@ -404,7 +406,7 @@ no eviction below a threshold of 4          ``spill``: the quad of four new
 gated registers miss the reset              ``reset``, ``reset_sweep``:
                                             records from before the reset
                                             leave after it
-ports open in the first reset cycle         ``reset``, ``reset_sweep``: the
+ports open once the logic is in reset       ``reset``, ``reset_sweep``: the
                                             port closure check
 default configuration after a reset         ``reset``, ``reset_sweep``: a
                                             chunk outside the latest spill
@@ -513,8 +515,9 @@ Limits
 * ``SPILL_BASE_HI`` and ``SPILL_BASE_LO`` are separate writes, each of which
   starts a transfer, so a base that changes in both halves passes through a
   mixed value. The ``random`` run changes only the low half in mid-traffic.
-* A reset cut by an APB access in flight is not driven. The bench ends an
-  access before it asserts ``presetn``.
+* The response of an access that spans an APB reset is not checked, and this
+  includes the ``STATUS`` reads that the ``reset`` run starts around its 24
+  APB resets.
 * With the east port stalled, the read sequencer waits inside a group for
   FIFO credit and spill reads stop, so the ``descfull`` run fills the table by
   refusing refill reads rather than by the output stall alone.

@@ -64,13 +64,13 @@ reason = "levels of the four-phase request and acknowledge handshakes, each thro
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage"]
-reason = "core reset: asserted asynchronously, released through its two-flop synchroniser on clk"
+reason = "core reset: synchronised on both edges, assertion and release, by its two-flop synchroniser on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset_sync.stage"]
-reason = "APB reset: asserted asynchronously, released through its two-flop synchroniser on pclk"
+reason = "APB reset: synchronised on both edges, assertion and release, by its two-flop synchroniser on pclk"
 
 [[crossing]]
 scheme = "qualified"
