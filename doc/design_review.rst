@@ -5,7 +5,7 @@ The plan was reviewed before the RTL was written, by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan later added three cases (13 to 15), and a review of two later changes
 (the store's write skid register and the bank columns' arrangement) added
-cases 16 to 19. Each row gives the failing case, its
+cases 16 to 19. Case 20 was found at the block's ports after layout. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the run or check
 that covers it. A run named in the last column is a run of the top-level
 testbench (see the test plan); "open" means no run covers it yet.
@@ -158,6 +158,17 @@ Function
      - The specification says the FIFOs spread into the east channel, the
        column gaps and the area south of the columns, as run place-9 shows.
      - runs place-7 and place-9 (trial global route without overflow)
+   * - 20
+     - With the spill threshold at ``BINS`` or more (every value to 127 is
+       legal), every ``LIVE`` bin is evicted as soon as the spill engine is
+       ready. The bin that a refill lookup found is evicted before the merge
+       quads arrive, they take a new bin that is evicted in turn, and one
+       key's 62 records go round between the bins and the L2 for ever.
+     - high
+     - The directory keeps the bin that the lookup found out of the victim
+       search and the flush until the last merge quad has left D1. A bin
+       leaving in the lookup's cycle is no hit.
+     - run ``refill_loop``
 
 Budgets
 -------

@@ -188,8 +188,17 @@ flushes at most one bin a cycle. An age restarts when D2 takes the bin, held
 or not.
 
 The refill engine asks the directory whether a key holds a ``LIVE`` bin
-through a lookup port that compares one key with every entry; the answer is
-registered.
+through a lookup port that compares one key with every entry. The answer is
+registered, and a bin evicted or flushed in the same cycle does not count as
+a hit. The bin that the lookup found is kept out of the victim search, the
+victim re-check and the timeout flush from the lookup until the chunk's last
+merge quad has left D1, after which the quad's own protection in D2 takes
+over. Without this a spill threshold at or above ``BINS`` (every value up to
+127 is legal) evicts the bin before the merge quads arrive, the quads take a
+new bin, that bin is evicted in turn, and the key's records go round between
+the bins and the L2 for ever. The bin can still fill before the quads arrive
+(for example from the input). It then leaves as a full group and the rest of
+the chunk takes a new bin, which stays protected until the merge ends.
 
 Bin store
 ~~~~~~~~~
@@ -271,13 +280,17 @@ buffer has a free chunk slot and any of these holds:
   turned on).
 
 The third rule gives every spilled record a bounded time in the L2. A timeout
-of 0 turns it off, as it turns off the flush of partial bins.
+of 0 turns it off, as it turns off the flush of partial bins. A chunk fetched
+back either joins the bin its lookup found, fills a bin, or is emitted, so
+once the input stops every record leaves within a bounded time while the
+timeout is on, and the L2 ports come to rest at any register values.
 
 It issues one ``l2r_`` request for each line of the chunk. Returns come back
 in request order and fill the chunk slot. Complete chunks are then handled in
 fetch order. If the key holds a ``LIVE`` bin and the directory holds no quad,
 the chunk is merged: its records enter D1 as quads of one key, ahead of the
-input. Otherwise it is emitted to the east port as a partial group. While the
+input, into the bin that the lookup found. Otherwise it is emitted to the east
+port as a partial group. While the
 directory holds a quad the engine emits rather than merges. This includes a
 chunk whose merge has begun: its records not yet sent to D1 leave as a partial
 group of their own (1 to 28 records), moved down to lane 0. So the refill buffer keeps draining
@@ -342,10 +355,21 @@ the reset is released.
 Throughput and latency
 ----------------------
 
-The throughput target holds without contention: no back-pressure at the
-ports, no spill and no refill. The block then takes a quad every cycle and
-sends a group every eight cycles. Stalls for a free bin, for a bank queue, for
-``out_ready`` and for refill merges are contention.
+The throughput target is four records a cycle without contention, at every
+bin count from 48 to 64. Contention is back-pressure at the ports (``out_ready``,
+``l2w_ready`` or ``l2r_req_ready`` low) and a stall for a bank queue. With
+neither, the block takes a quad every cycle and sends a group every eight
+cycles. A stall for a free bin is not contention, and neither are the input
+cycles that refill merges take: only spill traffic may change with the bin
+count.
+
+Keys that fill their bins in step miss the target at ``BINS`` = 48. With 32
+keys, one record each in turn, the 32 bins fill within a few cycles of each
+other and wait for the east port, which takes 128 cycles to send them. That
+leaves 16 free bins for 32 keys that each need a new bin within eight cycles,
+so D2 holds and evicts on demand, and the input falls to about 3.2 records a
+cycle (the ``interleave32`` run gives 3.2303). Sixteen keys in step keep four
+records a cycle.
 
 The testbench measures over a window of the sustained workload:
 
