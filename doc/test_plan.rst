@@ -423,8 +423,8 @@ Each high finding of the design review has a case that fails without its fix.
 ==========================================  =================================
 finding                                     run and what fails without the fix
 ==========================================  =================================
-keys in step pile onto one bank             ``interleave16`` and
-                                            ``interleave32``: records per
+keys in step pile onto one bank             ``interleave`` (16 and 32 keys)
+                                            and ``instep``: records per
                                             cycle fall towards one
 a victim reused before its read             ``spill``, ``descfull``: records
                                             of two keys in one group or chunk,
@@ -492,6 +492,31 @@ run               result  run time   figures and notes
                                      resets with a read in flight
 ``reset_sweep``   pass    1.3 s      105 core resets
 ================  ======  =========  ==========================================
+
+The runs added later, with the same command on the merge of the refill fix
+(commit ``609f869``) into branch ``tb-refill``, at ``BINS`` = 48, and through
+``make bench-bins64`` at ``BINS`` = 64 (run times on one core):
+
+=================  ======  =======  ===========================================
+run                BINS    time     figures and notes
+=================  ======  =======  ===========================================
+``instep``         48      0.6 s    records per cycle 4.0000 (16 keys, no
+                                    spill), 3.9799 (24 keys, 11 chunks
+                                    spilled by the window's end), 3.1920 (32
+                                    keys, 63 chunks)
+``instep``         64      0.9 s    4.0000, 4.0000, 3.9844 (32 keys, 8 chunks)
+``refill_loop``    48      2.0 s    30 cases pass, every record out 23 to 51
+                                    cycles after the last quad, the ports at
+                                    rest 15 to 23 cycles after it at timeout 0
+``refill_loop``    64      1.9 s    the same
+=================  ======  =======  ===========================================
+
+Before the fix ``refill_loop`` failed 12 of its 30 cases at both bin counts:
+at timeout 2, latencies 1 and 2 with a quad every fourth cycle and
+latencies 1 and 4 with a quad every seventh, at both spill thresholds; at
+timeout 0, latencies 1 and 2. In the first case no record of the key had
+left 4000 cycles after the last quad, 309 chunks had been spilled and one
+record written to the L2 103 times.
 
 Each check was seen to fail on a bad input: a behavioural model of the block,
 kept outside the repository, was run with one planted fault at a time.
