@@ -7,7 +7,8 @@
 SHELL := /bin/bash
 BENCH_BINS ?= 64
 BENCH_BINS_BUILD ?= build/bench-bins$(BENCH_BINS)
-BENCH_THREADS ?= 4
+# one core: under CI's make -j 4 the flow takes eight and the function checks six of the fifteen
+BENCH_THREADS ?= 1
 # runs, each as +test=NAME +seed=1
 BENCH_BINS_TESTS ?= refill_loop workload instep
 BENCH_BINS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

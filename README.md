@@ -269,7 +269,8 @@ installed.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: lock, design, bench, mutants and coverage, the four-state reset simulation, the flow through the scan stitch, the early sign-off run and the floorplan check on the stitched database |
+| `make test` | the test command that CI runs: lock, design, bench, mutants and coverage, the bench at `BINS` = 64, the four-state reset simulation, the flow through the scan stitch, the early sign-off run and the floorplan check on the stitched database |
+| `make bench-bins64` | the top-level bench built at `BINS` = 64 with the sign-off command's Verilator flags (`flow/bench.mk`), running `refill_loop`, `workload` and `instep`; fails unless each ends with `BENCH PASS` |
 | `make synth` | ORFS synthesis into `build/flow` |
 | `make floorplan` | outline, macros, pins, power grid and scan swap |
 | `make place` | global placement, scan stitch, repair and detailed placement |
