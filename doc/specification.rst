@@ -368,8 +368,20 @@ keys, one record each in turn, the 32 bins fill within a few cycles of each
 other and wait for the east port, which takes 128 cycles to send them. That
 leaves 16 free bins for 32 keys that each need a new bin within eight cycles,
 so D2 holds and evicts on demand, and the input falls to about 3.2 records a
-cycle (the ``interleave32`` run gives 3.2303). Sixteen keys in step keep four
-records a cycle.
+cycle. Sixteen keys in step keep four records a cycle. The testbench's
+``instep`` run measures it, with every port ready and the L2 answering in the
+cycle after each request:
+
+============  ==============  ==============
+keys in step  ``BINS`` = 48   ``BINS`` = 64
+============  ==============  ==============
+16            4.000           4.000
+24            3.980           4.000
+32            3.192           3.984
+============  ==============  ==============
+
+So the target holds at 64 bins for up to 24 keys in step, and 32 keys miss it
+slightly there too.
 
 The testbench measures over a window of the sustained workload:
 

@@ -820,11 +820,14 @@ module ska_directory
     end
   end
 
+  // A merge quad can still wait in D1 after the refill engine has moved on
+  // to the next chunk and its lookup, so the bins found for it are kept
+  // until D1 holds no merge quad.
   always_ff @(posedge clk) begin
     if (rst) begin
       merge_target <= '0;
     end else begin
-      merge_target <= lookup_match & ~leaving;
+      merge_target <= (lookup_match | (merge_target & {BINS{d1_valid && d1_merge}})) & ~leaving;
     end
   end
 
