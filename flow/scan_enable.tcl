@@ -7,6 +7,8 @@
 set scan_enable_max_loads 32
 set scan_enable_max_span 40
 set scan_enable_buffer BUFx8_ASAP7_75t_R
+# A net that still breaks a bound after this many splits is left as it is and counted.
+set scan_enable_max_rounds 16
 
 proc scan_enable_point {iterm} {
     set box [[$iterm getInst] getBBox]
@@ -105,12 +107,14 @@ proc scan_enable_buffer_at {net_name iterms x y} {
 # loads, and the global route estimate read 464 ps at the far one.
 proc split_scan_enable_nets {} {
     set inserted 0
+    set left 0
     set next [scan_enable_nets]
     while {[llength $next]} {
         set net [lindex $next end]
         set next [lrange $next 0 end-1]
         set name [$net getName]
-        while 1 {
+        set rounds 0
+        while {[incr rounds] <= $::scan_enable_max_rounds} {
             set loads {}
             set driver NULL
             foreach iterm [$net getITerms] {
@@ -148,13 +152,17 @@ proc split_scan_enable_nets {} {
             if {$driver eq "NULL"} {
                 break
             }
-            # A halfway point that a macro pushes back towards the driver gains too little, and the wire stays.
+            # A halfway point that a macro pushes back towards the driver or the load gains too little, and the
+            # wire stays. A point pushed onto the load itself would be split again for ever.
             lassign [scan_enable_point $driver] driver_x driver_y
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
             set repeated 0
             foreach iterm $loads {
                 lassign [scan_enable_point $iterm] x y
                 lassign [scan_enable_clear [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]] half_x half_y
-                if {abs($half_x - $x) + abs($half_y - $y) > 0.75 * (abs($driver_x - $x) + abs($driver_y - $y))} {
+                set whole [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$whole <= $::scan_enable_max_span * $dbu || abs($half_x - $x) + abs($half_y - $y) > 0.75 * $whole
+                    || abs($half_x - $driver_x) + abs($half_y - $driver_y) > 0.75 * $whole} {
                     continue
                 }
                 scan_enable_buffer_at $name [list $iterm] $half_x $half_y
@@ -166,8 +174,11 @@ proc split_scan_enable_nets {} {
                 break
             }
         }
+        if {$rounds > $::scan_enable_max_rounds} {
+            incr left
+        }
     }
     puts "scan enable: $inserted buffers, at most $::scan_enable_max_loads loads within $::scan_enable_max_span um\
-        on a net of the scan_en tree"
+        on a net of the scan_en tree, $left nets left after $::scan_enable_max_rounds splits"
     return $inserted
 }
