@@ -493,9 +493,10 @@ run               result  run time   figures and notes
 ``reset_sweep``   pass    1.3 s      105 core resets
 ================  ======  =========  ==========================================
 
-The runs added later, with the same command on the merge of the refill fix
-(commit ``609f869``) into branch ``tb-refill``, at ``BINS`` = 48, and through
-``make bench-bins64`` at ``BINS`` = 64 (run times on one core):
+The runs added later, with the same command on the RTL of commit
+``609f869``, at ``BINS`` = 48, and through ``make bench-bins64`` at ``BINS`` =
+64 (run times on one core). At ``f5b587a`` the bench gives the same figures
+and passes its 16 items:
 
 =================  ======  =======  ===========================================
 run                BINS    time     figures and notes
@@ -511,12 +512,8 @@ run                BINS    time     figures and notes
 ``refill_loop``    64      1.9 s    the same
 =================  ======  =======  ===========================================
 
-Before the fix ``refill_loop`` failed 12 of its 30 cases at both bin counts:
-at timeout 2, latencies 1 and 2 with a quad every fourth cycle and
-latencies 1 and 4 with a quad every seventh, at both spill thresholds; at
-timeout 0, latencies 1 and 2. In the first case no record of the key had
-left 4000 cycles after the last quad, 309 chunks had been spilled and one
-record written to the L2 103 times.
+On the RTL before ``609f869`` ``refill_loop`` fails 12 of its 30 cases at both
+bin counts, so it fails without the fix.
 
 Each check was seen to fail on a bad input: a behavioural model of the block,
 kept outside the repository, was run with one planted fault at a time.

@@ -260,6 +260,15 @@ name) where the working tree was ahead of the last commit.
      - 0 (global route)
      - 0 (detailed route)
      - not read
+   * - route-12
+     - ``f5b587a`` (refill merge protection); make from ``f5b587a`` in an empty build folder, ``a5b60f3`` from the tree stage on
+     - placement; the tree stage crashed in the scan_en split (mended in ``a5b60f3``), and its rerun was stopped by the end of the working session
+     - +54.5 (placement estimate)
+     - not read
+     - +15.0 (placement estimate, before hold repair)
+     - not run
+     - not run
+     - not read
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
 
@@ -364,6 +373,8 @@ Records
   repair put on the directory key fan-out, and six M6 shorts stand at macro edges. The new closure stage's setup
   repair without new cells read +9.8 ps with 30 Vt swaps; its route did not finish, and the build folder was lost
   with the machine. No sign-off run yet.
+* ``route-12.rst``: the first layout of the RTL with the refill merge protection; placement, and the tree stage's
+  endless scan_en split.
 * ``route-11.rst``: the flow again from an empty build folder on a new machine, with route-9's figures to the
   digit up to the detailed route. The ECO's first round, with BUFx2 kept out of its slew and setup repairs, added
   no BUFx2 but the 110 hold buffers; its route did not finish in the working session.

@@ -44,6 +44,21 @@ then removed.
 
 ## Targets and results
 
+The RTL changed after route-7: the directory now keeps the bin that a refill
+lookup found out of eviction and flush until the merge has passed D1
+(`609f869`, `f5b587a`), which ends a loop in which one key's records went
+round between the bins and the L2 for ever at a spill threshold of `BINS` or
+more. No layout of the current RTL has finished (route-12, below), so the
+layout figures in this table are route-7's, of the RTL before the change.
+The bench figures are of the current RTL (`signoff run --only
+lock,design,bench` at `f5b587a`, and `make bench-bins64`).
+
+| target | limit | measured (bench, current RTL) | status |
+|---|---|---|---|
+| records per cycle, 32 keys filling in step, BINS = 48 (`instep`) | 4.0 | 3.192 (63 chunks spilled); 24 keys 3.980, 16 keys 4.000; at BINS = 64: 3.984, 4.000, 4.000 | missed at 24 and 32 keys |
+| every record out after the input stops, any register value (`refill_loop`, 30 cases) | bounded | every record out 23 to 51 cycles after the last quad, at BINS = 48 and 64 | met (bench) |
+
+
 The figures come from run route-7 (`runs/route-7.rst`): the frozen RTL
 (`049e831`, the same files as `6f985d8`) taken by `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout through synthesis, placement,
@@ -85,9 +100,12 @@ What is closed:
 - The specification, interface and review table (`doc/`), and the
   integration notes for the chip team (`doc/integration.rst`, with
   route-7's figures, the run whose text views are published in `views/`).
-- The RTL at BINS = 48, frozen at `049e831`, with its reference model and the
-  self-checking bench, whose runs meet the workload goals, catch the mutants
-  above both bars and cover over 99% of the RTL's lines and branches.
+- The RTL at BINS = 48, with the refill merge protection (`f5b587a`), its
+  reference model and the self-checking bench, whose runs meet the workload
+  goals. The CI dry run of `make test` at `f5b587a` passed bench (16 of 16
+  items), coverage and mutants (both bars), and `make bench-bins64`.
+- Keys filling in step at BINS = 48 are a stated miss of the throughput
+  target (table above, and the specification's Throughput and latency).
 - The constraints for both modes, and stand-alone SDCs written from them
   that time every endpoint the same (`views/`, from route-7).
 - The flow from synthesis to GDS and hand-off views (`make signoff`, run
@@ -99,9 +117,16 @@ What is closed:
   skew, the port registers of each edge and the clock pin slew), DRC, IR
   drop and the power grid, in route-7.
 
+The current RTL's layout, route-12 (`runs/route-12.rst`), started from a
+clean build folder at `f5b587a`: synthesis and placement finished (worst
+setup slack +54.5 ps on the placement estimate), and its tree stage crashed
+in the scan_en split, which `a5b60f3` mends. The chain from the tree stage
+on, the sign-off command and the own checks have not run on the current RTL.
+
 What is open is listed in `signoff/pending`, one row for each miss, with its
-figure from route-7, the last run that the sign-off command read. The flow's
-own figures of later runs, in the order we will take them:
+figure from route-7, the last run that the sign-off command read, or from
+the flow's own reading of later runs of the previous RTL, in the order we
+will take them:
 
 1. Setup: -44.8 ps at SS after route-10's ECO, on the directory key
    fan-out, where each ECO round's slew repair added a BUFx2 whose routed
@@ -131,58 +156,8 @@ own figures of later runs, in the order we will take them:
    route-7 it missed by 19.1 ps at FF (`doc/integration.rst`), before the
    flow mode timed it.
 
-route-8, a make run of a clean checkout with the fixes of route-7's open items
-(`runs/route-8.rst`), was stopped in its ECO's route by the end of a
-working session, with 45 router violations left after pass 12. The ECO
-then laid the whole design again on the guides, which took over two hours.
-It now routes only the changed nets and keeps every other wire
-(`runs/route-9.rst`).
-
-route-9 is the same flow from a clean checkout on a new machine, from
-commit `8ace575` to the detailed route and `e3683e0` after, with the new
-ECO route. Its placement, tree, global route and detailed route gave
-route-8's figures to the digit: setup +45.0 ps at SS and hold +3.4 ps at
-FF at global route with no overflow, and a detailed route with no
-violation and no trunk piece below M6. Its ECO made route-8's repair (394
-cells, 820 nets to route again), and its route kept the wires of every
-other net. After eight passes it left 164 router violations (route-8's
-whole-design route: 100,044 after its first pass), and on the new wires
-hold was met (+4.7 ps at FF) but setup read -59.4 ps at SS, on a BUFx2
-that the repair had timed without wire. The second round's router
-crashed (signal 11) while it wrote its pin access points back to the
-database, so the ECO stage failed and the sign-off command did not run on
-route-9. The ECO now estimates the wires of the nets that its repair
-creates and runs its route to pass 24 (`runs/route-9.rst`).
-
-route-10 took route-9's detailed route on in the same build folder, with
-the ECO's router now clearing the database's pin access catalog before it
-routes (`runs/route-10.rst`). Both rounds routed to pass 24 and wrote
-their result back without a crash. The first left 2 router violations
-(route-9: 164), the second 6, all M6 shorts at SRAM edges. After the two
-rounds hold is met (+4.6 ps at FF), four pins are over the slew limit at
-SS by at most 3.6 ps, and setup misses by 44.8 ps at SS on the directory
-key fan-out, through two BUFx2 that the rounds' slew repair added there.
-A new closure stage then ran one more round on that result with a setup
-repair that adds no cell: 30 Vt swaps took setup from -44.8 to +9.8 ps on
-the extracted wires, and the round routed its 34 changed nets again, 10 of
-them at the six shorts. That route, the finish stage, GDS, views, the
-sign-off command and the own checks never ran on route-10: its closure
-route was at pass 14 (7 violations) when the machine was restarted, and
-its build folder was lost with the machine.
-
-route-11 is the flow again from an empty build folder on a new machine,
-`make signoff THREADS=12 SIGNOFF_ARGS=--record` from `f12aeef`, and from
-`75a91d9` for the ECO stage on (`runs/route-11.rst`). Its placement, tree,
-global route and detailed route gave route-9's figures to the digit
-(setup +45.0 ps at SS and hold +3.4 ps at FF at global route, no overflow;
-no router violation and no trunk piece below M6 after the detailed route,
-which took 2 hours 21 minutes at twelve threads). The ECO now runs one
-round by default, since the closure stage that follows is a second one.
-Its first round's repair, with BUFx2 kept out of the slew and setup
-repairs, added 395 cells, none of them a BUFx2 besides the 110 hold
-buffers, and read +13.2 ps of setup on its estimate. That round's route
-could not end before the end of the working session, so route-11 has no
-result after the detailed route, and no later stage ran.
+The runs after route-7 (route-8 to route-11, of the previous RTL) are recorded in `runs/`
+and listed in `runs/README.rst`; none of them reached the sign-off command.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
