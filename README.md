@@ -102,7 +102,8 @@ What is closed:
   route-7's figures, the run whose text views are published in `views/`).
 - The RTL at BINS = 48, with the refill merge protection (`f5b587a`), its
   reference model and the self-checking bench, whose runs meet the workload
-  goals. The CI dry run of `make test` at `f5b587a` passed bench (16 of 16
+  goals. The CI dry run of `make test` on a clean clone at `f5b587a` passed
+  in 22 minutes 29 seconds on three pinned cores: bench (16 of 16
   items), coverage and mutants (both bars), and `make bench-bins64`.
 - Keys filling in step at BINS = 48 are a stated miss of the throughput
   target (table above, and the specification's Throughput and latency).
