@@ -255,7 +255,11 @@ module ska_apb
   );
 
   // configuration transfer, clk side
-  // The core asks for the registers from its reset until a word arrives.
+  // The core asks for the registers from its reset until a word arrives. A
+  // core reset also holds the acknowledge up, so the APB side ends a transfer
+  // in flight and starts the next only after the release. A word loaded
+  // before the release, which can miss a write made during the reset, is
+  // never captured.
   ska_sync u_request_sync (
     .clk      (clk),
     .data_in  (transfer_request),
@@ -266,7 +270,7 @@ module ska_apb
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      acknowledge <= 1'b0;
+      acknowledge <= 1'b1;
       core_request <= 1'b1;
       cfg_loaded <= 1'b0;
       cfg_valid <= 1'b0;
