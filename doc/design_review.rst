@@ -5,7 +5,7 @@ The plan was reviewed before the RTL was written, by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan later added three cases (13 to 15), and a review of two later changes
 (the store's write skid register and the bank columns' arrangement) added
-cases 16 to 19. Case 20 was found at the block's ports after layout. Each row gives the failing case, its
+cases 16 to 19. Cases 20 and 21 were found at the block's ports after layout. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the run or check
 that covers it. A run named in the last column is a run of the top-level
 testbench (see the test plan); "open" means no run covers it yet.
@@ -169,6 +169,16 @@ Function
        search and the flush until the last merge quad has left D1. A bin
        leaving in the lookup's cycle is no hit.
      - run ``refill_loop``
+   * - 21
+     - The spill base is changed during a core reset, and ``STATUS`` read
+       17 ``pclk`` cycles later shows no descriptor, so software reuses the
+       old region. A transfer that started early in the reset is captured
+       at the release with the old base, and the first chunks go there.
+     - high
+     - A core reset holds the core's acknowledge high, so the APB side
+       starts the transfer only after the release and loads the registers
+       as they stand then.
+     - run ``reset`` (its ``reset_config`` cases)
 
 Budgets
 -------

@@ -45,8 +45,9 @@ port                   dir  width  meaning
 A quad may hold any mix of keys, repeated or not, and any mask. A quad with a
 zero mask is taken and has no effect. ``in_ready`` is low during a core reset
 (see Resets) and after it until the configuration has arrived from the APB
-side. It rises within five ``pclk`` cycles after ``rst_n`` rises, or after
-``presetn`` rises if the APB side leaves reset later.
+side. It rises within six ``pclk`` cycles after the later of the two
+releases (``rst_n`` rising, or ``presetn`` rising if the APB side leaves
+reset later).
 
 Group output (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,8 +235,9 @@ reset             effect
                   but whose last beat has not left by the third edge is
                   cut without ``out_last``, and the warp launcher, which
                   shares ``rst_n``, discards it. The APB registers are
-                  kept and sent to the core again after the reset, and
-                  ``in_ready`` stays low until they arrive. ``STATUS``
+                  kept and sent to the core again once it has left
+                  reset, as they stand then, and ``in_ready`` stays
+                  low until they arrive. ``STATUS``
                   keeps its last sample from before the reset, and bit
                   30 is set from within three ``pclk`` cycles of
                   ``rst_n`` falling until the transfer that sends the
@@ -248,8 +250,10 @@ reset             effect
                   section describes.
 ================  =====================================================
 
-An APB write during a core reset completes on the APB side as usual, and its
-value reaches the core when the core asks for the registers after its reset.
+An APB write during a core reset completes on the APB side as usual. The
+registers are sent to the core only after its release, so the configuration
+that the core starts with (spill base, thresholds, timeout and the programmed
+mark) carries every write that ended before then.
 
 Where requests meet
 -------------------
@@ -274,5 +278,7 @@ bank conflicts inside the store      not visible at the ports, apart from
                                      would overflow
 two groups ready in one cycle        one after the other, whole groups, in
                                      an order that is free
-APB write during a core reset        kept, and delivered after the reset
+APB write during a core reset        kept, and part of the configuration
+                                     that the core starts with after the
+                                     reset
 ===================================  =========================================

@@ -308,6 +308,14 @@ request is up. A transfer starts after a write to a writable register, after
 an APB reset (carrying the reset values), and when the core asks for the
 registers after a core reset. Status crosses back the same way, continuously.
 
+A core reset holds the core's acknowledge high. The APB side then ends a
+transfer in flight and starts no new one until the core has left reset, so
+the first word that the core takes after a reset is loaded after the release
+and carries every register write that ended during the reset. Without this,
+a transfer that started early in the reset would be captured at the release
+with its old spill base, and the block would spill into a region that
+software had already been told was free.
+
 The core holds two bits. ``loaded`` is cleared by a core reset and set by the
 first transfer that arrives after it. ``valid`` is cleared by a core reset and
 set or cleared by each transfer to the value of the APB side's "spill base
@@ -357,31 +365,57 @@ Throughput and latency
 
 The throughput target is four records a cycle without contention, at every
 bin count from 48 to 64. Contention is back-pressure at the ports (``out_ready``,
-``l2w_ready`` or ``l2r_req_ready`` low) and a stall for a bank queue. With
-neither, the block takes a quad every cycle and sends a group every eight
-cycles. A stall for a free bin is not contention, and neither are the input
-cycles that refill merges take: only spill traffic may change with the bin
-count.
+``l2w_ready`` or ``l2r_req_ready`` low) and a stall for a bank queue. The block
+takes a quad every cycle, and sends a group every eight cycles, when there is
+no contention and the keys with records in the block leave a free bin for
+every key that needs a new one. The sustained workload is such a case.
 
-Keys that fill their bins in step miss the target at ``BINS`` = 48. With 32
-keys, one record each in turn, the 32 bins fill within a few cycles of each
-other and wait for the east port, which takes 128 cycles to send them. That
-leaves 16 free bins for 32 keys that each need a new bin within eight cycles,
-so D2 holds and evicts on demand, and the input falls to about 3.2 records a
-cycle. Sixteen keys in step keep four records a cycle. The testbench's
-``instep`` run measures it, with every port ready and the L2 answering in the
-cycle after each request:
+The target is missed when the keys in use come close to the number of bins,
+far more at 48 bins than at 64. A key whose bin has just filled (and waits in
+``OUT`` for the east port) or has been evicted needs a new bin while none is
+free. D2 then holds the quad for an eviction on demand, and the refill merges
+that follow take input cycles. With more keys than bins the input falls at
+either bin count to what the spill engine can free, about one chunk every six
+cycles. A stall for a free bin is not contention as defined above, so these
+workloads are stated misses of the target. ``BINS`` stays at 48. The first
+synthesis at 64 bins had about 1,100 um2 more cells (see Floorplan), which
+would raise the fixed outline's utilisation after the scan swap from 52.3 %
+(route-13) to about 54.5 %, above the 52 % that the outline is sized for.
 
-============  ==============  ==============
-keys in step  ``BINS`` = 48   ``BINS`` = 64
-============  ==============  ==============
-16            4.000           4.000
-24            3.980           4.000
-32            3.192           3.984
-============  ==============  ==============
+The testbench's ``keysets`` run measures them with every port ready, the L2
+answering in the cycle after each request, timeout 0 and thresholds 4 and 8,
+over 4,000 cycles after 1,000 of warm-up. Keys in step send one record each in
+turn. Random keys are drawn from a set of K keys, either one key for each quad
+or one for each lane. The table gives records per cycle at seed 1 (sign-off
+bench at 48, ``make bench-bins64`` at 64), with the chunks spilled in the
+window where there were any:
 
-So the target holds at 64 bins for up to 24 keys in step, and 32 keys miss it
-slightly there too.
+=====================  =================  =================
+workload               ``BINS`` = 48      ``BINS`` = 64
+=====================  =================  =================
+16 keys in step        4.000              4.000
+24 keys in step        3.980              4.000
+32 keys in step        3.192              3.984
+40 keys, one a quad    4.000              3.998
+48 keys, one a quad    3.930 (86)         3.997
+56 keys, one a quad    3.812 (415)        4.000
+64 keys, one a quad    3.202 (583)        3.984 (22)
+2 x ``BINS``, a quad   1.475 (658)        1.508 (656)
+40 keys, one a lane    3.974              3.967
+48 keys, one a lane    3.561 (557)        3.968
+56 keys, one a lane    1.260 (621)        3.973
+64 keys, one a lane    0.714 (629)        3.768 (482)
+2 x ``BINS``, a lane   0.320 (653)        0.336 (655)
+=====================  =================  =================
+
+So at 48 bins the target holds for up to 16 keys in step and up to about 40
+keys chosen at random, and at 64 bins for up to 24 keys in step and up to
+about 56 keys chosen at random. In those rows with no chunk spilled, the few
+cycles short of 4.0 are bank-queue stalls, which are contention (a probe inside
+the block showed this at 64 bins; at 48 it follows from no chunk being
+spilled, since a hold for a free bin always evicts). Between seeds the figures
+move by up to 0.07 at 48 keys and more at 64 (see the test plan for the floors
+that the run checks).
 
 The testbench measures over a window of the sustained workload:
 
@@ -390,9 +424,10 @@ The testbench measures over a window of the sustained workload:
   it;
 * group latency: for each full group, the cycles from its last record in the
   input register to its first beat on the port, less any cycles in which the
-  port was busy with another group's beats; the figure is the worst. Cycles
-in which the quad waits in the store's skid register for a bank queue are
-contention as well, and the workload's key runs do not cause them.
+  port was busy with another group's beats; the figure is the worst.
+
+Cycles in which the quad waits in the store's skid register for a bank queue
+are contention as well, and the workload's key runs do not cause them.
 
 Internal interfaces
 -------------------
