@@ -241,8 +241,24 @@ reset values first.
        58.5 ns after a falling ``pclk`` edge in steps of 2.5 ns (four phases
        of ``pclk``, none on an edge), and six core resets
        with ``STATUS`` read back to back, started 3.7 ns apart against
-       ``pclk``, while the spill base is not programmed. Each reset is held
-       exactly 80 ns.
+       ``pclk``, while the spill base is not programmed. Each of these resets
+       is held exactly 80 ns. Last come the 18 ``reset_config`` cases
+       (``+test=reset_config`` runs them alone, ``+config_case=N`` only case
+       N). Each starts from an empty block with the settings before the
+       reset written and their transfer ended, holds ``rst_n`` low for 1 us,
+       and offers six quads of one new key each, with 1 to 4 records, from
+       the reset on. The writes in the reset come 150 ns into it or end a
+       set time before the release. The cases change the spill base 150 ns
+       into the reset and in writes that end 33, 25, 20, 17, 12, 7 and 2 ns
+       before the release, at spill threshold ``BINS``, refill threshold 127
+       and timeout 0. Two cases write the base just before ``rst_n`` falls
+       and again in the reset, 150 ns in or ending 20 ns before the release.
+       Others change the spill threshold from ``BINS`` to 0 (150 ns in and
+       ending 20 ns before the release), the timeout from 1 to 0 (the same
+       two) and from 0 to 1 at spill threshold 0, and the refill threshold
+       from 0 to 127. The last two program the spill base for the first
+       time in the reset, after an APB reset, once alone and once with the
+       timeout changed from 1 to 0.
      - Port closure, dropped and cut groups, a quad offered in the first
        cycle after each core reset, an APB access in the first ``pclk``
        cycle after each APB reset, register values after each reset, no new
@@ -253,7 +269,24 @@ reset values first.
        APB reset, even with an access in flight, the registers at their
        reset values afterwards, configuration-valid clear in every
        ``STATUS`` read through the core resets, and ``in_ready`` back within
-       2000 cycles of each.
+       2000 cycles of each. The ``reset_config`` cases check that the core
+       starts work with the registers as the APB side holds them at the
+       release. ``in_ready`` must be back within five ``pclk`` cycles of the
+       release, and a ``STATUS`` read in the reset that ends at least 17
+       ``pclk`` cycles after the base write must show no descriptor and the
+       transfer pending. Every ``l2w_`` line and ``l2r_`` request from the reset on must lie
+       in the region written last. Spill threshold ``BINS`` must give one
+       chunk for each key within 300 cycles of ``in_ready``, spill threshold
+       0 no ``l2w_valid``, and refill threshold 127 with the timeout off no
+       ``l2r_req_valid``. With the timeout off and nothing to fetch no group
+       may leave, and at timeout 1 each key must be out within 32 cycles
+       (two ticks) of its last record. On the RTL of ``ed0d5f0`` the cases
+       pass at ``BINS`` = 48, alone and in the ``reset`` run of ``signoff run
+       signoff/ska.toml --only lock,design,bench -j 2`` (2.1 s), and at
+       ``BINS`` = 64 in ``make bench-bins64``. With the APB slave of
+       ``62206c6`` each case run alone (``+config_case``) fails, except the
+       one that programs the base alone, where the old behaviour only
+       delays the first spill.
    * - ``refill_loop``
      - 30 cases, one after another, each with a new key K and each ended by a
        drain: K in lanes 0 up, one quad every fourth (or seventh) cycle,

@@ -196,6 +196,14 @@ module ska_tb;
   bit watchdog_paused = 0;
   bit west_forbidden = 0;
 
+  // what the reset_config case in hand allows at the south and east ports
+  string config_label = "";
+  bit config_watch = 0;
+  logic [33:0] config_base = '0;
+  bit config_no_spill = 0;
+  bit config_no_refill = 0;
+  bit config_no_group = 0;
+
   // reset sequence as seen at the ports
   int core_reset_edges = 0;
   int core_release_edges = 0;
@@ -299,6 +307,10 @@ module ska_tb;
     in_key = keys;
     in_payload = payloads;
   endtask
+
+  function automatic bit in_region(logic [33:0] address, logic [33:0] base);
+    return address >= base && address - base < REGION_LINES;
+  endfunction
 
   function automatic void check_failures();
     if (model.failures.size() > 0) begin
@@ -467,6 +479,28 @@ module ska_tb;
           out_pending = !out_ready;
         end else begin
           out_pending = 0;
+        end
+
+        // settings written during the last core reset
+        if (config_watch && l2w_valid && !in_region(l2w_addr, config_base)) begin
+          fail($sformatf("%s: l2w_ offers line %09h, outside the region at %09h", config_label,
+                         l2w_addr, config_base));
+        end
+        if (config_watch && l2r_req_valid && !in_region(l2r_req_addr, config_base)) begin
+          fail($sformatf("%s: l2r_ requests line %09h, outside the region at %09h", config_label,
+                         l2r_req_addr, config_base));
+        end
+        if (config_no_spill && l2w_valid) begin
+          fail($sformatf("%s: l2w_ offers line %09h with the spill threshold at 0", config_label,
+                         l2w_addr));
+        end
+        if (config_no_refill && l2r_req_valid) begin
+          fail($sformatf("%s: l2r_ requests line %09h with the refill threshold above BINS and the timeout off",
+                         config_label, l2r_req_addr));
+        end
+        if (config_no_group && out_valid) begin
+          fail($sformatf("%s: a group of key %06h with %0d records leaves with the timeout off",
+                         config_label, out_data[535:512], out_count));
         end
 
         // south
@@ -2383,6 +2417,292 @@ module ska_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Registers written during a core reset
+  // ------------------------------------------------------------------
+
+  localparam real CONFIG_RESET_NS = 1000.0;
+  localparam int CONFIG_WINDOW = 300;
+  localparam int CONFIG_QUADS = 6;
+
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+  } write_t;
+
+  int config_cases = 0;
+  int config_only = 0;
+
+  function automatic write_t make_write(logic [11:0] address, logic [31:0] data);
+    write_t write;
+    write.address = address;
+    write.data = data;
+    return write;
+  endfunction
+
+  // The writes in the reset start write_at ns after rst_n falls, or end end_before ns before
+  // the release when end_before is not negative.
+  task automatic config_case(string name, bit apb_reset_first, logic [33:0] base, int timeout,
+                             int spill_threshold, int refill_threshold, write_t early[$],
+                             write_t writes[$], real write_at, real end_before, bit status_read);
+    logic [31:0] after[7];
+    bit mark;
+    bit expect_chunks;
+    bit timeout_bound;
+    longint slowest;
+    logic [23:0] keys[$];
+    longint chunks;
+    longint target;
+    int first_group;
+    real start_at;
+    real reset_start;
+    real write_end;
+    real release_time;
+    real ready_time;
+    int free;
+    int descriptors;
+    bit in_flight;
+    bit valid;
+
+    config_cases++;
+    config_label = $sformatf("reset_config case %0d (%s)", config_cases, name);
+    if (config_only > 0 && config_cases != config_only) begin
+      return;
+    end
+
+    // settings before the reset
+    if (apb_reset_first) begin
+      apb_reset_pulse();
+      repeat (4) @(posedge pclk);
+    end else begin
+      set_spill_base(base);
+      spill_base_programmed = 1;
+    end
+    configure(timeout, spill_threshold, refill_threshold);
+    if (model.outstanding() != 0) begin
+      fail($sformatf("%s: %0d records inside before the reset", config_label, model.outstanding()));
+    end
+    read_status(free, descriptors, in_flight, valid);
+    if (free != BINS || descriptors != 0 || in_flight) begin
+      fail($sformatf("%s: STATUS shows %0d free bins, %0d descriptors, in flight %0d before the reset",
+                     config_label, free, descriptors, in_flight));
+    end
+
+    // registers as the APB side will hold them at the release
+    after = shadow;
+    mark = spill_base_programmed;
+    foreach (early[i]) begin
+      after[early[i].address >> 2] = early[i].data & register_mask(early[i].address);
+      mark |= early[i].address inside {REG_SPILL_BASE_LO, REG_SPILL_BASE_HI};
+    end
+    foreach (writes[i]) begin
+      after[writes[i].address >> 2] = writes[i].data & register_mask(writes[i].address);
+      mark |= writes[i].address inside {REG_SPILL_BASE_LO, REG_SPILL_BASE_HI};
+    end
+    foreach (early[i]) begin
+      if (early[i].address == REG_SPILL_BASE_LO) begin
+        l2.add_base({after[2][1:0], early[i].data});
+      end
+    end
+    l2.add_base({after[2][1:0], after[1]});
+    expect_chunks = mark && after[4] >= BINS;
+    timeout_bound = after[3] != 0 && after[4] == 0;
+
+    foreach (early[i]) begin
+      reg_write(early[i].address, early[i].data);
+    end
+    // The quads wait at the port through the reset, an intended stall for the watchdog.
+    chunks = l2.chunks_started;
+    first_group = model.completed.size();
+    watchdog_paused = 1;
+    core_window();
+    rst_n = 1'b0;
+    reset_start = $realtime;
+    start_at = end_before < 0.0 ? write_at
+                                : CONFIG_RESET_NS - end_before - 40.0 * writes.size() - 10.0;
+    write_end = 0.0;
+    release_time = 0.0;
+    fork
+      begin
+        #(start_at);
+        @(posedge pclk);
+        write_end = $realtime + 30.0 + 40.0 * (writes.size() - 1);
+        #1.0;
+        foreach (writes[i]) begin
+          reg_write(writes[i].address, writes[i].data);
+        end
+
+        // the documented wait before the old region is free
+        if (status_read) begin
+          repeat (17) @(posedge pclk);
+          read_status(free, descriptors, in_flight, valid);
+          if (rst_n) begin
+            fail($sformatf("%s: the STATUS read ended after the release", config_label));
+          end
+          if (descriptors != 0 || !in_flight) begin
+            fail($sformatf("%s: STATUS read in the reset shows %0d descriptors, in flight %0d",
+                           config_label, descriptors, in_flight));
+          end
+        end
+      end
+      begin
+        // The checks start once the ports are closed, and the block stays empty until the release.
+        #20.0;
+        config_watch = mark;
+        config_base = {after[2][1:0], after[1]};
+        config_no_spill = after[4] == 0;
+        config_no_refill = after[5] > BINS && after[3] == 0;
+        config_no_group = after[3] == 0 && (after[4] == 0 || config_no_refill);
+        for (int q = 0; q < CONFIG_QUADS; q++) begin
+          logic [23:0] key;
+          key = new_key();
+          keys.push_back(key);
+          push_key(key, 1 + q % 4);
+        end
+        target = quads_accepted + quad_queue.size();
+
+        if (end_before < 0.0) begin
+          #(CONFIG_RESET_NS - 20.0);
+        end else begin
+          #(start_at - 20.0);
+          while (write_end == 0.0) begin
+            #1.0;
+          end
+          #(write_end + end_before - $realtime);
+        end
+        core_window();
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    watchdog_paused = 0;
+    spill_base_programmed = mark;
+
+    // in_ready within five pclk cycles of the release
+    while (in_ready !== 1'b1) begin
+      if ($realtime - release_time > 50.0 + period_ns) begin
+        fail($sformatf("%s: in_ready still low %0.1f ns after the release", config_label,
+                       $realtime - release_time));
+      end
+      tick();
+    end
+    ready_time = $realtime;
+
+    tick(CONFIG_WINDOW);
+    config_no_spill = 0;
+    config_no_refill = 0;
+    config_no_group = 0;
+    if (quads_accepted < target) begin
+      fail($sformatf("%s: %0d of %0d quads taken %0d cycles after in_ready rose", config_label,
+                     CONFIG_QUADS - (target - quads_accepted), CONFIG_QUADS, CONFIG_WINDOW));
+    end
+    if (expect_chunks && l2.chunks_started - chunks != CONFIG_QUADS) begin
+      fail($sformatf("%s: %0d chunks spilled at spill threshold %0d, not one for each of the %0d keys",
+                     config_label, l2.chunks_started - chunks, after[4], CONFIG_QUADS));
+    end
+
+    // a partial bin leaves once its age reaches the timeout, and is out within one tick more
+    slowest = -1;
+    if (timeout_bound) begin
+      foreach (keys[i]) begin
+        int index;
+        longint delay;
+        index = find_group(keys[i], first_group);
+        if (index < 0) begin
+          fail($sformatf("%s: key %06h not out %0d cycles after in_ready rose, timeout %0d",
+                         config_label, keys[i], CONFIG_WINDOW, after[3]));
+          return;
+        end
+        delay = model.completed[index].first_beat_cycle - model.completed[index].last_accept_cycle;
+        slowest = delay > slowest ? delay : slowest;
+        if (delay > 16 * (after[3] + 1)) begin
+          fail($sformatf("%s: key %06h left %0d cycles after its last record, timeout %0d",
+                         config_label, keys[i], delay, after[3]));
+        end
+      end
+    end
+
+    $display("RESET_CONFIG %s: writes ended %0.1f ns after rst_n fell and %0.1f ns before the release, in_ready %0.1f ns after it; %0d chunks, %0d groups in %0d cycles%s",
+             config_label, write_end - reset_start,
+             release_time - write_end, ready_time - release_time, l2.chunks_started - chunks,
+             model.completed.size() - first_group, CONFIG_WINDOW,
+             slowest < 0 ? "" : $sformatf(", the last out %0d cycles after its last record", slowest));
+    drain(config_label);
+    config_watch = 0;
+    reg_check_all();
+  endtask
+
+  task automatic test_reset_config();
+    write_t none[$];
+    write_t early[$];
+    write_t writes[$];
+    real offsets[7] = '{33.0, 25.0, 20.0, 17.0, 12.0, 7.0, 2.0};
+    logic [33:0] bases[4];
+
+    for (int i = 0; i < 4; i++) begin
+      bases[i] = region(16 + i);
+    end
+
+    // spill base changed 150 ns into the reset, STATUS read 17 pclk cycles after the write
+    writes.push_back(make_write(REG_SPILL_BASE_LO, bases[1][31:0]));
+    config_case("spill base written 150 ns into the reset", 0, bases[0], 0, BINS, 127, none,
+                writes, 150.0, -1.0, 1);
+
+    // spill base changed in the last pclk cycles before the release
+    foreach (offsets[i]) begin
+      writes.delete();
+      writes.push_back(make_write(REG_SPILL_BASE_LO, bases[i % 2][31:0]));
+      config_case($sformatf("spill base written %0.0f ns before the release", offsets[i]), 0,
+                  bases[1 - i % 2], 0, BINS, 127, none, writes, 0.0, offsets[i], 0);
+    end
+
+    // a write in flight as the reset starts, then another in the reset
+    early.push_back(make_write(REG_SPILL_BASE_LO, bases[2][31:0]));
+    writes.delete();
+    writes.push_back(make_write(REG_SPILL_BASE_LO, bases[1][31:0]));
+    config_case("spill base written before the reset and 150 ns into it", 0, bases[0], 0, BINS,
+                127, early, writes, 150.0, -1.0, 0);
+    writes.delete();
+    writes.push_back(make_write(REG_SPILL_BASE_LO, bases[0][31:0]));
+    config_case("spill base written before the reset and 20 ns before the release", 0, bases[1],
+                0, BINS, 127, early, writes, 0.0, 20.0, 0);
+
+    // spill threshold from BINS to 0
+    writes.delete();
+    writes.push_back(make_write(REG_SPILL_THRESHOLD, 0));
+    config_case("spill threshold 0 written 150 ns into the reset", 0, bases[0], 0, BINS, 127, none,
+                writes, 150.0, -1.0, 0);
+    config_case("spill threshold 0 written 20 ns before the release", 0, bases[1], 0, BINS, 127,
+                none, writes, 0.0, 20.0, 0);
+
+    // timeout turned off and on
+    writes.delete();
+    writes.push_back(make_write(REG_GROUP_TIMEOUT, 0));
+    config_case("timeout 0 written 150 ns into the reset", 0, bases[0], 1, 0, 127, none, writes,
+                150.0, -1.0, 0);
+    config_case("timeout 0 written 20 ns before the release", 0, bases[1], 1, 0, 127, none, writes,
+                0.0, 20.0, 0);
+    writes.delete();
+    writes.push_back(make_write(REG_GROUP_TIMEOUT, 1));
+    config_case("timeout 1 written 150 ns into the reset", 0, bases[0], 0, 0, 127, none, writes,
+                150.0, -1.0, 0);
+
+    // refill threshold from 0 to 127
+    writes.delete();
+    writes.push_back(make_write(REG_REFILL_THRESHOLD, 127));
+    config_case("refill threshold 127 written 150 ns into the reset", 0, bases[1], 0, BINS, 0,
+                none, writes, 150.0, -1.0, 0);
+
+    // spill base first programmed in a core reset, alone and with the timeout turned off
+    writes.delete();
+    writes.push_back(make_write(REG_SPILL_BASE_LO, bases[3][31:0]));
+    config_case("spill base first programmed 150 ns into the reset", 1, '0, 0, BINS, 127, none,
+                writes, 150.0, -1.0, 0);
+    writes.push_back(make_write(REG_GROUP_TIMEOUT, 0));
+    config_case("spill base first programmed and timeout 0 written 150 ns into the reset", 1, '0,
+                1, BINS, 127, none, writes, 150.0, -1.0, 0);
+  endtask
+
+  // ------------------------------------------------------------------
   // Refill loop: one key, spilled and refilled, must leave once input stops
   // ------------------------------------------------------------------
 
@@ -2624,6 +2944,7 @@ module ska_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("config_case=%d", config_only));
     rng = new(longint'(seed) * 1000003 + longint'(test_name.len()));
     case (test_name)
       "workload": time_limit_ns = 40000.0;
@@ -2658,7 +2979,11 @@ module ska_tb;
       "random": test_random();
       "timeout": test_timeout();
       "hazards": test_hazards();
-      "reset": test_reset();
+      "reset": begin
+        test_reset();
+        test_reset_config();
+      end
+      "reset_config": test_reset_config();
       "reset_sweep": test_reset_sweep();
       default: fail({"unknown test ", test_name});
     endcase
