@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=interleave +seed=1",
-      "+test=instep +seed=1",
+      "+test=keysets +seed=1",
       "+test=spill +seed=1",
       "+test=descfull +seed=1",
       "+test=l2w_stall +seed=1",

@@ -10,7 +10,7 @@ BENCH_BINS_BUILD ?= build/bench-bins$(BENCH_BINS)
 # one core: under CI's make -j 4 the flow takes eight and the function checks six of the fifteen
 BENCH_THREADS ?= 1
 # runs, each as +test=NAME +seed=1
-BENCH_BINS_TESTS ?= refill_loop workload instep
+BENCH_BINS_TESTS ?= refill_loop workload keysets
 BENCH_BINS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_BINS_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_BINS_PERIOD := $(shell python3 -c 'import json; print("%g" % json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -43,7 +43,7 @@ bench-bins64: $(BENCH_BINS_BUILD)/obj/bench
 			+period_ns=$(BENCH_BINS_PERIOD) > $$log 2>&1; code=$$?; \
 		seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { print b - a }'); \
 		last=$$(grep -v -E '^(FIGURE |SIGNOFF |- |\s*$$)' $$log | tail -n 1); \
-		grep -E '^(FIGURE|REFILL_LOOP|INSTEP)' $$log | sed "s/^/bench-bins$(BENCH_BINS) $$test: /"; \
+		grep -E '^(FIGURE|REFILL_LOOP|INSTEP|KEYMIX)' $$log | sed "s/^/bench-bins$(BENCH_BINS) $$test: /"; \
 		if [ $$code = 0 ] && ! grep -q 'BENCH FAIL' $$log && [ "$$last" = "BENCH PASS" ]; then \
 			printf 'bench-bins$(BENCH_BINS) %s: PASS in %.1f s\n' $$test $$seconds; \
 		else \

@@ -2618,6 +2618,133 @@ module ska_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Key mix: records per cycle with random keys from a set of K
+  // ------------------------------------------------------------------
+
+  localparam int KEYMIX_WARMUP = 1000;
+  localparam int KEYMIX_WINDOW = 4000;
+
+  // Floors in thousandths of a record per cycle, by BINS (48, 64), mode (quad, lane) and key
+  // count (40, 48, 56, 64, 2 x BINS). Each sits just below the lowest figure of seeds 1 to 3,
+  // rounded down to 0.05, or to 0.01 where no more than three quads of the window were refused.
+  localparam int KEYMIX_FLOOR[2][2][5] = '{
+    '{'{3990, 3900, 3800, 2950, 1450}, '{3950, 3500, 1100, 650, 300}},
+    '{'{3990, 3990, 3990, 3950, 1350}, '{3950, 3950, 3950, 3700, 300}}
+  };
+
+  int keymix_misses = 0;
+  string keymix_first_miss = "";
+
+  // The floor for this bin count, mode and key count, or -1 when the table has none.
+  function automatic int keymix_floor(int key_count, bit per_lane);
+    int bins_index;
+    int keys_index;
+    bins_index = BINS == 48 ? 0 : BINS == 64 ? 1 : -1;
+    case (key_count)
+      40: keys_index = 0;
+      48: keys_index = 1;
+      56: keys_index = 2;
+      64: keys_index = 3;
+      default: keys_index = key_count == 2 * BINS ? 4 : -1;
+    endcase
+    if (bins_index < 0 || keys_index < 0) begin
+      return -1;
+    end
+    return KEYMIX_FLOOR[bins_index][per_lane][keys_index];
+  endfunction
+
+  // Keeps two full quads queued, so the port offers one in every cycle.
+  function automatic void keymix_offer(logic [23:0] keys[$], bit per_lane);
+    while (quad_queue.size() < 2) begin
+      logic [23:0] lane_key[4];
+      lane_key[0] = keys[rng.range(0, keys.size() - 1)];
+      for (int lane = 1; lane < 4; lane++) begin
+        lane_key[lane] = per_lane ? keys[rng.range(0, keys.size() - 1)] : lane_key[0];
+      end
+      push_quad(4'hF, lane_key[0], lane_key[1], lane_key[2], lane_key[3]);
+    end
+  endfunction
+
+  task automatic test_keymix(int key_count, bit per_lane);
+    logic [23:0] keys[$];
+    string name;
+    int floor;
+    int first_index;
+    longint first;
+    longint window_start;
+    longint window_end;
+    longint records_start;
+    longint records_end;
+    longint chunks_start;
+    longint chunks_end;
+    real records_per_cycle;
+
+    name = $sformatf("keymix_%s%0d", per_lane ? "lane" : "quad", key_count);
+    program_base(region(14));
+    configure(0, 4, 8);
+    latency_min = 1;
+    latency_max = 1;
+    for (int i = 0; i < key_count; i++) begin
+      keys.push_back(new_key());
+    end
+
+    // warm-up from the first accepted quad, then the window
+    first_index = quad_accept_cycle.size();
+    while (quad_accept_cycle.size() == first_index) begin
+      keymix_offer(keys, per_lane);
+      tick();
+    end
+    first = quad_accept_cycle[first_index];
+    window_start = first + KEYMIX_WARMUP;
+    window_end = window_start + KEYMIX_WINDOW;
+    while (cycle < window_start - 1) begin
+      keymix_offer(keys, per_lane);
+      tick();
+    end
+    records_start = records_accepted;
+    chunks_start = model.spill_chunks;
+    while (cycle < window_end - 1) begin
+      keymix_offer(keys, per_lane);
+      tick();
+    end
+    records_end = records_accepted;
+    chunks_end = model.spill_chunks;
+
+    records_per_cycle = real'(records_end - records_start) / real'(KEYMIX_WINDOW);
+    floor = keymix_floor(key_count, per_lane);
+    $display("KEYMIX %s %0d keys at BINS %0d: %0d records in cycles %0d to %0d, %0d chunks spilled in the window, floor %0.3f",
+             per_lane ? "lane" : "quad", key_count, BINS, records_end - records_start,
+             window_start, window_end - 1, chunks_end - chunks_start, real'(floor) / 1000.0);
+    $display("FIGURE %s_records_per_cycle %0.4f", name, records_per_cycle);
+
+    // A miss is counted and the run goes on, so every figure is printed before it fails.
+    if (floor < 0) begin
+      fail($sformatf("%s: no floor for %0d keys at BINS %0d", name, key_count, BINS));
+    end else if (1000 * (records_end - records_start) < longint'(floor) * KEYMIX_WINDOW) begin
+      keymix_misses++;
+      if (keymix_first_miss == "") begin
+        keymix_first_miss = $sformatf("%s took %0.4f records a cycle at BINS %0d, below its floor of %0.3f",
+                                      name, records_per_cycle, BINS, real'(floor) / 1000.0);
+      end
+    end
+    drain(name);
+  endtask
+
+  task automatic test_keymix_all();
+    int key_counts[5];
+    key_counts = '{40, 48, 56, 64, 2 * BINS};
+    for (int per_lane = 0; per_lane < 2; per_lane++) begin
+      foreach (key_counts[k]) begin
+        test_keymix(key_counts[k], per_lane[0]);
+      end
+    end
+    if (keymix_misses > 0) begin
+      fail($sformatf("%0d of 10 keymix figures below their floors; the first: %s", keymix_misses,
+                     keymix_first_miss));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -2629,6 +2756,8 @@ module ska_tb;
       "workload": time_limit_ns = 40000.0;
       "reset_sweep": time_limit_ns = 200000.0;
       "refill_loop": time_limit_ns = 400000.0;
+      "keymix": time_limit_ns = 250000.0;
+      "keysets": time_limit_ns = 250000.0;
       default: time_limit_ns = 150000.0;
     endcase
     $display("RUN test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -2650,6 +2779,13 @@ module ska_tb;
         test_instep(16);
         test_instep(24);
         test_instep(32);
+      end
+      "keymix": test_keymix_all();
+      "keysets": begin
+        test_instep(16);
+        test_instep(24);
+        test_instep(32);
+        test_keymix_all();
       end
       "refill_loop": test_refill_loop();
       "spill": test_spill();
