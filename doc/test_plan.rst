@@ -156,19 +156,35 @@ reset values first.
      - Keys filling their bins in step. Prints
        ``interleave16_records_per_cycle`` and
        ``interleave32_records_per_cycle``.
-   * - ``instep``
-     - Keys in step again, at 16, 24 and 32 keys one after another, each
-       after a drain (``+test=instep16``, ``instep24``, ``instep32`` run one
-       alone): quad ``q`` holds keys ``4q`` to ``4q+3`` modulo the key count,
-       a full quad offered every cycle, 2560 quads, every port ready, the L2
-       returning each read in the cycle after its request, the thresholds
-       at their reset values, the timeout 0 and the spill base programmed.
-     - Records per cycle over the 1792 cycles that follow 512 cycles of
-       warm-up from the first accepted quad, printed as
+   * - ``keysets``
+     - Two parts, both with every port ready, the L2 returning each read in
+       the cycle after its request, the thresholds at their reset values,
+       the timeout 0 and the spill base programmed. First the keys in step,
+       at 16, 24 and 32 keys one after another, each after a drain: quad
+       ``q`` holds keys ``4q`` to ``4q+3`` modulo the key count, a full quad
+       offered every cycle, 2560 quads (``+test=instep`` runs this part
+       alone, ``+test=instep16``, ``instep24`` and ``instep32`` one count).
+       Then the key mix (``+test=keymix`` alone), ten workloads of random
+       keys, each from a new set of K keys, K = 40, 48, 56, 64 and ``2 x
+       BINS``. The five sets are run first with one key drawn for the whole
+       quad (quad mode) and then with one key drawn for each lane (lane
+       mode). A full quad is offered in every cycle for 5000 cycles from the
+       first accepted quad, and each workload ends with a drain.
+     - Keys in step: records per cycle over the 1792 cycles that follow 512
+       cycles of warm-up from the first accepted quad, printed as
        ``instep16_records_per_cycle`` and so on with the chunks spilled. The
        16 keys must take a full quad in every cycle of the window, or the
        run fails. The 24 and 32 keys are figures only: they spill, and at
-       ``BINS`` = 48 the 32 keys fall short of 4.0, a documented miss.
+       ``BINS`` = 48 the 32 keys fall short of 4.0, a documented miss. Key
+       mix: records accepted over the 4000 cycles that follow 1000 cycles of
+       warm-up, divided by 4000, printed as
+       ``keymix_quad40_records_per_cycle`` to
+       ``keymix_lane96_records_per_cycle`` (``lane128`` at ``BINS`` = 64),
+       with the chunks spilled in the window on a ``KEYMIX`` line. Each
+       figure must reach its floor in the table below. The run goes on
+       through the ten workloads and then fails with the number of misses
+       and the first. A bin count other than 48 or 64 has no floors and
+       fails.
    * - ``spill``
      - 5000 cycles from pools of 160 and 120 keys in short runs with every
        bin taken, random back-pressure on ``l2w_`` and ``l2r_``, refill
@@ -286,6 +302,33 @@ reset values first.
        written last, ``STATUS`` shows the spill base programmed and no
        transfer in flight, and the registers read back their reset values
        and the write made after the reset.
+
+The key mix floors are these, in records per cycle. They are in one table
+in the bench, ``KEYMIX_FLOOR``, next to the run.
+
+==========  ===========  ===========  ===========  ===========
+keys        quad mode,   lane mode,   quad mode,   lane mode,
+            ``BINS`` 48  ``BINS`` 48  ``BINS`` 64  ``BINS`` 64
+==========  ===========  ===========  ===========  ===========
+40          3.99         3.95         3.99         3.95
+48          3.90         3.50         3.99         3.95
+56          3.80         1.10         3.99         3.95
+64          2.95         0.65         3.95         3.70
+2 x BINS    1.45         0.30         1.35         0.30
+==========  ===========  ===========  ===========  ===========
+
+Each floor lies just below the lowest figure of six runs at that bin count,
+``keysets`` and ``keymix`` at seeds 1, 2 and 3 (see the results below),
+rounded down to 0.05. Where no run lost more than three quads in the window
+the floor is rounded down to 0.01 instead. No case took a quad in every cycle
+at every seed, so no floor is 4.0. Quad mode at 40 keys loses up to one quad
+at ``BINS`` = 48, and at 40 to 56 keys up to three at ``BINS`` = 64, with no
+chunk spilled. A scratch build of the bench, not kept, counted the cycles in
+which the store refused the directory's write and those in which D2 held a
+quad, in the ``keysets`` run at seed 1 and ``BINS`` = 64. Every quad lost at
+40 and 48 keys in quad mode, and at 40 to 56 keys in lane mode, was a refused
+write, and D2 never held. These are stalls for a bank queue, which the
+specification counts as contention.
 
 Directed hazards
 ----------------
@@ -411,9 +454,12 @@ The interleaved runs print ``interleave16_records_per_cycle`` and
 ``interleave32_records_per_cycle`` over quads 512 to 2304. The ``instep``
 run prints ``instep16_records_per_cycle``, ``instep24_records_per_cycle`` and
 ``instep32_records_per_cycle``, records accepted over cycles 512 to 2303
-counted from its first accepted quad, divided by 1792. The names differ
-from ``records_per_cycle``, so the sign-off command's goal figure and its
-minimum over the runs stay the workload's.
+counted from its first accepted quad, divided by 1792. The key mix prints
+``keymix_quad40_records_per_cycle`` and so on, records accepted over cycles
+1000 to 4999 counted from each workload's first accepted quad, divided by
+4000. The ``keysets`` run prints both sets. The names differ from
+``records_per_cycle``, so the sign-off command's goal figure and its minimum
+over the runs stay the workload's.
 
 Review findings
 ---------------
@@ -424,8 +470,9 @@ Each high finding of the design review has a case that fails without its fix.
 finding                                     run and what fails without the fix
 ==========================================  =================================
 keys in step pile onto one bank             ``interleave`` (16 and 32 keys)
-                                            and ``instep``: records per
-                                            cycle fall towards one
+                                            and ``keysets`` (keys in step):
+                                            records per cycle fall towards
+                                            one
 a victim reused before its read             ``spill``, ``descfull``: records
                                             of two keys in one group or chunk,
                                             records lost or sent twice
@@ -515,6 +562,43 @@ run                BINS    time     figures and notes
 On the RTL before ``609f869`` ``refill_loop`` fails 12 of its 30 cases at both
 bin counts, so it fails without the fix.
 
+The ``keysets`` run replaced ``instep`` in the plusargs list, on the RTL of
+commit ``ed0d5f0``. Its key mix figures are below, in records per cycle with
+the chunks spilled in the window in brackets. The first figure of each
+column is the ``keysets`` run at seed 1, made by ``signoff run signoff/ska.toml
+--only lock,design,bench -j 3`` at ``BINS`` = 48 and by ``make bench-bins64``
+at 64. The range is over six runs of the same builds, ``keysets`` and
+``keymix`` at seeds 1, 2 and 3. Its keys-in-step figures are those of
+``instep`` above, at both bin counts. The run takes 4.2 s at ``BINS`` = 48,
+and the twelve runs 13.9 s together. Note that this sign-off run failed on
+``reset_sweep`` (a core reset at offset 4 after a write, then no chunk
+spilled in 2000 cycles), which stopped after 0.1 s instead of about 1.5 s.
+The same run fails with the bench of ``ed0d5f0`` and passes with the APB
+block of the commit before it, so the miss comes from the APB crossing
+change of ``ed0d5f0`` and not from the new run. The other eleven runs passed.
+
+===============  ==============  ===========  ==============  ===========
+workload         ``BINS`` 48,    range        ``BINS`` 64,    range
+                 seed 1                       seed 1
+===============  ==============  ===========  ==============  ===========
+quad 40          4.000 (0)       3.999-4.000  3.998 (0)       3.997-4.000
+quad 48          3.930 (86)      3.930-3.954  3.997 (0)       3.997-4.000
+quad 56          3.812 (415)     3.812-3.882  4.000 (0)       3.998-4.000
+quad 64          3.202 (583)     2.970-3.202  3.984 (22)      3.970-3.989
+quad 2 x BINS    1.475 (658)     1.475-1.583  1.508 (656)     1.382-1.508
+lane 40          3.974 (0)       3.956-3.974  3.967 (0)       3.959-3.987
+lane 48          3.561 (557)     3.510-3.596  3.968 (0)       3.960-3.973
+lane 56          1.260 (621)     1.137-1.260  3.973 (0)       3.955-3.976
+lane 64          0.714 (629)     0.680-0.734  3.768 (482)     3.724-3.789
+lane 2 x BINS    0.320 (653)     0.320-0.336  0.336 (655)     0.324-0.342
+===============  ==============  ===========  ==============  ===========
+
+With one floor of the bench raised above its figure (quad mode at 48 keys and
+``BINS`` = 48 set to 3.99) in a scratch build, the ``keysets`` run at seed 1
+printed all ten figures and then failed with ``1 of 10 keymix figures below
+their floors; the first: keymix_quad48 took 3.9300 records a cycle at BINS
+48, below its floor of 3.990``.
+
 Each check was seen to fail on a bad input: a behavioural model of the block,
 kept outside the repository, was run with one planted fault at a time.
 
@@ -593,7 +677,7 @@ Limits
 * The sign-off command runs the bench with the default ``BINS`` only.
   ``make bench-bins64`` (``flow/bench.mk``, part of ``make test``) builds it
   at ``BINS`` = 64 with the same Verilator flags and runs ``refill_loop``,
-  ``workload`` and ``instep``. The bench reads the bin count from ``STATUS``
+  ``workload`` and ``keysets``. The bench reads the bin count from ``STATUS``
   after the power-on reset and accepts 48 to 64.
 * Several directed cases rest on the block's inner timing and on bins being
   handed out lowest first. The refused write case builds its bank conflict
