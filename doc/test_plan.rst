@@ -297,7 +297,10 @@ reset values first.
        ``clk`` cycles after the write (every cycle of the transfer and the
        status crossing), an APB reset started 0 to 13 ``pclk`` cycles after a
        write, and both resets started every third ``clk`` cycle from 0 to 57.
-       Spill threshold 127, so every bin spills at once.
+       Spill threshold 127, so every bin spills at once. The core resets run
+       with a group timeout of 4 ticks and the two resets together with the
+       reset value of 64, so the timeout cannot flush the new bins before the
+       first eviction, and a chunk follows every reset.
      - The input reopens within 1500 cycles, the next chunk uses the base
        written last, ``STATUS`` shows the spill base programmed and no
        transfer in flight, and the registers read back their reset values

@@ -2269,8 +2269,11 @@ module ska_tb;
     bit in_flight;
     bit valid;
 
+    // A timeout of 4 ticks flushes a bin no sooner than 49 cycles after its last record, and the
+    // first eviction after a core reset comes about 7 cycles after the quad. With a timeout of 1
+    // the tick's phase decided which came first, and all six new bins could flush unspilled.
     program_base(region(1));
-    configure(1, 127, 8);
+    configure(4, 127, 8);
     out_ready_percent = 90;
 
     // core reset, started in each clk cycle after a write
