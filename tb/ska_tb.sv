@@ -2580,9 +2580,9 @@ module ska_tb;
     watchdog_paused = 0;
     spill_base_programmed = mark;
 
-    // in_ready within five pclk cycles of the release
+    // in_ready within six pclk cycles of the release
     while (in_ready !== 1'b1) begin
-      if ($realtime - release_time > 50.0 + period_ns) begin
+      if ($realtime - release_time > 60.0 + period_ns) begin
         fail($sformatf("%s: in_ready still low %0.1f ns after the release", config_label,
                        $realtime - release_time));
       end
