@@ -29,7 +29,7 @@ Function
      - high
      - The slot-to-bank map is rotated by bin number inside each half of
        the banks, so bins 0 to 15 at one slot use all 16 banks.
-     - runs ``interleave`` and ``instep`` (records per cycle)
+     - runs ``interleave`` and ``keysets`` (records per cycle)
    * - 2
      - A bin evicted for a new key is reused at once, and the new key's
        records are written before the spill read has taken the old ones, so

@@ -487,7 +487,7 @@ the pipeline table in the specification), which is the cycle after the quad
 was accepted at the port.
 
 The interleaved runs print ``interleave16_records_per_cycle`` and
-``interleave32_records_per_cycle`` over quads 512 to 2304. The ``instep``
+``interleave32_records_per_cycle`` over quads 512 to 2304. The ``keysets``
 run prints ``instep16_records_per_cycle``, ``instep24_records_per_cycle`` and
 ``instep32_records_per_cycle``, records accepted over cycles 512 to 2303
 counted from its first accepted quad, divided by 1792. The key mix prints

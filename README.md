@@ -44,20 +44,38 @@ then removed.
 
 ## Targets and results
 
-The RTL changed after route-7: the directory now keeps the bin that a refill
-lookup found out of eviction and flush until the merge has passed D1
-(`609f869`, `f5b587a`), which ends a loop in which one key's records went
-round between the bins and the L2 for ever at a spill threshold of `BINS` or
-more. No layout of the current RTL has finished (route-12, below), so the
-layout figures in this table are route-7's, of the RTL before the change.
-The bench figures are of the current RTL (`signoff run --only
-lock,design,bench` at `f5b587a`, and `make bench-bins64`).
+The RTL changed after route-7 in two places. The directory keeps the bin
+that a refill lookup found out of eviction and flush until the merge has
+passed D1 (`609f869`, `f5b587a`), which ends a loop in which one key's
+records went round between the bins and the L2 for ever at a spill
+threshold of `BINS` or more. A core reset holds the configuration
+handshake's acknowledge high (`ed0d5f0`), so the core starts after a reset
+with the registers as the APB side holds them at its release, and a spill
+base written during the reset is the one that every later chunk uses. No
+layout of the current RTL has finished (route-13, below), so the layout
+figures in the second table are route-7's, of the RTL before both changes.
+The bench figures are of the current RTL, from the CI dry run of `make
+test` at `8630fc3` (the sign-off command's bench at BINS = 48, and `make
+bench-bins64`).
 
 | target | limit | measured (bench, current RTL) | status |
 |---|---|---|---|
-| records per cycle, 32 keys filling in step, BINS = 48 (`instep`) | 4.0 | 3.192 (63 chunks spilled); 24 keys 3.980, 16 keys 4.000; at BINS = 64: 3.984, 4.000, 4.000 | missed at 24 and 32 keys |
+| records per cycle, keys filling in step (`keysets`) | 4.0 | BINS = 48: 16 keys 4.000, 24 keys 3.980, 32 keys 3.192; BINS = 64: 4.000, 4.000, 3.984 | missed from 24 keys at 48 (stated miss) |
+| records per cycle, a random key for each quad from K keys (`keysets`) | 4.0 | BINS = 48: K = 40 4.000, 48 3.930, 56 3.812, 64 3.202, 96 1.475; BINS = 64: 40 3.998, 48 3.997, 56 4.000, 64 3.984, 128 1.508 | missed from 48 keys at 48 (stated miss) |
+| records per cycle, a random key for each lane from K keys (`keysets`) | 4.0 | BINS = 48: K = 40 3.974, 48 3.561, 56 1.260, 64 0.714, 96 0.320; BINS = 64: 40 3.967, 48 3.968, 56 3.973, 64 3.768, 128 0.336 | missed from 48 keys at 48 (stated miss); at 40 keys the shortfall is bank-queue stalls, which are contention |
 | every record out after the input stops, any register value (`refill_loop`, 30 cases) | bounded | every record out 23 to 51 cycles after the last quad, at BINS = 48 and 64 | met (bench) |
+| the configuration after a core reset (`reset_config`, 18 cases in the `reset` run) | every chunk in the region written last | every case passes at BINS = 48 and 64, `in_ready` 30.9 to 39.1 ns after the release; 17 of the 18 fail on the APB crossing before `ed0d5f0` | met (bench) |
 
+So four records a cycle hold at `BINS` = 48 for up to 16 keys in step and
+up to about 40 keys chosen at random, and at 64 for up to 24 keys in step
+and about 56 at random. Beyond that a key whose bin has just filled or been
+evicted waits for a free bin, D2 holds for an eviction on demand, and with
+more keys than bins the input falls to what the spill engine frees, about a
+chunk every six cycles. `BINS` stays at 48, since 64 bins would raise the
+fixed outline's utilisation after the scan swap from 52.3% to about 54.5%
+(specification, Throughput and latency). The figures are seed 1; the
+test plan gives the range over three seeds and the floors that the run
+checks.
 
 The figures come from run route-7 (`runs/route-7.rst`): the frozen RTL
 (`049e831`, the same files as `6f985d8`) taken by `make signoff
@@ -246,7 +264,7 @@ installed.
 | command | what it does |
 |---|---|
 | `make test` | the test command that CI runs: lock, design, bench, mutants and coverage, the bench at `BINS` = 64, the four-state reset simulation, the flow through the scan stitch, the early sign-off run and the floorplan check on the stitched database |
-| `make bench-bins64` | the top-level bench built at `BINS` = 64 with the sign-off command's Verilator flags (`flow/bench.mk`), running `refill_loop`, `workload` and `instep`; fails unless each ends with `BENCH PASS` |
+| `make bench-bins64` | the top-level bench built at `BINS` = 64 with the sign-off command's Verilator flags (`flow/bench.mk`), running `refill_loop`, `workload` and `keysets`; fails unless each ends with `BENCH PASS` |
 | `make synth` | ORFS synthesis into `build/flow` |
 | `make floorplan` | outline, macros, pins, power grid and scan swap |
 | `make place` | global placement, scan stitch, repair and detailed placement |
