@@ -773,30 +773,29 @@ of the register write case  between the cycle that decides ``apb_slverr`` and
 arm of the handle state     takes; no input reaches it
 ==========================  ==================================================
 
-Mutants are from ``signoff run signoff/ska.toml --only mutants -j 4``,
-which passed.
+Mutants are from the CI dry run of ``make test`` at ``8630fc3`` (``signoff
+run signoff/ska.toml --only lock,design,bench,mutants,coverage``), which
+passed. The draw follows the RTL, so it changed with ``ed0d5f0``:
 
 ============  ================  =========  ==================================
 draw          caught            bar        notes
 ============  ================  =========  ==================================
-all modules   27 of 30 (90 %)   26 of 30   one more was proved equivalent
+all modules   29 of 30 (97 %)   26 of 30   one more proved equivalent, one
+                                           set aside by the command's rule
 control       19 of 20 (95 %)   14 of 20
 ============  ================  =========  ==================================
 
-We read each survivor and found no input that shows it at the ports. None of
+The mutant set aside is bit 4 of the fourth group of sixteen in
+``ska_directory_victim`` stuck at 1, which survived the earlier draws: with
+48 bins that group holds no bin, and its value already has bit 5 set, which
+loses every compare. The order bit of a store queue set instead of cleared,
+a survivor of the earlier draws, is now caught by the ``keysets`` run. We
+read each survivor and found no input that shows it at the ports. None of
 these readings is a proof.
 
 ==================================  ==========================================
 survivor                            our reading
 ==================================  ==========================================
-``ska_directory_victim``, bit 4 of  with 48 bins that group holds no bin, and
-the fourth group of sixteen stuck   its value already has bit 5 set, which
-at 1                                loses every compare; only a larger
-                                    ``BINS`` could show it
-``ska_store_queue`` of bank 11,     the drain order then follows the entry
-order bit set instead of cleared    number rather than the age; the entries
-when a lower entry loads alone      of a queue have distinct addresses, so the
-                                    order of the RAM writes does not show
 ``ska_store``, ``!lower`` stuck at  it changes the bin number only when two
 1 in the pick of spill bins 40 to   ``SPILL`` bins wait at once, and the spill
 47                                  engine takes no eviction until the

@@ -92,7 +92,7 @@ scan_en's hold in the flow mode) are not in these figures.
 | records per cycle, sustained workload | at least 4.0 | 4.0 | met (bench) |
 | cycles per group | at most 8.0 | 8.0 | met (bench) |
 | group latency, cycles | at most 8 | 7 | met (bench) |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | met |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 on the current RTL (CI dry run at `8630fc3`; route-7's RTL: 27 / 19) | met |
 | cells | about 50,000 | 112,839 after synthesis (BINS = 48); 125,273 routed, as the SLVT share check counts them | estimate corrected, see `runs/synth-bins.rst` |
 | setup at SS with OCV, 1.176 ns | slack at least 0 | +12.8 ps in func (shift +964.2 ps), the ECO and the finish stage read the same | met |
 | hold at SS, TT and FF | slack at least 0 | +3.3 ps at FF, +14.0 ps at TT, +21.2 ps at SS, in func and shift | met |
@@ -118,13 +118,17 @@ What is closed:
 - The specification, interface and review table (`doc/`), and the
   integration notes for the chip team (`doc/integration.rst`, with
   route-7's figures, the run whose text views are published in `views/`).
-- The RTL at BINS = 48, with the refill merge protection (`f5b587a`), its
+- The RTL at BINS = 48, with the refill merge protection (`f5b587a`) and
+  the configuration handshake held through a core reset (`ed0d5f0`), its
   reference model and the self-checking bench, whose runs meet the workload
-  goals. The CI dry run of `make test` on a clean clone at `f5b587a` passed
-  in 22 minutes 29 seconds on three pinned cores: bench (16 of 16
-  items), coverage and mutants (both bars), and `make bench-bins64`.
-- Keys filling in step at BINS = 48 are a stated miss of the throughput
-  target (table above, and the specification's Throughput and latency).
+  goals. The CI dry run of `make test` on a clean clone at `8630fc3` passed
+  in 19 minutes 15 seconds on five pinned cores beside route-13's detailed
+  route: bench (16 of 16 items, 15.2 s of simulation for the twelve runs),
+  coverage (99.5% of lines, 99.2% of branches), mutants (29 of 30, control
+  19 of 20) and `make bench-bins64`.
+- Keys in step and random key mixes near or above the bin count at
+  BINS = 48 are stated misses of the throughput target (table above, and
+  the specification's Throughput and latency).
 - The constraints for both modes, and stand-alone SDCs written from them
   that time every endpoint the same (`views/`, from route-7).
 - The flow from synthesis to GDS and hand-off views (`make signoff`, run
@@ -224,8 +228,10 @@ minutes 17 seconds at `95d8f28`, pinned to four cores beside route-10's
 first ECO route, one on a new machine in 34 minutes 48 seconds at
 `f12aeef`, pinned to three cores beside route-11's synthesis, placement
 and tree, and the last one in 38 minutes 1 second at `c853228`, pinned to
-three cores beside route-11's ECO route. Later commits change only
-documents.
+three cores beside route-11's ECO route. Since then, one passed in 22
+minutes 29 seconds at `f5b587a` on three pinned cores, and one in 19 minutes
+15 seconds at `8630fc3` on five pinned cores beside route-13's detailed
+route.
 
 | step of that run | seconds |
 |---|---|
