@@ -269,6 +269,15 @@ name) where the working tree was ahead of the last commit.
      - not run
      - not run
      - not read
+   * - route-13
+     - ``ed0d5f0`` (refill merge protection and the configuration held through a core reset); make from ``ed0d5f0`` in an empty build folder, ten threads
+     - ECO round 1 (see its record for how far it got)
+     - +48.8 (placement estimate), +45.1 (global route), +11.4 (detailed route, extracted)
+     - 0.0 (detailed route)
+     - -6.1 FF (detailed route, extracted), +2.1 FF (global route)
+     - 0 (global route)
+     - 0 (detailed route)
+     - 28,622 (58%)
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
 
@@ -373,6 +382,8 @@ Records
   repair put on the directory key fan-out, and six M6 shorts stand at macro edges. The new closure stage's setup
   repair without new cells read +9.8 ps with 30 Vt swaps; its route did not finish, and the build folder was lost
   with the machine. No sign-off run yet.
+* ``route-13.rst``: the layout of the current RTL (refill merge protection and the configuration fix), from an
+  empty build folder; a clean detailed route that meets setup on extracted wires, and the ECO's first round.
 * ``route-12.rst``: the first layout of the RTL with the refill merge protection; placement, and the tree stage's
   endless scan_en split.
 * ``route-11.rst``: the flow again from an empty build folder on a new machine, with route-9's figures to the

@@ -1,0 +1,61 @@
+route-13: the layout of the refill merge protection and the configuration fix
+==============================================================================
+
+route-13 is ``make signoff THREADS=10 SIGNOFF_ARGS=--record`` in an empty build folder from ``ed0d5f0``, pinned to
+ten cores. Its RTL has both changes after route-7: the directory keeps the bin that a refill lookup found out of
+eviction and flush until the merge has passed D1 (``f5b587a``), and a core reset holds the configuration
+handshake's acknowledge high (``ed0d5f0``). Later commits change only the bench and documents, so the stages are
+those of the current RTL and flow.
+
+Synthesis, placement and tree
+-----------------------------
+
+Synthesis gave 112,364 cells (24,600 um2). Synthesis and placement took 17 minutes (16:03 to 16:20 on the
+machine's clock), the tree stage 21 and the global route 20. From the stage logs:
+
+.. code-block:: text
+
+   scan swap: utilisation 52.3% with scan flops and taps
+   [INFO GPL-1005] Routability final weighted congestion: 0.9746
+   worst slack max 48.8
+   worst slack min 15.4
+   scan enable: 1485 buffers, at most 32 loads within 40 um on a net of the scan_en tree, 0 nets left after 16 splits
+   [INFO RSZ-0032] Inserted 5981 hold buffers.
+   clk at SS: 18771 sinks, insertion 237.9 / 270.5 / 281.7 ps (min / mean / max), skew 43.8 ps
+   global route after repair_timing_again: total overflow 0
+   global route ss setup: worst slack 45.1 ps, tns 0.0 ps
+   global route ff hold: worst slack 2.1 ps, tns 0.0 ps
+   trunk route: 1492 trunk wires, 0 router violations in the first session, 0 nets kept at violations of their windows, 9.2 minutes
+
+The scan_en split ended on every net this time (route-12's tree stage crashed there). The figures are close to
+route-9's of the previous RTL (congestion 0.9628, 5614 hold buffers, insertion 231.8 / 258.5 / 270.6 ps, global
+route +45.0 ps at SS and +3.4 ps at FF). The tree stage's own report reads -95.1 ps before global routing, a figure
+that the earlier runs' records do not give. At global route the worst setup path runs in the store, from
+``u_store.skid_mask[0]`` to ``u_store.bin_onehot[33]``, so the refill fix's new paths into the directory's
+protect vector have at least +45.1 ps on the global route's parasitics.
+
+Detailed route
+--------------
+
+The detailed route started at 17:14.
+The detailed route started at 17:14 and ended at 18:32 (1 hour 18 minutes at ten threads; route-9 took 2 hours
+20 minutes at twelve), with no violation left, no trunk piece below M6 and no antenna violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 11:17:35, elapsed time = 01:18:25, memory = 20743.73 (MB), peak = 25029.30 (MB)
+   detail route: 0 violations
+   detail route: 1492 trunk wires written back, 0 trunk pieces below M6
+   [INFO ANT-0002] Found 0 net violations.
+
+The ECO's first reading, on parasitics extracted from that route (``build/flow/eco/figures_1.txt``):
+
+.. code-block:: text
+
+   eco round 1 before: setup ss 11.4 ps, tns 0.0 ps, 0 endpoints; hold ss 13.8 ps, 0; hold ff -6.1 ps, tns -18.6 ps, 9; slew 272 ss, 102 ff; cap 0; fanout 0
+
+So setup is met at SS on the routed wires (route-9's detailed route: +2.3 ps), nine endpoints miss hold at FF by
+at most 6.1 ps (route-9: -11.3 ps), and 272 pins are over the slew limit at SS before any repair. The ECO's first
+round repaired 164 slew nets with 150 buffers, 25 leftover nets again, sized 12 clock leaf drivers, added 78 hold
+buffers and no BUFx2 outside them: 275 cells added, 15 resized, 575 nets to route again.

@@ -140,11 +140,15 @@ What is closed:
   skew, the port registers of each edge and the clock pin slew), DRC, IR
   drop and the power grid, in route-7.
 
-The current RTL's layout, route-12 (`runs/route-12.rst`), started from a
-clean build folder at `f5b587a`: synthesis and placement finished (worst
-setup slack +54.5 ps on the placement estimate), and its tree stage crashed
-in the scan_en split, which `a5b60f3` mends. The chain from the tree stage
-on, the sign-off command and the own checks have not run on the current RTL.
+The current RTL's layout, route-13 (`runs/route-13.rst`), is `make
+signoff` at ten threads in an empty build folder from `ed0d5f0`. Its
+detailed route is clean: no router violation, no antenna violation and no
+clock trunk piece below M6. On parasitics extracted from it, the ECO's first
+reading gave setup at SS +11.4 ps, hold at SS +13.8 ps, hold at FF -6.1 ps on
+nine endpoints and 272 pins over the slew limit at SS, which the ECO's first
+round repairs. That round's route, the finish stage, the views, the sign-off
+command and the own checks had not ended when this was written, so the
+layout figures in the table above are still route-7's.
 
 What is open is listed in `signoff/pending`, one row for each miss, with its
 figure from route-7, the last run that the sign-off command read, or from
