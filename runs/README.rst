@@ -271,12 +271,12 @@ name) where the working tree was ahead of the last commit.
      - not read
    * - route-13
      - ``ed0d5f0`` (refill merge protection and the configuration held through a core reset); make from ``ed0d5f0`` in an empty build folder, ten threads
-     - ECO round 1 (see its record for how far it got)
-     - +48.8 (placement estimate), +45.1 (global route), +11.4 (detailed route, extracted)
-     - 0.0 (detailed route)
-     - -6.1 FF (detailed route, extracted), +2.1 FF (global route)
+     - ECO round 1 routed with 4 violations; round 2 stopped by the end of the working session
+     - +45.1 (global route), +11.4 (detailed route, extracted), +11.0 (after ECO round 1)
+     - 0.0 (after ECO round 1)
+     - -6.1 FF (detailed route, extracted), -5.1 FF (after ECO round 1)
      - 0 (global route)
-     - 0 (detailed route)
+     - 0 after the detailed route, 4 after ECO round 1 (3 metal spacing, 1 M6 short)
      - 28,622 (58%)
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.

@@ -59,3 +59,31 @@ So setup is met at SS on the routed wires (route-9's detailed route: +2.3 ps), n
 at most 6.1 ps (route-9: -11.3 ps), and 272 pins are over the slew limit at SS before any repair. The ECO's first
 round repaired 164 slew nets with 150 buffers, 25 leftover nets again, sized 12 clock leaf drivers, added 78 hold
 buffers and no BUFx2 outside them: 275 cells added, 15 resized, 575 nets to route again.
+
+The round's detailed route stopped twice with DRT-1231 (a pin without an access point) on flops that the round had
+not touched, and the flow routed those nets again as well (one net, then three more). The third attempt ended
+after 61 minutes with four violations, and the round took 104 minutes in all:
+
+.. code-block:: text
+
+   eco route: attempt 3 (incremental, 579 nets) ended after 61.0 minutes
+   Viol/Layer          M3     M4     M6
+   Metal Spacing        2      1      0
+   Short                0      0      1
+   eco round 2 before: setup ss 11.0 ps, tns 0.0 ps, 0 endpoints; hold ss 18.4 ps, 0; hold ff -5.1 ps, tns -13.2 ps, 3; slew 9 ss, 2 ff; cap 0; fanout 0
+
+The three spacing violations lie at the west edge of ``u_refill.u_buffer.g_macro[1].u_macro`` (M3 at
+(126.2, 49.0) and (128.2, 49.0) um, M4 at (132.7, 38.9) um), and the short is on M6 at the edge of bank 3, between
+``net23925`` and ``u_store.g_bank[3].ram_read_data[20]`` at (174.2, 70.7) um. route-10's ECO left its M6 shorts at
+the same two macros, so these places are where an ECO's rerouted nets meet the macros' pin rows, not chance.
+After the round, setup at SS held (+11.0 ps), three FF endpoints still miss hold by up to 5.1 ps and nine pins at
+SS are over the slew limit.
+
+What did not run
+----------------
+
+The ECO's second round started at 20:16. It takes the wires off the nets within 1 um of the four violations as
+well as the round's own nets, a step that runs here for the first time on a real route. The end of the working
+session stopped it. The closure round, fill, GDS, views, the sign-off command and the own checks have not run on
+this RTL. A new ``make signoff`` in the same build folder keeps every stage and the first ECO round by their
+inputs' hashes and starts at the second round.

@@ -143,48 +143,44 @@ What is closed:
 The current RTL's layout, route-13 (`runs/route-13.rst`), is `make
 signoff` at ten threads in an empty build folder from `ed0d5f0`. Its
 detailed route is clean: no router violation, no antenna violation and no
-clock trunk piece below M6. On parasitics extracted from it, the ECO's first
-reading gave setup at SS +11.4 ps, hold at SS +13.8 ps, hold at FF -6.1 ps on
-nine endpoints and 272 pins over the slew limit at SS, which the ECO's first
-round repairs. That round's route, the finish stage, the views, the sign-off
-command and the own checks had not ended when this was written, so the
-layout figures in the table above are still route-7's.
+clock trunk piece below M6. On parasitics extracted from it the flow read
+setup at SS +11.4 ps, hold at FF -6.1 ps on nine endpoints and 272 pins over
+the slew limit at SS. The ECO's first round left setup at +11.0 ps, three FF
+hold misses of up to 5.1 ps, nine slew pins and four router violations at
+the edges of two SRAMs. Its second round, the closure round, the finish
+stage, the views, the sign-off command and the own checks were stopped by
+the end of the working session, so the layout figures in the table above
+are still route-7's. A new `make signoff` in route-13's build folder starts
+at the second round.
 
 What is open is listed in `signoff/pending`, one row for each miss, with its
-figure from route-7, the last run that the sign-off command read, or from
-the flow's own reading of later runs of the previous RTL, in the order we
-will take them:
+figure from the flow's reading of route-13, or from route-7, the last run
+that the sign-off command read, in the order we will take them:
 
-1. Setup: -44.8 ps at SS after route-10's ECO, on the directory key
-   fan-out, where each ECO round's slew repair added a BUFx2 whose routed
-   wire cost more than its repair had timed. The detailed route met setup
-   (+2.3 ps). route-7, with one ECO round on kept guides, met it (+12.8 ps).
-   The closure stage's Vt swaps read +9.8 ps on extracted wires; its route
-   never finished. The ECO's slew, capacitance and setup repairs now add no
-   BUFx2 (`08ab54d`): route-11's first round added none outside its hold
-   buffers, and its route did not finish.
-2. Routing and LVS: six M6 shorts at the edges of two SRAMs after
-   route-10's ECO (route-7: two M2 shorts). All six lie at macro edges
-   among kept wires, and routing again only a short's own two nets moved
-   one of them to another neighbour at the same place. The closure round's
-   route still had 7 violations after pass 14, 10 M6 shorts at bank 3's
-   east edge after pass 10. An ECO round now also takes the wires off the
-   nets that pass within 1 um of a leftover violation (`f12aeef`), which
-   only a probe on route-10's report has run.
-3. Slew: four pins over 320 ps at SS by at most 3.6 ps after route-10's ECO
-   (route-7: 32). The scan_en split and the ECO's leftover slew repair are
-   in these figures.
-4. The clock trunks: route-9's detailed route (route-10's too) left no
-   trunk piece below M6 (route-7: 259). The rule check has not run after
-   an ECO that holds the trunk wires.
-5. scan_en's hold, which sign-off does not time since both modes hold the
-   port constant: `make scan-en-hold` reads it on a routed design and has
-   run on a placed one only (+42.8 ps at FF, route-9's placement). On
-   route-7 it missed by 19.1 ps at FF (`doc/integration.rst`), before the
-   flow mode timed it.
+1. Routing and LVS: after route-13's first ECO round, three metal spacing
+   violations (M3, M4) at the west edge of refill buffer macro 1 and one M6
+   short at bank 3's edge (route-7: two M2 shorts; route-10's ECO left six
+   M6 shorts at the same two macros). The second round takes the wires off
+   the nets within 1 um of each violation (`f12aeef`), which has not yet
+   finished on a real route.
+2. Hold at FF: three endpoints by up to 5.1 ps after the first round, which
+   the later rounds repair on their own extraction.
+3. Slew: nine pins at SS after the first round (route-7: 32 at sign-off).
+4. Setup: met on the flow's extracted reading after the first round
+   (+11.0 ps), and not yet read by the sign-off command on this RTL.
+   route-10's ECO of the previous RTL missed it by 44.8 ps through BUFx2
+   that its slew repair added; the repairs now add no BUFx2 (`08ab54d`), and
+   route-13's first round added none outside its hold buffers.
+5. The clock trunks: route-13's detailed route left no trunk piece below
+   M6 (route-7: 259). The rule check has not run after an ECO that holds
+   the trunk wires.
+6. scan_en's hold, which sign-off does not time since both modes hold the
+   port constant: `make scan-en-hold` has run on a placed design only
+   (+42.8 ps at FF, route-9's placement). On route-7 it missed by 19.1 ps at
+   FF (`doc/integration.rst`), before the flow mode timed it.
 
-The runs after route-7 (route-8 to route-11, of the previous RTL) are recorded in `runs/`
-and listed in `runs/README.rst`; none of them reached the sign-off command.
+The runs after route-7 (route-8 to route-13) are recorded in `runs/` and
+listed in `runs/README.rst`; none of them reached the sign-off command.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
