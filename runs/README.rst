@@ -271,7 +271,7 @@ name) where the working tree was ahead of the last commit.
      - not read
    * - route-13
      - ``ed0d5f0`` (refill merge protection and the configuration held through a core reset); make from ``ed0d5f0`` in an empty build folder, ten threads
-     - ECO round 1 routed with 4 violations; round 2 stopped by the end of the working session
+     - ECO (one round) routed with 4 violations; the closure round stopped in its clock leaf sizing check
      - +45.1 (global route), +11.4 (detailed route, extracted), +11.0 (after ECO round 1)
      - 0.0 (after ECO round 1)
      - -6.1 FF (detailed route, extracted), -5.1 FF (after ECO round 1)
@@ -383,7 +383,8 @@ Records
   repair without new cells read +9.8 ps with 30 Vt swaps; its route did not finish, and the build folder was lost
   with the machine. No sign-off run yet.
 * ``route-13.rst``: the layout of the current RTL (refill merge protection and the configuration fix), from an
-  empty build folder; a clean detailed route that meets setup on extracted wires, and the ECO's first round.
+  empty build folder: a clean detailed route that meets setup on extracted wires, the ECO round, and the closure
+  round's stop in its clock leaf sizing check.
 * ``route-12.rst``: the first layout of the RTL with the refill merge protection; placement, and the tree stage's
   endless scan_en split.
 * ``route-11.rst``: the flow again from an empty build folder on a new machine, with route-9's figures to the

@@ -79,11 +79,27 @@ the same two macros, so these places are where an ECO's rerouted nets meet the m
 After the round, setup at SS held (+11.0 ps), three FF endpoints still miss hold by up to 5.1 ps and nine pins at
 SS are over the slew limit.
 
+The closure round
+-----------------
+
+The ECO stage runs one round unless told otherwise, so the stage ended there (20:23), and the closure round
+(``flow/eco_closure.tcl``) started on its result. It repaired 22 slew nets with 11 buffers and then stopped in
+the clock leaf sizing at 20:29:
+
+.. code-block:: text
+
+   clock leaf sizing: 24 of 18904 register clock pins over 68.0 ps at SS, worst 114.4 ps at u_store.g_bank\[10\].u_queue.g_entry\[1\].stored_payload\[36\]$_DFF_P_/CLK
+   clock leaf sizing, pass 1: 2 drivers one size up, 18 pins over
+   Error: eco_closure.tcl, 26 clock leaf sizing: drivers without full parasitics went from 18 to 19 after the swaps
+
+The sizing keeps each net's extracted parasitics across a swap and stops the stage when the timer's count of
+drivers without full parasitics changes, since the slews it judges would then be read without wires. Here the
+two swaps raised that count by one. The closure round's own new buffers had just been given estimated nets,
+which are among the 18. We have not yet found which net lost its annotation, so the check is left as it is.
+
 What did not run
 ----------------
 
-The ECO's second round started at 20:16. It takes the wires off the nets within 1 um of the four violations as
-well as the round's own nets, a step that runs here for the first time on a real route. The end of the working
-session stopped it. The closure round, fill, GDS, views, the sign-off command and the own checks have not run on
-this RTL. A new ``make signoff`` in the same build folder keeps every stage and the first ECO round by their
-inputs' hashes and starts at the second round.
+The closure round, fill, GDS, views, the sign-off command and the own checks have not run on this RTL. A new
+``make signoff`` in the same build folder keeps every stage up to the ECO by its inputs' hashes and starts at the
+closure round, which stops at the same check until its cause is mended.

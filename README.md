@@ -147,11 +147,12 @@ clock trunk piece below M6. On parasitics extracted from it the flow read
 setup at SS +11.4 ps, hold at FF -6.1 ps on nine endpoints and 272 pins over
 the slew limit at SS. The ECO's first round left setup at +11.0 ps, three FF
 hold misses of up to 5.1 ps, nine slew pins and four router violations at
-the edges of two SRAMs. Its second round, the closure round, the finish
-stage, the views, the sign-off command and the own checks were stopped by
-the end of the working session, so the layout figures in the table above
-are still route-7's. A new `make signoff` in route-13's build folder starts
-at the second round.
+the edges of two SRAMs. The closure round that follows stopped in its clock
+leaf sizing, whose check found one more driver without full parasitics after
+two swaps (`runs/route-13.rst`). The finish stage, the views, the sign-off
+command and the own checks have not run, so the layout figures in the table
+above are still route-7's. A new `make signoff` in route-13's build folder
+starts at the closure round.
 
 What is open is listed in `signoff/pending`, one row for each miss, with its
 figure from the flow's reading of route-13, or from route-7, the last run
@@ -160,21 +161,23 @@ that the sign-off command read, in the order we will take them:
 1. Routing and LVS: after route-13's first ECO round, three metal spacing
    violations (M3, M4) at the west edge of refill buffer macro 1 and one M6
    short at bank 3's edge (route-7: two M2 shorts; route-10's ECO left six
-   M6 shorts at the same two macros). The second round takes the wires off
-   the nets within 1 um of each violation (`f12aeef`), which has not yet
-   finished on a real route.
-2. Hold at FF: three endpoints by up to 5.1 ps after the first round, which
-   the later rounds repair on their own extraction.
-3. Slew: nine pins at SS after the first round (route-7: 32 at sign-off).
-4. Setup: met on the flow's extracted reading after the first round
+   M6 shorts at the same two macros). The closure round routes those nets
+   again and takes the wires off the nets within 1 um of each violation
+   (`f12aeef`); it has not yet run past its clock leaf sizing on this
+   layout.
+2. The closure round's stop in the clock leaf sizing, above.
+3. Hold at FF: three endpoints by up to 5.1 ps after the first round, which
+   the closure round repairs on its own extraction.
+4. Slew: nine pins at SS after the first round (route-7: 32 at sign-off).
+5. Setup: met on the flow's extracted reading after the first round
    (+11.0 ps), and not yet read by the sign-off command on this RTL.
    route-10's ECO of the previous RTL missed it by 44.8 ps through BUFx2
    that its slew repair added; the repairs now add no BUFx2 (`08ab54d`), and
    route-13's first round added none outside its hold buffers.
-5. The clock trunks: route-13's detailed route left no trunk piece below
+6. The clock trunks: route-13's detailed route left no trunk piece below
    M6 (route-7: 259). The rule check has not run after an ECO that holds
    the trunk wires.
-6. scan_en's hold, which sign-off does not time since both modes hold the
+7. scan_en's hold, which sign-off does not time since both modes hold the
    port constant: `make scan-en-hold` has run on a placed design only
    (+42.8 ps at FF, route-9's placement). On route-7 it missed by 19.1 ps at
    FF (`doc/integration.rst`), before the flow mode timed it.
