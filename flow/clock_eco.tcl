@@ -117,16 +117,58 @@ proc worst_clock_pin {slews} {
     format "%.1f ps at %s" $worst_slew $worst
 }
 
-# Drivers whose nets lack parasitics in full or in part, from the timer's annotation report
+# Drivers whose nets lack parasitics in full or in part, from the timer's annotation report, by name
 proc unannotated_drivers {} {
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set text [sta::redirect_string_end]
     set counts [regexp -all -inline -line {^Found (\d+) (?:partially )?unannotated drivers} $text]
     if {[llength $counts] != 4} {
         error "clock leaf sizing: report_parasitic_annotation gave no count of unannotated drivers:\n$text"
     }
-    expr {[lindex $counts 1] + [lindex $counts 3]}
+    set names [regexp -all -inline -line {^ (\S+)$} $text]
+    set drivers {}
+    foreach {line name} $names {
+        lappend drivers $name
+    }
+    if {[llength $drivers] != [lindex $counts 1] + [lindex $counts 3]} {
+        error "clock leaf sizing: report_parasitic_annotation listed [llength $drivers] drivers for counts\
+            [lindex $counts 1] and [lindex $counts 3]:\n$text"
+    }
+    return [lsort $drivers]
+}
+
+# Whether a driver pin (instance/pin, or a port) is on a clock net: a cell that was swapped, or a net that reaches
+# a clock pin of a register or gate, or a clock pin of a swapped cell
+proc clock_driver {name swapped} {
+    set block [ord::get_db_block]
+    set slash [string last / $name]
+    if {$slash < 0} {
+        set net [[$block findBTerm $name] getNet]
+    } else {
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        if {$inst_name in $swapped} {
+            return 1
+        }
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            error "clock leaf sizing: no pin $name in the block"
+        }
+        set net [$iterm getNet]
+    }
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] eq "CLOCK" || ([[$iterm getInst] getName] in $swapped && [$mterm getName] in {CLK GCLK})} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Leaf drivers whose register clock pins are over the bar go one size up the ladder, and the slews are timed
@@ -180,11 +222,23 @@ proc size_clock_leaves {} {
             [pins_over $slews $bar]]
     }
 
-    # The swaps keep each net's extracted parasitics. Should the timer drop those of a resized cell's nets, its
-    # slews would read as if the wires were gone, so that stops the stage.
-    if {[unannotated_drivers] != $unannotated} {
-        error "clock leaf sizing: drivers without full parasitics went from $unannotated to [unannotated_drivers]\
-            after the swaps"
+    # The swaps keep each net's extracted parasitics. Should the timer drop those of a clock net, the leaf slews
+    # would read as if the wires were gone, so that stops the stage. On route-13 a swap of a gate copy dropped
+    # those of the scan_en net at its SE pin, which no clock slew reads, so such nets are only listed.
+    set lost {}
+    foreach name [unannotated_drivers] {
+        if {$name ni $unannotated} {
+            lappend lost $name
+        }
+    }
+    set swapped [dict keys $original]
+    foreach name $lost {
+        if {[clock_driver $name $swapped]} {
+            error "clock leaf sizing: the clock net of $name has no full parasitics after the swaps"
+        }
+    }
+    if {[llength $lost]} {
+        puts "clock leaf sizing: [llength $lost] nets off the clock lost their parasitics with the swaps: $lost"
     }
     # The tree's cells are FIRM, which the legaliser leaves where they are. A sized cell that grew would overlap its
     # neighbours, so it is PLACED until the caller has legalised it.

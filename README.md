@@ -149,7 +149,10 @@ the slew limit at SS. The ECO's first round left setup at +11.0 ps, three FF
 hold misses of up to 5.1 ps, nine slew pins and four router violations at
 the edges of two SRAMs. The closure round that follows stopped in its clock
 leaf sizing, whose check found one more driver without full parasitics after
-two swaps (`runs/route-13.rst`). The finish stage, the views, the sign-off
+two swaps. That driver was a scan_en buffer at a swapped gate's SE pin, off
+the clock, and the check now stops the stage only for a clock net; run by
+hand on route-13's ECO result, the stage then went past it
+(`runs/route-13.rst`). The finish stage, the views, the sign-off
 command and the own checks have not run, so the layout figures in the table
 above are still route-7's. A new `make signoff` in route-13's build folder
 starts at the closure round.
@@ -165,7 +168,9 @@ that the sign-off command read, in the order we will take them:
    again and takes the wires off the nets within 1 um of each violation
    (`f12aeef`); it has not yet run past its clock leaf sizing on this
    layout.
-2. The closure round's stop in the clock leaf sizing, above.
+2. The closure round on route-13, which has not yet run to its end from
+   `make`, and the narrowed clock leaf check, not yet seen to stop on a
+   clock net.
 3. Hold at FF: three endpoints by up to 5.1 ps after the first round, which
    the closure round repairs on its own extraction.
 4. Slew: nine pins at SS after the first round (route-7: 32 at sign-off).
