@@ -106,8 +106,20 @@ the closure folder), the stage went on:
    clock leaf sizing: 1 nets off the clock lost their parasitics with the swaps: scan_enable44067/Y
    clock leaf sizing: 2 drivers resized (2 ICGx5p33DC to ICGx6p67DC), 18 pins over 68.0 ps after, worst 114.4 ps at u_store.g_bank\[10\].u_queue.g_entry\[1\].stored_payload\[36\]$_DFF_P_/CLK
 
-The narrowed check has not been seen to stop on a clock net that lost its parasitics, since no such case has
-been made.
+The round's repairs then read (the same by-hand run):
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 11 buffers in 22 nets.
+   closure: repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffering -skip_gate_cloning
+   [INFO RSZ-0032] Inserted 13 hold buffers.
+   eco round 1: 4 nets at the last route's leftover violations are routed again too
+   eco round 1: 155 signal nets with wires within 1.0 um of those violations lose their wires too
+   eco round 1: 33 cells added, 0 removed, 0 resized (2 more swapped for the same pins), 92 reconnected, 0 moved; 219 nets to route again
+
+Its route was still running at the end of the working session, so neither the clearing of the four violations
+nor the timing after it is known. The narrowed check has not been seen to stop on a clock net that lost its
+parasitics, since no such case has been made.
 
 What did not run
 ----------------
