@@ -64,7 +64,7 @@ eco-hash:
 
 # one more round on the ECO's result whose setup repair adds no cell (flow/eco_closure.tcl), in a build folder of
 # its own: its input is the ECO's database and the router report of the ECO's last routed round (the detailed
-# route's where the ECO routed none), and it routes one round
+# route's where the ECO routed none), and it routes up to two rounds
 CLOSURE_DIR = $(FLOW_BUILD)/closure
 closure: eco
 	$(call stage,$(FLOW_BUILD)/5_4_closure.odb,$(FLOW_BUILD)/5_3_eco.odb.sha256 flow/eco_closure.tcl $(filter-out $(FLOW_BUILD)/5_2_detail_route.odb.sha256,$(ECO_INPUTS)),\
@@ -73,8 +73,8 @@ closure: eco
 		last=$$(ls $(ECO_DIR)/violations_*.txt 2>/dev/null | wc -l) && \
 		if [ $$last -gt 0 ]; then report=$(FLOW_BUILD)/reports/eco_drc_$$last.rpt; else report=$(FLOW_BUILD)/reports/detail_route_drc.rpt; fi && \
 		echo "closure: leftover router violations from $$report" && cp $$report $(CLOSURE_DIR)/reports/detail_route_drc.rpt && \
-		for round in 1 2; do \
-			SKA_BUILD=$(CLOSURE_DIR) SKA_ECO_ROUNDS=1 SKA_ECO_ROUND=$$round $(OPENROAD) flow/eco_closure.tcl || exit 1; \
+		for round in 1 2 3; do \
+			SKA_BUILD=$(CLOSURE_DIR) SKA_ECO_ROUND=$$round $(OPENROAD) flow/eco_closure.tcl || exit 1; \
 			[ -f $(CLOSURE_DIR)/eco/done ] && break; \
 		done && [ -f $(CLOSURE_DIR)/eco/done ] && mv $(CLOSURE_DIR)/5_3_eco.odb $(FLOW_BUILD)/5_4_closure.odb)
 
