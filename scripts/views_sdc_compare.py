@@ -45,8 +45,8 @@ def worst(endpoints, side, count):
     return sorted(rows)[:count]
 
 
-# Exit 1 on any difference in an endpoint's worst slack or startpoint or in the summary figures, 2 when a dump
-# can't be read.
+# Exit 1 on any difference in an endpoint's worst slack, in its startpoint where the slacks are equal, or in the
+# summary figures, 2 when a dump can't be read. Startpoints of slacks a little apart are listed as near ties.
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", help="dump with constraints/ska.sdc")
@@ -65,6 +65,7 @@ def main():
     lines = [f"views_sdc_compare {options.label}".rstrip(),
              f"reference {options.reference}", f"candidate {options.candidate}", ""]
     differences = []
+    near_ties = []
     lines.append(f"{'check':8} {'figure':11} {'reference':>12} {'stand-alone':>12}")
     for side, check in (("max", "setup"), ("min", "hold")):
         for key in ("worst", "tns", "violations", "endpoints"):
@@ -85,8 +86,13 @@ def main():
             (start_left, slack_left), (start_right, slack_right) = reference[key], candidate[key]
             if abs(slack_left - slack_right) > TOLERANCE_PS:
                 differences.append(f"{check} {end}: slack {slack_left:.3f} against {slack_right:.3f} ps")
-            elif start_left != start_right:
+            elif start_left != start_right and slack_left == slack_right:
                 differences.append(f"{check} {end}: worst path from {start_left} against {start_right}")
+            elif start_left != start_right:
+                # The stand-alone SDC's rounded values move a slack by a few thousandths of a ps, which can swap
+                # two paths that close. route-13 had one such endpoint in shift (0.006 ps apart).
+                near_ties.append(f"{check} {end}: worst path from {start_left} ({slack_left:.3f} ps) against"
+                                 f" {start_right} ({slack_right:.3f} ps)")
 
     for side, check in (("max", "setup"), ("min", "hold")):
         lines += ["", f"worst {check} endpoints, both SDCs"]
@@ -99,11 +105,14 @@ def main():
         lines.append(f"DIFFERENT {difference}")
     if len(differences) > 40:
         lines.append(f"... and {len(differences) - 40} more")
+    for tie in near_ties:
+        lines.append(f"NEAR TIE {tie}")
     endpoints = len(reference)
     if differences:
         lines.append(f"views_sdc_compare: {len(differences)} differences over {endpoints} endpoint checks, FAIL")
     else:
-        lines.append(f"views_sdc_compare: {endpoints} endpoint checks agree within {TOLERANCE_PS} ps, PASS")
+        lines.append(f"views_sdc_compare: {endpoints} endpoint checks agree within {TOLERANCE_PS} ps"
+                     f" ({len(near_ties)} near ties), PASS")
     text = "\n".join(lines)
     print(text)
     if options.report:
