@@ -6,6 +6,10 @@ source $flow_dir/clock_eco.tcl
 source $flow_dir/global_route_common.tcl
 source $flow_dir/scan_enable.tcl
 source $flow_dir/slew_leftovers.tcl
+source $flow_dir/eco_wires.tcl
+source $flow_dir/trunk_route.tcl
+source $project_dir/scripts/trunk_guides.tcl
+source $flow_dir/access_points.tcl
 
 # Make runs this script once a round (SKA_ECO_ROUND 1, 2, ...) until a round writes eco/done. Round N reads the
 # routed database of round N-1 (the detailed route stage's for the first), and its detailed route runs in a child
@@ -494,6 +498,92 @@ proc route_round {round passes nets guides} {
     error "eco route: DRT-1231 after six attempts"
 }
 
+# trunk sessions
+# The given trunk nets are routed in sessions of flow/detail_route_trunks_session.tcl on this session's database,
+# which then holds the round's guides and no signal wires, with the other trunks held from trunk_lines (net name to
+# its line of eco_write_wires) and M2 to M5 open only within reach of the routed pins, as in the trunk route stage.
+# Nets whose windows could meet go to separate sessions. A net that the router leaves at a violation is returned
+# for the signal route; the others get their new lines in trunk_lines. Returns {routed left_at_violations}.
+proc route_trunk_sessions {round nets reach trunk_lines via_lines} {
+    upvar $trunk_lines lines
+    upvar $via_lines vias
+    global block eco_dir build_dir flow_dir thread_count
+    set dbu [$block getDbUnitsPerMicron]
+    set groups [separate_nets $nets [expr {round((2 * $reach + 0.1) * $dbu)}]]
+    set routed {}
+    set failed {}
+    set index 0
+    foreach group $groups {
+        incr index
+        set name trunks_${round}_[string map {. {}} $reach]_$index
+        set names [lmap net $group {$net getName}]
+        write_net_names $group $eco_dir/${name}_nets.txt
+        set out [open $eco_dir/${name}_held.txt w]
+        set held 0
+        dict for {net_name line} $lines {
+            if {$net_name ni $names} {
+                puts $out $line
+                incr held
+            }
+        }
+        foreach line $vias {
+            puts $out $line
+        }
+        puts $out [list end $held]
+        close $out
+        set ::env(SKA_TRUNK_DATABASE) $eco_dir/trunk_input_$round.odb
+        set ::env(SKA_TRUNK_ROUTE) $eco_dir/${name}_nets.txt
+        set ::env(SKA_TRUNK_HELD) $eco_dir/${name}_held.txt
+        set ::env(SKA_TRUNK_REACH) $reach
+        set ::env(SKA_TRUNK_WIRES) $eco_dir/${name}_wires.txt
+        set ::env(SKA_TRUNK_DRC) $build_dir/reports/eco_${name}_drc.rpt
+        set log $eco_dir/$name.log
+        if {[catch {exec openroad -exit -no_init -threads $thread_count $flow_dir/detail_route_trunks_session.tcl \
+                > $log 2>@1} message]} {
+            puts [exec tail -n 20 $log]
+            error "eco trunks: the routing session $name failed ($log): $message"
+        }
+        if {![regexp {trunk session: (\d+) wires written, (\d+) router violations} [exec cat $log] -> count \
+                violations]} {
+            error "eco trunks: no result line in $log"
+        }
+        set at_violations {}
+        if {$violations} {
+            set in [open $::env(SKA_TRUNK_DRC)]
+            set text [read $in]
+            close $in
+            set named [dict create]
+            foreach {match net_name} [regexp -all -inline {net:(\S+)} $text] {
+                dict set named $net_name 1
+            }
+            foreach net_name $names {
+                if {[dict exists $named $net_name]} {
+                    lappend at_violations $net_name
+                }
+            }
+        }
+        set in [open $::env(SKA_TRUNK_WIRES)]
+        foreach line [split [read $in] "\n"] {
+            switch -- [lindex $line 0] {
+                net {
+                    if {[lindex $line 1] ni $at_violations} {
+                        dict set lines [lindex $line 1] $line
+                        lappend routed [lindex $line 1]
+                    }
+                }
+                via {
+                    lappend vias $line
+                }
+            }
+        }
+        close $in
+        lappend failed {*}$at_violations
+        puts "eco trunks: session $name, [llength $group] nets at a reach of $reach um, $violations router violations,\
+            [llength $at_violations] nets at them"
+    }
+    list $routed $failed
+}
+
 # finish
 # The round that stops saves its input, the last routed database, as the stage's result.
 proc finish_stage {reason} {
@@ -709,6 +799,28 @@ puts [format "eco round %d: %d cells added, %d removed, %d resized (%d more swap
     %d reconnected, %d moved; %d nets to route again" $round [llength $added] [llength $removed] \
     [llength $resized] [llength $swapped] [llength $reconnected] [llength $moved] [dict size $touched]]
 
+# trunks to route again
+# A trunk net that the round changed went to the router with the other changed nets, and the router took the
+# cheapest way to the new pins: route-13's ECO left 63 pieces below M6 on three tap nets whose last-level gates the
+# clock leaf sizing had resized (runs/route-13.rst). Such nets, and trunk nets that come to the round with pieces
+# below M6, are routed in trunk sessions of their own after the global route, and the child holds their new wires
+# with the other trunks. The full reroute still routes them with the signals.
+set trunk_nets [lmap entry [trunk_guide_nets] {lindex $entry 0}]
+set pin_reach [expr {round($clock_pin_access_length * [$block getDbUnitsPerMicron])}]
+set trunks_again {}
+if {$eco_reroute ne "full"} {
+    foreach net $trunk_nets {
+        if {[dict exists $touched [$net getName]] || [pieces_below_m6 $net $pin_reach]} {
+            lappend trunks_again $net
+            dict unset touched [$net getName]
+        }
+    }
+}
+if {[llength $trunks_again]} {
+    eco_write_wires $block [lmap net $trunk_nets {$net getName}] $eco_dir/trunk_wires_$round.txt
+}
+puts "eco round $round: [llength $trunks_again] trunk nets to route in trunk sessions"
+
 # guides
 # The edited database keeps every wire for the child. The global route then runs on this session's copy with all
 # signal wires taken off.
@@ -727,6 +839,79 @@ route_trunks_first $build_dir/reports/eco_global_route_$round
 report_guide_excess $round
 set guides $eco_dir/guides_$round.txt
 write_guides $guides
+
+# trunk sessions
+# The windows narrow from 0.6 to 0.45 um for nets that still have pieces below M6 or that a session left at a
+# router violation, as in the trunk route stage. A net keeps the last wire that a session routed without a
+# violation, and one that never had such a wire goes to the signal route.
+set ::env(SKA_ECO_ROUTE_TRUNKS) ""
+if {[llength $trunks_again]} {
+    # A routing session on a database that holds an earlier route's pin access catalog stops in the router's
+    # write-back (signal 11 in odb::dbITerm::setAccessPoint), as the child's comment on the catalog says, so the
+    # sessions' database has none.
+    wipe_access_points $block
+    write_db $eco_dir/trunk_input_$round.odb
+    set trunk_lines [dict create]
+    set via_lines {}
+    set in [open $eco_dir/trunk_wires_$round.txt]
+    foreach line [split [read $in] "\n"] {
+        switch -- [lindex $line 0] {
+            net {
+                dict set trunk_lines [lindex $line 1] $line
+            }
+            via {
+                lappend via_lines $line
+            }
+        }
+    }
+    close $in
+    set left $trunks_again
+    set rerouted [dict create]
+    foreach reach {0.6 0.5 0.45} {
+        if {![llength $left]} {
+            break
+        }
+        lassign [route_trunk_sessions $round $left $reach trunk_lines via_lines] routed failed
+        foreach name $routed {
+            dict set rerouted $name 1
+        }
+        set file $eco_dir/trunks_$round.txt
+        set out [open $file w]
+        dict for {name line} $trunk_lines {
+            if {[dict exists $rerouted $name]} {
+                puts $out $line
+            }
+        }
+        foreach line $via_lines {
+            puts $out $line
+        }
+        puts $out [list end [dict size $rerouted]]
+        close $out
+        # pieces on the new wires, read in this session's block, which holds no other wires now
+        eco_read_wires $block $file
+        set left [lmap name $failed {$block findNet $name}]
+        foreach name $routed {
+            set net [$block findNet $name]
+            if {[pieces_below_m6 $net $pin_reach]} {
+                lappend left $net
+            }
+        }
+    }
+    set pieces 0
+    foreach net $left {
+        if {[dict exists $rerouted [$net getName]]} {
+            incr pieces [pieces_below_m6 $net $pin_reach]
+        } else {
+            dict set touched [$net getName] $net
+        }
+    }
+    puts "eco round $round: [dict size $rerouted] trunk nets routed again in trunk sessions,\
+        [expr {[llength $trunks_again] - [dict size $rerouted]}] left to the signal route at violations,\
+        $pieces pieces below M6 left on the others"
+    if {[dict size $rerouted]} {
+        set ::env(SKA_ECO_ROUTE_TRUNKS) $eco_dir/trunks_$round.txt
+    }
+}
 
 # route
 # Each mode runs to pass 24, as the detailed route stage does. route-9's incremental route, then limited to 8

@@ -4,43 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/eco_wires.tcl
 source $flow_dir/trunk_route.tcl
 source $project_dir/scripts/trunk_guides.tcl
-
-# Takes every access point out of the database: each instance's index and its pins' preferred points, each
-# master pin's slots, and what is left in the block's list. Fails if any is left.
-proc wipe_access_points {block} {
-    set masters [dict create]
-    set iterms 0
-    foreach inst [$block getInsts] {
-        $inst setPinAccessIdx -1
-        foreach iterm [$inst getITerms] {
-            $iterm clearPrefAccessPoints
-            incr iterms
-        }
-        dict set masters [[$inst getMaster] getName] [$inst getMaster]
-    }
-    set before [llength [$block getAccessPoints]]
-    dict for {name master} $masters {
-        foreach mterm [$master getMTerms] {
-            foreach mpin [$mterm getMPins] {
-                for {set slot 0} {$slot < 16} {incr slot} {
-                    $mpin clearPinAccess $slot
-                }
-            }
-        }
-    }
-    # the list is read again, since the masters' clear has freed most of it
-    set destroyed 0
-    foreach ap [$block getAccessPoints] {
-        odb::dbAccessPoint_destroy $ap
-        incr destroyed
-    }
-    set left [llength [$block getAccessPoints]]
-    puts "eco route: pin access catalog taken off: $before access points, $destroyed of them outside the masters'\
-        slots, preferred points of $iterms pins, [dict size $masters] masters"
-    if {$left} {
-        error "eco route: $left access points left in the block after the catalog was taken off"
-    }
-}
+source $flow_dir/access_points.tcl
 
 read_db $::env(SKA_ECO_ROUTE_IN)
 set block [ord::get_db_block]
@@ -57,6 +21,87 @@ foreach name $names {
         error "eco route: no net $name"
     }
     dict set listed $name $net
+}
+
+# trunks routed again
+# flow/eco.tcl may have routed some trunk nets again in trunk sessions of their own (SKA_ECO_ROUTE_TRUNKS). They
+# get their new wires here and are held with the other trunks below. Those sessions saw no signal wires, so every
+# signal net with a wire within 0.1 um of a new trunk shape on the same layer loses its wire and is routed again.
+set new_trunks [dict create]
+if {[info exists ::env(SKA_ECO_ROUTE_TRUNKS)] && $::env(SKA_ECO_ROUTE_TRUNKS) ne ""} {
+    set in [open $::env(SKA_ECO_ROUTE_TRUNKS)]
+    foreach line [split [read $in] "\n"] {
+        if {[lindex $line 0] eq "net"} {
+            dict set new_trunks [lindex $line 1] 1
+        }
+    }
+    close $in
+    eco_read_wires $block $::env(SKA_ECO_ROUTE_TRUNKS)
+    set margin [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+    set bin 2000
+    set boxes [dict create]
+    dict for {name flag} $new_trunks {
+        dict unset listed $name
+        foreach shape [trunk_wire_shapes [[$block findNet $name] getWire]] {
+            lassign $shape layer x1 y1 x2 y2
+            set box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+            for {set bx [expr {[lindex $box 0] / $bin}]} {$bx <= [lindex $box 2] / $bin} {incr bx} {
+                for {set by [expr {[lindex $box 1] / $bin}]} {$by <= [lindex $box 3] / $bin} {incr by} {
+                    dict lappend boxes $layer,$bx,$by $box
+                }
+            }
+        }
+    }
+    set trunk_names [dict create]
+    foreach entry [trunk_guide_nets] {
+        dict set trunk_names [[lindex $entry 0] getName] 1
+    }
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set near 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]]
+                || [dict exists $listed [$net getName]] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set iterator [odb::dbWirePathItr]
+        $iterator begin [$net getWire]
+        set hit 0
+        while {!$hit && [$iterator getNextPath $path]} {
+            while {!$hit && [$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    continue
+                }
+                set layer [[$shape getTechLayer] getName]
+                set x1 [$shape xMin]
+                set y1 [$shape yMin]
+                set x2 [$shape xMax]
+                set y2 [$shape yMax]
+                for {set bx [expr {$x1 / $bin}]} {!$hit && $bx <= $x2 / $bin} {incr bx} {
+                    for {set by [expr {$y1 / $bin}]} {!$hit && $by <= $y2 / $bin} {incr by} {
+                        if {![dict exists $boxes $layer,$bx,$by]} {
+                            continue
+                        }
+                        foreach box [dict get $boxes $layer,$bx,$by] {
+                            lassign $box bx1 by1 bx2 by2
+                            if {$x2 >= $bx1 && $x1 <= $bx2 && $y2 >= $by1 && $y1 <= $by2} {
+                                set hit 1
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        rename $iterator ""
+        if {$hit} {
+            dict set listed [$net getName] $net
+            incr near
+        }
+    }
+    puts "eco route: [dict size $new_trunks] trunk nets with wires from their own sessions, $near signal nets beside\
+        them routed again"
 }
 
 # their guides

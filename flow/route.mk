@@ -42,7 +42,7 @@ detail_route: detail_route_trunks
 # A round takes over an hour, so the rounds that an earlier run of the same inputs finished (eco/inputs.sha256
 # holds their hash, and violations_N.txt ends round N) are kept, and the stage goes on from the next. Each round's
 # session writes eco/session_N.log, which then goes into the stage's log.
-ECO_INPUTS = $(FLOW_BUILD)/5_2_detail_route.odb.sha256 flow/eco.tcl flow/eco_extract.tcl flow/eco_droute.tcl flow/trunk_route.tcl flow/eco_wires.tcl scripts/trunk_guides.tcl flow/clock_eco.tcl flow/clock.tcl flow/global_route_common.tcl flow/scan_enable.tcl flow/slew_leftovers.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl)
+ECO_INPUTS = $(FLOW_BUILD)/5_2_detail_route.odb.sha256 flow/eco.tcl flow/eco_extract.tcl flow/eco_droute.tcl flow/trunk_route.tcl flow/detail_route_trunks_session.tcl flow/eco_wires.tcl flow/access_points.tcl scripts/trunk_guides.tcl flow/clock_eco.tcl flow/clock.tcl flow/global_route_common.tcl flow/scan_enable.tcl flow/slew_leftovers.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl)
 ECO_DIR = $(FLOW_BUILD)/eco
 eco: detail_route
 	$(call stage,$(FLOW_BUILD)/5_3_eco.odb,$(ECO_INPUTS),\
