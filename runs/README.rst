@@ -270,14 +270,14 @@ name) where the working tree was ahead of the last commit.
      - not run
      - not read
    * - route-13
-     - ``ed0d5f0`` (refill merge protection and the configuration held through a core reset); make from ``ed0d5f0`` in an empty build folder, ten threads
-     - ECO (one round) routed with 4 violations; the closure round stopped in its clock leaf sizing check
-     - +45.1 (global route), +11.4 (detailed route, extracted), +11.0 (after ECO round 1)
-     - 0.0 (after ECO round 1)
-     - -6.1 FF (detailed route, extracted), -5.1 FF (after ECO round 1)
+     - ``ed0d5f0`` (refill merge protection and the configuration held through a core reset); make from ``ed0d5f0`` in an empty build folder, ten threads, the closure from ``45ca7da`` and a second closure round by hand (``5c7117a``'s script), finish and sign-off from ``2a24131``
+     - sign-off: SIGNOFF FAIL (drc, clocks failed; routing, electrical open)
+     - +7.1 (sign-off, SS)
+     - 0.0
+     - +5.1 FF (sign-off)
      - 0 (global route)
-     - 0 after the detailed route, 4 after ECO round 1 (3 metal spacing, 1 M6 short)
-     - 28,622 (58%)
+     - 759 router rule violations at sign-off (the router's own count: 1), 106 DRC markers in 105 windows
+     - 28,659 (59%)
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
 
@@ -383,8 +383,10 @@ Records
   repair without new cells read +9.8 ps with 30 Vt swaps; its route did not finish, and the build folder was lost
   with the machine. No sign-off run yet.
 * ``route-13.rst``: the layout of the current RTL (refill merge protection and the configuration fix), from an
-  empty build folder: a clean detailed route that meets setup on extracted wires, the ECO round, and the closure
-  round's stop in its clock leaf sizing check.
+  empty build folder: a clean detailed route that meets setup on extracted wires, the ECO round, two closure
+  rounds that each leave one router violation at refill buffer macro 1 and new slew on the nets they route
+  again, and the first sign-off of this RTL. Timing and LVS pass; the routing check and DRC find rule violations
+  between the held clock trunk wires and the signals, and 19 clock pins are over 60 ps at TT.
 * ``route-12.rst``: the first layout of the RTL with the refill merge protection; placement, and the tree stage's
   endless scan_en split.
 * ``route-11.rst``: the flow again from an empty build folder on a new machine, with route-9's figures to the

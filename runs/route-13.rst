@@ -182,17 +182,17 @@ The own rule check on the final database reads 63 clock trunk pieces below M6, o
 
 The check reads 0 on ``5_2_detail_route.odb`` and 63 on ``5_3_eco.odb`` and on ``5_4_closure.odb``. The ECO's clock
 leaf sizing resized gates whose clock inputs hang on those tap nets, so the round routed the tap nets again with
-the signals, and the signal router has no layer range for single nets. Since then, a round routes every trunk
-net that it changed, and every trunk net that comes to it with pieces below M6, in trunk sessions of its own,
-as the trunk route stage does (M2 to M5 open only within 0.6, 0.5 and then 0.45 um of the net's pins, the other
-trunks held), and the child route holds their new wires and routes again the signal nets within 0.1 um of them.
-The parts were run by hand on the second closure round's result, from a scratch script that evaluates those
-parts of ``flow/eco.tcl`` and ``flow/eco_droute.tcl`` on it. The first sessions stopped in the router's write-back
-(signal 11 in ``odb::dbITerm::setAccessPoint``) on a database that still held the detailed route's pin access
-catalog, so the round now takes the catalog out before it writes the sessions' database, as the child already
-did. Then the sessions routed ``clk_tap_2_2_3_out`` and ``clk_tap_3_2_4_out`` with no piece below M6. For
-``clk_tap_2_2_1_out`` each of the three windows left a short against an M6 obstruction at (181.24, 85.9) um, so
-that net goes to the signal route as before and keeps its pieces (29 of the 50 that the rule report lists of the 63). The child found
+the signals, and the signal router has no layer range for single nets. Since then, a round routes every trunk net
+that it changed, and every trunk net that comes to it with pieces below M6, in trunk sessions of its own, as the
+trunk route stage does (M2 to M5 open only within 0.6, 0.5 and then 0.45 um of the net's pins, the other trunks
+held), and the child route holds their new wires and routes again the signal nets within 0.1 um of them. The parts
+were run by hand on the second closure round's result, from a scratch script that evaluates those parts of
+``flow/eco.tcl`` and ``flow/eco_droute.tcl`` on it. The first sessions stopped in the router's write-back (signal
+11 in ``odb::dbITerm::setAccessPoint``) on a database that still held the detailed route's pin access catalog, so
+the round now takes the catalog out before it writes the sessions' database, as the child already did. Then the
+sessions routed ``clk_tap_2_2_3_out`` and ``clk_tap_3_2_4_out`` with no piece below M6. For ``clk_tap_2_2_1_out``
+each of the three windows left a short against an M6 obstruction at (181.24, 85.9) um, so that net goes to the
+signal route as before and keeps its pieces (29 of the 50 that the rule report lists of the 63). The child found
 213 signal nets within 0.1 um of the two new wires. No round has yet run with it to the end of its route, and the
 M6 obstruction at that net's pin has not been read.
 
@@ -205,3 +205,76 @@ whose worst setup path started at ``u_refill.present_upper`` (9260.678 ps) with 
 rounded values of the stand-alone SDC swap them. The check now lists a different startpoint as a near tie where
 the slacks differ by less than its 0.01 ps tolerance, and fails it only where the slacks are equal
 (``2a24131``). The planted SDCs still fail with 338 and 339 differences.
+
+Sign-off
+--------
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` then ran from ``2a24131`` in the same folder (00:37 to 01:52,
+pinned to 14 cores). Every stage up to the closure was up to date by its hash. Finish, GDS and the views took
+about 10 minutes, the sign-off command 1 hour 14 minutes at ten jobs, and the own checks ran beside it. The
+command's verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ska (not signed off): 24 passed; failed: drc, clocks; open: routing, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===============================  ===============================  ================================
+item                             route-13                         route-7 (previous RTL)
+===============================  ===============================  ================================
+setup, SS, func                  +7.1 ps                          +12.8 ps
+hold, FF (both modes)            +5.1 ps                          +3.3 ps
+hold, SS / TT (func)             +25.9 / +15.8 ps                 +21.2 / +14.0 ps
+slew over 320 ps (SS, TT, FF)    14, 2, 2                         32, 26, 37
+clock pin slew over 60 ps, TT    19 pins, worst 108.65 ps         none
+clk insertion at SS (mean)       270.9 ps, skew 65.4 ps           258.8 ps, skew 51.4 ps
+port registers from the mean     19.0 ps at most (limit 58.8)     18.8 ps
+router rule violations           759                              2 (M2 shorts)
+DRC markers beyond stock rules   106 in 105 windows               0
+LVS                              clean                            2 shorts
+IR drop, VDD / VSS               1.30 / 1.32%                     1.30 / 1.32%
+power, sustained workload        116.5 mW (estimate)              116.4 mW
+synthesis cells                  112,344                          112,839
+===============================  ===============================  ================================
+
+Timing is met at every corner in both modes, and LVS is clean (route-7 had two shorts). Three things
+fail:
+
+* The routing check reads 759 rule violations with the kit's LEF rules, nearly all corner spacing, end-of-line
+  keep-out and end-of-line spacing on M2 to M5, and the DRC deck's four failing rules (M2.S.6, M3.S.6, M4.S.2,
+  M5.S.2) are the same kind. In both lists the other net is nearly always a clock trunk net (``clk_tap_*_out``
+  or a trunk buffer's net), at its pin access wires. We looked up the nets under each of the 106 DRC markers in
+  the final database and in ``5_2_detail_route.odb`` with a scratch script: 87 touch a trunk net, and the same
+  trunk shapes are already there after the detailed route stage. That stage routes the signals with the trunk
+  wires held as special wires, and its router count read zero, so the router did not apply those rules against
+  the held wires. route-7, routed before the trunks were held, had none of this.
+* 19 register clock pins are over 60 ps at TT, behind three gate copies of the store queues that the clock leaf
+  sizing could not take further (ICGx8DC, 11 to 14 loads over up to 43 um).
+* 14 slew pins at SS, on nets that the closure rounds routed again.
+
+The own checks ran beside it on the same final database:
+
+.. code-block:: text
+
+   check_rules: 63 violations          (clock_trunk 63, padding 0, feedthrough 0; each seen to fail on its plant)
+   vt_share: SLVT 3.4% of 126469 cells, limit 32.0%, pass
+   scan_shift: 32 chains, 18904 flops, PASS
+   scan_en_hold: PASS at SS and FF     (+136.3 ps at SS, +57.9 ps at FF at u_store.u_skid_gate.u_cell_26/SE)
+   reset_x: PASS
+   clock_report: 9 passed, 0 failed    (clk 232.1 / 270.9 / 297.5 ps at SS, skew 65.4 ps)
+   check_floorplan: 23 passed, 0 failed, 0 open
+
+This is the first reading of scan_en's hold on a routed layout since the flow mode times it, and it passes at
+both corners. The clk skew of 65.4 ps at SS is within the 80 ps limit and above the 60 ps aim.
+
+What did not run, and what is next
+----------------------------------
+
+The ECO with the trunk sessions has only run in parts. The DRC deck ran on 105 of the die's 522 windows, as the
+command draws them. The hand-off views of this run were built and checked but not published, and ``views/``
+still holds route-7's. Next:
+
+* Route the signals so that the router applies its rules against the trunk wires. Either the held special wires
+  go, or the signals near the trunk pins are routed again with the trunk wires as regular wires. The flow's
+  router count must then agree with the sign-off's routing check.
+* Split the three store queue gate copies whose loads spread over 30 to 43 um.
+* Run the ECO with the trunk sessions (``ef17113``) to its end.

@@ -6,15 +6,16 @@ bins of 32 records, and sends each full bin to the warp launcher as a group of
 four 536-bit beats. When every bin is taken, the least-full bin is spilled to
 the L2 and fetched back later. The block is one flat level, `ska`, on ASAP7 at
 850 MHz (1.176 ns), with 20 SRAM macros. It was estimated at about 50,000
-cells; synthesis gives about 113,000 at 48 bins, and the routed design has
-about 125,000 cells besides taps and fill.
+cells; synthesis gives about 112,000 at 48 bins, and the routed design has
+about 126,000 cells besides taps and fill.
 
-![route-7: SRAM macros, cell rows, clk trunk nets and the M6/M7 feedthrough groups](runs/route-7-handoff.png)
+![route-13: SRAM macros, cell rows, clk trunk nets and the M6/M7 feedthrough groups](runs/route-13-handoff.png)
 
-The picture shows run route-7: the SRAM macros in dark blue, the standard-cell
-rows in grey, the clk trunk from the port to the last-level buffers in red and
-the feedthrough groups that the chip may route through on M6 and M7 hatched in
-orange.
+The picture shows run route-13, the layout of the current RTL: the SRAM
+macros in dark blue, the standard-cell rows in grey, the clk trunk from the
+port to the last-level buffers in red and the feedthrough groups that the
+chip may route through on M6 and M7 hatched in orange. `make handoff-image`
+draws it from the routed DEF.
 
 ## Release
 
@@ -44,27 +45,58 @@ then removed.
 
 ## Targets and results
 
-The RTL changed after route-7 in two places. The directory keeps the bin
-that a refill lookup found out of eviction and flush until the merge has
-passed D1 (`609f869`, `f5b587a`), which ends a loop in which one key's
-records went round between the bins and the L2 for ever at a spill
-threshold of `BINS` or more. A core reset holds the configuration
-handshake's acknowledge high (`ed0d5f0`), so the core starts after a reset
-with the registers as the APB side holds them at its release, and a spill
-base written during the reset is the one that every later chunk uses. No
-layout of the current RTL has finished (route-13, below), so the layout
-figures in the second table are route-7's, of the RTL before both changes.
-The bench figures are of the current RTL, from the CI dry run of `make
-test` at `8630fc3` (the sign-off command's bench at BINS = 48, and `make
-bench-bins64`).
+The design is not signed off. The current RTL's layout, route-13
+(`runs/route-13.rst`), meets setup and hold at every corner in both modes
+and passes LVS, IR drop, the clock tree's insertion, skew and port register
+checks and scan, and the sign-off command still fails it on router rule
+violations and DRC between the clock trunk wires and the signals, on clock
+pin slew at TT, and on 14 slew pins. Its RTL has two changes after route-7,
+the run of release 1.0. The directory keeps the bin that a refill lookup
+found out of eviction and flush until the merge has passed D1 (`609f869`,
+`f5b587a`), and a core reset holds the configuration handshake's acknowledge
+high (`ed0d5f0`).
 
-| target | limit | measured (bench, current RTL) | status |
+route-13 is `make signoff THREADS=10 SIGNOFF_ARGS=--record` from `ed0d5f0`
+in an empty build folder, through synthesis, placement, the tree, global,
+trunk and detailed route and one ECO round. Its closure ran from `45ca7da`,
+and a second closure round ran by hand with `5c7117a`'s script. Finish, GDS,
+the views, the sign-off command and the own checks ran from `2a24131`. The
+ECO stage's hash was written by hand once, after a change to a check that
+does not alter its result (`runs/route-13.rst`). The bench figures are from
+the same sign-off run, and `make bench-bins64` from the CI dry run of `make
+test` at `8630fc3`.
+
+| target | limit | measured (route-13) | status |
 |---|---|---|---|
+| records per cycle, sustained workload | at least 4.0 | 4.0 | met (bench) |
+| cycles per group | at most 8.0 | 8.0 | met (bench) |
+| group latency, cycles | at most 8 | 7 | met (bench) |
 | records per cycle, keys filling in step (`keysets`) | 4.0 | BINS = 48: 16 keys 4.000, 24 keys 3.980, 32 keys 3.192; BINS = 64: 4.000, 4.000, 3.984 | missed from 24 keys at 48 (stated miss) |
 | records per cycle, a random key for each quad from K keys (`keysets`) | 4.0 | BINS = 48: K = 40 4.000, 48 3.930, 56 3.812, 64 3.202, 96 1.475; BINS = 64: 40 3.998, 48 3.997, 56 4.000, 64 3.984, 128 1.508 | missed from 48 keys at 48 (stated miss) |
 | records per cycle, a random key for each lane from K keys (`keysets`) | 4.0 | BINS = 48: K = 40 3.974, 48 3.561, 56 1.260, 64 0.714, 96 0.320; BINS = 64: 40 3.967, 48 3.968, 56 3.973, 64 3.768, 128 0.336 | missed from 48 keys at 48 (stated miss); at 40 keys the shortfall is bank-queue stalls, which are contention |
 | every record out after the input stops, any register value (`refill_loop`, 30 cases) | bounded | every record out 23 to 51 cycles after the last quad, at BINS = 48 and 64 | met (bench) |
 | the configuration after a core reset (`reset_config`, 18 cases in the `reset` run) | every chunk in the region written last | every case passes at BINS = 48 and 64, `in_ready` 30.9 to 39.1 ns after the release; 17 of the 18 fail on the APB crossing before `ed0d5f0` | met (bench) |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | met |
+| cells | about 50,000 | 112,344 after synthesis (BINS = 48); 126,469 routed, as the SLVT share check counts them | estimate corrected, see `runs/synth-bins.rst` |
+| setup at SS with OCV, 1.176 ns | slack at least 0 | +7.1 ps in func (shift +966.7 ps) | met |
+| hold at SS, TT and FF | slack at least 0 | +5.1 ps at FF, +15.8 ps at TT, +25.9 ps at SS in func; shift the same at FF | met |
+| slew, capacitance | 320 ps, Liberty | 14 pins over 320 ps at SS, 2 at TT and FF, worst 425.6 ps; capacitance met | open |
+| utilisation at floorplan, scan flops counted | 52% | 52.3% | met |
+| outline | die at most 51,426.2 um2, aspect 1.6 | 286.848 x 179.280 um (51,426 um2), core 279.936 x 174.960 um | met |
+| routing | clean | 759 router rule violations, nearly all between clock trunk pin wires and signal wires, and one metal spacing at refill buffer macro 1 | open |
+| DRC | no class beyond a stock block's | 106 markers of M2.S.6, M3.S.6, M4.S.2 and M5.S.2 in the 105 windows that the deck ran on, 87 of them on trunk wires | failed |
+| LVS | clean | clean | met |
+| static IR drop | at most 2% | VDD 1.30%, VSS 1.32% | met |
+| power, sustained workload | none | 116.5 mW (estimate: typical-only SRAM views) | reported |
+| scan chains of about 600 flops | about 600 | 31 clk chains of 604 or 605 in clock tree order, APB chain of 153; shift simulation passes on the routed netlist | met |
+| clk insertion / skew, routed (own report) | 350 ps / 80 ps; aims 300 / 60 | 232.1 / 270.9 / 297.5 ps, skew 65.4 ps at SS; 218.0 ps max, skew 51.4 ps at FF | met; skew above the aim at SS |
+| clock pin slew at TT | at most 60 ps | 19 pins over, worst 108.65 ps, behind three store queue gate copies | failed |
+| port registers at the mean insertion | within 40 ps (half the skew limit) | west -13.6 to -1.2 ps, east -4.1 to +12.0 ps, south -19.0 to +10.9 ps at SS; pclk north -8.0 to +2.2 ps | met |
+| scan_en hold in shift, routed | slack at least 0 | +136.3 ps at SS, +57.9 ps at FF (`make scan-en-hold`) | met |
+| manufacturability rules | zero violations | clock trunk 63 pieces below M6 on three tap nets, from the ECO's route; padding 0; feedthrough 0 | open |
+| four-state outputs after reset | no unknown | none (`make reset-x`) | met on RTL |
+| SLVT share | at most 32% | 3.4% | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc and clocks fail; routing and electrical open | not signed off |
 
 So four records a cycle hold at `BINS` = 48 for up to 16 keys in step and
 up to about 40 keys chosen at random, and at 64 for up to 24 keys in step
@@ -73,43 +105,9 @@ evicted waits for a free bin, D2 holds for an eviction on demand, and with
 more keys than bins the input falls to what the spill engine frees, about a
 chunk every six cycles. `BINS` stays at 48, since 64 bins would raise the
 fixed outline's utilisation after the scan swap from 52.3% to about 54.5%
-(specification, Throughput and latency). The figures are seed 1; the
+(specification, Throughput and latency). The keyset figures are seed 1; the
 test plan gives the range over three seeds and the floors that the run
 checks.
-
-The figures come from run route-7 (`runs/route-7.rst`): the frozen RTL
-(`049e831`, the same files as `6f985d8`) taken by `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout through synthesis, placement,
-the tree, global and detailed route, one ECO round on kept guides, fill,
-GDS, the views, the sign-off command and the project's own checks. The
-stages up to global route ran from commit `9beb10d`, the rest from
-`ed87083`. The own checks ran on the same final database beside the
-sign-off command, from `ed87083`. Later commits (the scan_en tree split and
-scan_en's hold in the flow mode) are not in these figures.
-
-| target | limit | measured (route-7) | status |
-|---|---|---|---|
-| records per cycle, sustained workload | at least 4.0 | 4.0 | met (bench) |
-| cycles per group | at most 8.0 | 8.0 | met (bench) |
-| group latency, cycles | at most 8 | 7 | met (bench) |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 on the current RTL (CI dry run at `8630fc3`; route-7's RTL: 27 / 19) | met |
-| cells | about 50,000 | 112,839 after synthesis (BINS = 48); 125,273 routed, as the SLVT share check counts them | estimate corrected, see `runs/synth-bins.rst` |
-| setup at SS with OCV, 1.176 ns | slack at least 0 | +12.8 ps in func (shift +964.2 ps), the ECO and the finish stage read the same | met |
-| hold at SS, TT and FF | slack at least 0 | +3.3 ps at FF, +14.0 ps at TT, +21.2 ps at SS, in func and shift | met |
-| slew, capacitance | 320 ps, Liberty | 32 pins over 320 ps at SS (26 at TT, 37 at FF), worst 563 ps at a placement buffer's input; 20 SE pins on the scan_en tree; capacitance met | open on slew |
-| utilisation at floorplan, scan flops counted | 52% | 52.4% | met |
-| outline | die at most 51,426.2 um2, aspect 1.6 | 286.848 x 179.280 um (51,426 um2), core 279.936 x 174.960 um | met |
-| routing, LVS, DRC | clean | 2 routing violations, M2 shorts near (203.6, 52.8) um that the ECO's route left, which are also LVS's two shorts; DRC clean | open |
-| static IR drop | at most 2% | VDD 1.30%, VSS 1.32% | met |
-| power, sustained workload | none | 116.4 mW (estimate: typical-only SRAM views) | reported |
-| scan chains of about 600 flops | about 600 | 31 clk chains of 603 or 604 in clock tree order, APB chain of 153; shift simulation passes on the routed netlist | met |
-| clk insertion / skew, routed (own report) | 350 ps / 80 ps; aims 300 / 60 | 225.5 / 258.8 / 276.9 ps, skew 51.4 ps at SS; 202.5 ps max, skew 39.8 ps at FF (both modes) | met, within the aims |
-| clock pin slew at TT | at most 60 ps | none over (the sign-off's clocks check) | met |
-| port registers at the mean insertion | within 40 ps (half the skew limit) | west -17.8 to +0.5 ps, east -6.5 to +13.3 ps, south -18.8 to +9.0 ps at SS; pclk north -9.0 to +5.4 ps | met |
-| manufacturability rules | zero violations | clock trunk 259 pieces below M6; padding 0; feedthrough 0 | open |
-| four-state outputs after reset | no unknown | none (`make reset-x`) | met on RTL |
-| SLVT share | at most 32% | 3.4% | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, lvs and electrical open; slack and clocks failed only on three stale pending rows | not signed off |
 
 ## Status
 
@@ -122,73 +120,48 @@ What is closed:
   the configuration handshake held through a core reset (`ed0d5f0`), its
   reference model and the self-checking bench, whose runs meet the workload
   goals. The CI dry run of `make test` on a clean clone at `8630fc3` passed
-  in 19 minutes 15 seconds on five pinned cores beside route-13's detailed
-  route: bench (16 of 16 items, 15.2 s of simulation for the twelve runs),
+  in 19 minutes 15 seconds on five pinned cores: bench (16 of 16 items),
   coverage (99.5% of lines, 99.2% of branches), mutants (29 of 30, control
   19 of 20) and `make bench-bins64`.
 - Keys in step and random key mixes near or above the bin count at
   BINS = 48 are stated misses of the throughput target (table above, and
   the specification's Throughput and latency).
 - The constraints for both modes, and stand-alone SDCs written from them
-  that time every endpoint the same (`views/`, from route-7).
-- The flow from synthesis to GDS and hand-off views (`make signoff`, run
-  from a clean checkout as route-6 and route-7), and the project's own checks
-  (rules, SLVT share, scan shift, four-state reset, clock report on the
-  routed design, floorplan check, IR estimate, trunk guides, timing against
-  sign-off, scan_en hold), each seen to fail on a planted case.
-- Setup and hold at every corner in both modes, the clock tree (insertion,
-  skew, the port registers of each edge and the clock pin slew), DRC, IR
-  drop and the power grid, in route-7.
+  that time every endpoint the same (route-13's views: one near tie of
+  0.006 ps in shift, listed).
+- The flow from synthesis to GDS and hand-off views (`make signoff`), and the
+  project's own checks (rules, SLVT share, scan shift, four-state reset,
+  clock report on the routed design, floorplan check, IR estimate, trunk
+  guides, timing against sign-off, scan_en hold), each seen to fail on a
+  planted case.
+- On route-13: setup and hold at every corner in both modes, LVS, IR drop and
+  the power grid, clock insertion, skew and port registers, scan_en's hold
+  and the scan chains.
 
-The current RTL's layout, route-13 (`runs/route-13.rst`), is `make
-signoff` at ten threads in an empty build folder from `ed0d5f0`. Its
-detailed route is clean: no router violation, no antenna violation and no
-clock trunk piece below M6. On parasitics extracted from it the flow read
-setup at SS +11.4 ps, hold at FF -6.1 ps on nine endpoints and 272 pins over
-the slew limit at SS. The ECO's first round left setup at +11.0 ps, three FF
-hold misses of up to 5.1 ps, nine slew pins and four router violations at
-the edges of two SRAMs. The closure round that follows stopped in its clock
-leaf sizing, whose check found one more driver without full parasitics after
-two swaps. That driver was a scan_en buffer at a swapped gate's SE pin, off
-the clock, and the check now stops the stage only for a clock net; run by
-hand on route-13's ECO result, the stage then went past it
-(`runs/route-13.rst`). The finish stage, the views, the sign-off
-command and the own checks have not run, so the layout figures in the table
-above are still route-7's. A new `make signoff` in route-13's build folder
-starts at the closure round.
+What is open is listed in `signoff/pending`, one row for each miss, with
+route-13's figure, in the order we will take them:
 
-What is open is listed in `signoff/pending`, one row for each miss, with its
-figure from the flow's reading of route-13, or from route-7, the last run
-that the sign-off command read, in the order we will take them:
-
-1. Routing and LVS: after route-13's first ECO round, three metal spacing
-   violations (M3, M4) at the west edge of refill buffer macro 1 and one M6
-   short at bank 3's edge (route-7: two M2 shorts; route-10's ECO left six
-   M6 shorts at the same two macros). The closure round routes those nets
-   again and takes the wires off the nets within 1 um of each violation
-   (`f12aeef`); it has not yet run past its clock leaf sizing on this
-   layout.
-2. The closure round on route-13, which has not yet run to its end from
-   `make`, and the narrowed clock leaf check, not yet seen to stop on a
-   clock net.
-3. Hold at FF: three endpoints by up to 5.1 ps after the first round, which
-   the closure round repairs on its own extraction.
-4. Slew: nine pins at SS after the first round (route-7: 32 at sign-off).
-5. Setup: met on the flow's extracted reading after the first round
-   (+11.0 ps), and not yet read by the sign-off command on this RTL.
-   route-10's ECO of the previous RTL missed it by 44.8 ps through BUFx2
-   that its slew repair added; the repairs now add no BUFx2 (`08ab54d`), and
-   route-13's first round added none outside its hold buffers.
-6. The clock trunks: route-13's detailed route left no trunk piece below
-   M6 (route-7: 259). The rule check has not run after an ECO that holds
-   the trunk wires.
-7. scan_en's hold, which sign-off does not time since both modes hold the
-   port constant: `make scan-en-hold` has run on a placed design only
-   (+42.8 ps at FF, route-9's placement). On route-7 it missed by 19.1 ps at
-   FF (`doc/integration.rst`), before the flow mode timed it.
+1. Routing and DRC: 759 router rule violations and 106 DRC markers, nearly
+   all between a clock trunk net's pin access wires and a signal wire. The
+   detailed route stage routes the signals with the trunk wires held as
+   special wires, and its own count read zero, so we take it that the
+   router does not apply these rules against held wires. The signal route
+   must see the trunks as regular wires, or the signals beside the trunk
+   pins must be routed again so.
+2. Clock pin slew at TT: 19 pins over 60 ps behind three store queue gate
+   copies that are already the largest gate, with loads over up to 43 um.
+3. Clock trunk pieces below M6: 63, put there by the ECO's route of three
+   tap nets whose gates it resized. The ECO now routes such nets in trunk
+   sessions of their own (`ef17113`); that has run only in parts, and it
+   left one of the three nets to the signal route.
+4. Slew: 14 pins at SS, on nets that the closure rounds routed again beside
+   the router violations at refill buffer macro 1, where each closure round
+   clears the violation that it is given and leaves another.
+5. One metal spacing violation on M3 at refill buffer macro 1's west edge.
 
 The runs after route-7 (route-8 to route-13) are recorded in `runs/` and
-listed in `runs/README.rst`; none of them reached the sign-off command.
+listed in `runs/README.rst`. The hand-off views in `views/` are still
+route-7's; route-13's were built and checked in its build folder.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
@@ -287,7 +260,7 @@ installed.
 | `make check-rules vt-share` | manufacturability rules and SLVT share of a database (`CHECK_ODB`), with `-fails` targets for the planted cases |
 | `make cts clock-report-cts` | clock tree stage (SLVT tree, scan chains stitched again in tree order) and its clock report at both corners and modes on the placement estimate |
 | `make clock-report check-floorplan-routed` | the clock report (insertion, skew, port registers of each edge) on the routed database with its SPEF at both corners and modes, and the floorplan check on the routed database |
-| `make global_route detail_route eco closure final gds views` | routing (detailed routing took 1.5 hours at eight threads and 25 GB in route-5), the timing and electrical ECO on extracted parasitics, which gives the changed nets new guides and routes them again (`SKA_ECO_REROUTE=incremental`, the default, keeps the other wires, `guides` keeps only their guides, `full` gives every net new guides, `SKA_ECO_ROUNDS` sets the rounds; a new run of the same inputs keeps the rounds that an earlier one finished, by the hash that `make eco-hash` prints), one more round on its result whose setup repair adds no cell (`closure`), fill, extraction, GDS, Liberty views at SS and FF and the abstract LEF |
+| `make global_route detail_route eco closure final gds views` | routing (detailed routing took 1.5 hours at eight threads and 25 GB in route-5), the timing and electrical ECO on extracted parasitics, which gives the changed nets new guides and routes them again (`SKA_ECO_REROUTE=incremental`, the default, keeps the other wires, `guides` keeps only their guides, `full` gives every net new guides, `SKA_ECO_ROUNDS` sets the rounds; a new run of the same inputs keeps the rounds that an earlier one finished, by the hash that `make eco-hash` prints), up to two more rounds on its result whose setup repair adds no cell (`closure`), fill, extraction, GDS, Liberty views at SS and FF and the abstract LEF |
 | `make detail_route_trunks` | the trunks' own detailed route on M6 and M7, which the detailed route and the ECO hold as fixed metal (19 minutes at four threads on route-7's global route) |
 | `make views-only FLOW_BUILD=FOLDER` | the hand-off views of a routed build folder without the stages before them; `make views-publish` copies the text views into `views/` |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/ska.toml` on the routed design and the own checks on it; fails unless all pass. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
