@@ -246,7 +246,11 @@ fail:
   the final database and in ``5_2_detail_route.odb`` with a scratch script: 87 touch a trunk net, and the same
   trunk shapes are already there after the detailed route stage. That stage routes the signals with the trunk
   wires held as special wires, and its router count read zero, so the router did not apply those rules against
-  the held wires. route-7, routed before the trunks were held, had none of this.
+  the held wires. route-7, routed before the trunks were held, had none of this. OpenROAD's ``drt::check_drc``
+  over the whole die on ``5_2_detail_route.odb``, run by hand in one session (not the sign-off's tiled run, so
+  the counts differ), listed 2116 markers (1131 end-of-line keep-out, 513 corner spacing, 232 end-of-line
+  spacing, 163 metal spacing, 77 minimum width), and 750 of them name a ``clk_tap`` net. So the detailed route
+  stage's result already holds them, and the stage's zero is not a check of these rules.
 * 19 register clock pins are over 60 ps at TT, behind three gate copies of the store queues that the clock leaf
   sizing could not take further (ICGx8DC, 11 to 14 loads over up to 43 um).
 * 14 slew pins at SS, on nets that the closure rounds routed again.
