@@ -5,7 +5,7 @@ source $flow_dir/corners.tcl
 
 # The SDC is read once the routed parasitics are in, so that its port budgets count from the routed clock.
 set clock_tree_built 1
-open_corner_stage $build_dir/5_4_closure.odb {ss ff} 0
+open_corner_stage $build_dir/5_5_rule_repair.odb {ss ff} 0
 set block [ord::get_db_block]
 
 # fill

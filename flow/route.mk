@@ -18,7 +18,7 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: global_route detail_route_trunks detail_route eco eco-hash closure final gds views route-image
+.PHONY: global_route detail_route_trunks detail_route eco eco-hash closure rule_repair final gds views route-image
 
 global_route: cts
 	$(call stage,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_BUILD)/4_cts.odb.sha256 flow/global_route.tcl flow/global_route_common.tcl flow/clock.tcl \
@@ -78,8 +78,14 @@ closure: eco
 			[ -f $(CLOSURE_DIR)/eco/done ] && break; \
 		done && [ -f $(CLOSURE_DIR)/eco/done ] && mv $(CLOSURE_DIR)/5_3_eco.odb $(FLOW_BUILD)/5_4_closure.odb)
 
-final: closure
-	$(call stage,$(FLOW_BUILD)/final.odb,$(FLOW_BUILD)/5_4_closure.odb.sha256 flow/finish.tcl $(ROUTE_FILES),\
+# the router over the closed design with no wire held, for the rules that it does not count against held trunks
+rule_repair: closure
+	$(call stage,$(FLOW_BUILD)/5_5_rule_repair.odb,$(FLOW_BUILD)/5_4_closure.odb.sha256 flow/rule_repair.tcl \
+		flow/trunk_route.tcl flow/access_points.tcl scripts/trunk_guides.tcl $(STAGE_FILES),\
+		$(OPENROAD) flow/rule_repair.tcl)
+
+final: rule_repair
+	$(call stage,$(FLOW_BUILD)/final.odb,$(FLOW_BUILD)/5_5_rule_repair.odb.sha256 flow/finish.tcl $(ROUTE_FILES),\
 		$(OPENROAD) flow/finish.tcl)
 
 # DEF and the kit's cell GDS merged by KLayout, as the platform's own flow does it. The kit ships no GDS for the
