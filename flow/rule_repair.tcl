@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/trunk_route.tcl
 source $flow_dir/access_points.tcl
+source $flow_dir/eco_wires.tcl
 source $project_dir/scripts/trunk_guides.tcl
 
 read_db $build_dir/5_4_closure.odb
@@ -24,38 +25,146 @@ foreach net $trunk_nets {
 puts "rule repair: [llength $trunk_nets] trunk nets, [tcl::mathop::+ 0 {*}[dict values $pieces_before]] pieces below M6\
     before"
 
-# pin access catalog
-# The closure's database holds the last route's catalog, on which the router's write-back has stopped before
-# (flow/eco_droute.tcl).
-wipe_access_points $block
+# Signal nets with a wire on the same layer within margin (dbu) of the given shapes ({layer x1 y1 x2 y2}), found
+# through a grid of bin (dbu) squares
+proc signal_nets_beside {block shapes margin skip} {
+    set bin 2000
+    set boxes [dict create]
+    foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2
+        set box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+        for {set bx [expr {[lindex $box 0] / $bin}]} {$bx <= [lindex $box 2] / $bin} {incr bx} {
+            for {set by [expr {[lindex $box 1] / $bin}]} {$by <= [lindex $box 3] / $bin} {incr by} {
+                dict lappend boxes $layer,$bx,$by $box
+            }
+        }
+    }
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $skip [$net getName]]
+                || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set hit 0
+        foreach shape [trunk_wire_shapes [$net getWire]] {
+            lassign $shape layer x1 y1 x2 y2
+            for {set bx [expr {$x1 / $bin}]} {!$hit && $bx <= $x2 / $bin} {incr bx} {
+                for {set by [expr {$y1 / $bin}]} {!$hit && $by <= $y2 / $bin} {incr by} {
+                    if {![dict exists $boxes $layer,$bx,$by]} {
+                        continue
+                    }
+                    foreach box [dict get $boxes $layer,$bx,$by] {
+                        lassign $box bx1 by1 bx2 by2
+                        if {$x2 >= $bx1 && $x1 <= $bx2 && $y2 >= $by1 && $y1 <= $by2} {
+                            set hit 1
+                            break
+                        }
+                    }
+                }
+            }
+            if {$hit} {
+                break
+            }
+        }
+        if {$hit} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# The given nets' lines of a wire file, with its via lines, into a new file
+proc select_wires {in_file names out_file} {
+    set in [open $in_file]
+    set lines [split [read $in] "\n"]
+    close $in
+    set out [open $out_file w]
+    set count 0
+    foreach line $lines {
+        switch -- [lindex $line 0] {
+            net {
+                if {[lindex $line 1] in $names} {
+                    puts $out $line
+                    incr count
+                }
+            }
+            via {
+                puts $out $line
+            }
+        }
+    }
+    puts $out [list end $count]
+    close $out
+}
 
 # route
 # Given a wire on every net, the router routes none again in its first pass and only counts. The later passes
-# take the nets at its violations.
+# take the nets at its violations, trunks too, and on route-13 they took two trunk nets off M6 and M7 beside a
+# pin. Such a net gets its wire from before the pass back, the signal nets beside that wire lose theirs, and the
+# router runs again, so that the signals go round the trunk. Each run repeats the pin access and the first pass
+# over the whole design (10 of the first run's 17 minutes on route-13's closure result).
 set_thread_count $thread_count
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M2-[lindex $signal_layers 1]
-set start [clock seconds]
-detailed_route -droute_end_iter 24 -output_drc $build_dir/reports/rule_repair_drc.rpt -drc_report_iter_step 1 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts [format "rule repair: %d router violations left, %.1f minutes" $violations \
-    [expr {([clock seconds] - $start) / 60.0}]]
+set trunk_names [lmap net $trunk_nets {$net getName}]
+set trunk_lookup [dict create]
+foreach name $trunk_names {
+    dict set trunk_lookup $name 1
+}
+set margin [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+set last_run 3
+for {set run 1} {$run <= $last_run} {incr run} {
+    set before_file $build_dir/reports/rule_repair_trunks_$run.txt
+    eco_write_wires $block $trunk_names $before_file
+    set pieces_start [dict create]
+    foreach net $trunk_nets {
+        dict set pieces_start [$net getName] [pieces_below_m6 $net $reach]
+    }
 
-# trunk pieces after
-# The passes may take a trunk net off M6 and M7 beside a pin. Nets with more pieces than before are listed for
-# the rule check.
-set moved {}
+    # pin access catalog
+    # A database that a route has written holds the router's catalog, on which its write-back has stopped before
+    # (flow/eco_droute.tcl).
+    wipe_access_points $block
+    set start [clock seconds]
+    detailed_route -droute_end_iter 24 -output_drc $build_dir/reports/rule_repair_drc_$run.rpt -drc_report_iter_step 1 \
+        -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    puts [format "rule repair, run %d: %d router violations left, %.1f minutes" $run $violations \
+        [expr {([clock seconds] - $start) / 60.0}]]
+
+    set moved {}
+    foreach net $trunk_nets {
+        set count [pieces_below_m6 $net $reach]
+        if {$count > [dict get $pieces_start [$net getName]]} {
+            lappend moved [$net getName]
+            puts "  [$net getName]: [dict get $pieces_start [$net getName]] to $count pieces below M6"
+        }
+    }
+    puts "rule repair, run $run: [llength $moved] trunk nets with more pieces below M6 than before"
+    if {![llength $moved] || $run == $last_run} {
+        break
+    }
+
+    # moved trunks back
+    set restore_file $build_dir/reports/rule_repair_restore_$run.txt
+    select_wires $before_file $moved $restore_file
+    eco_read_wires $block $restore_file
+    set shapes {}
+    foreach name $moved {
+        lappend shapes {*}[trunk_wire_shapes [[$block findNet $name] getWire]]
+    }
+    set beside [signal_nets_beside $block $shapes $margin $trunk_lookup]
+    foreach net $beside {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "rule repair, run $run: [llength $moved] trunk nets back to their wires, [llength $beside] signal nets beside\
+        them routed again"
+}
+
 set pieces_after 0
 foreach net $trunk_nets {
-    set count [pieces_below_m6 $net $reach]
-    incr pieces_after $count
-    if {$count > [dict get $pieces_before [$net getName]]} {
-        lappend moved "[$net getName] [dict get $pieces_before [$net getName]] to $count"
-    }
+    incr pieces_after [pieces_below_m6 $net $reach]
 }
-puts "rule repair: $pieces_after trunk pieces below M6 after, [llength $moved] trunk nets with more than before"
-foreach line $moved {
-    puts "  $line"
-}
+puts "rule repair: $pieces_after trunk pieces below M6 after"
 
 set unrouted 0
 foreach net [$block getNets] {
