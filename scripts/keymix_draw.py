@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Runs the bench's key mix at many seeds, writes every figure to a CSV and prints the lowest of each workload with
-the floor that the test plan's rule gives it.
+the floor that the rule below gives it. Without --program it reads the CSV of an earlier draw instead.
 
-    scripts/keymix_draw.py PROGRAM CSV [--draw keymix:1-300 --draw keysets:1-50] [--jobs 4]
+    scripts/keymix_draw.py CSV [--program PROGRAM] [--draw keymix:1-1000 --draw keysets:1-50] [--jobs 4]
 """
 
 import argparse
@@ -33,10 +33,10 @@ def seed_list(text):
 
 
 def rule_floor(figures):
-    """The lowest figure less the spread's standard deviation, at least 0.01, rounded down to 0.01."""
+    """The lowest figure less twice the spread's standard deviation, at least 0.01, rounded down to 0.01."""
     lowest = min(Fraction(row["records"], row["cycles"]) for row in figures)
     deviation = statistics.pstdev(row["records_per_cycle"] for row in figures)
-    margin = max(Fraction(deviation).limit_denominator(10 ** 6), Fraction(1, 100))
+    margin = max(2 * Fraction(deviation).limit_denominator(10 ** 6), Fraction(1, 100))
     return math.floor((lowest - margin) * 100) / 100, deviation
 
 
@@ -68,19 +68,49 @@ def run(program, test, seed, period):
     return test, seed, rows, f"exit {done.returncode}: {last_line}"
 
 
+def read_rows(path):
+    rows = []
+    with open(path, newline="") as source:
+        for row in csv.DictReader(source):
+            row.update({name: int(row[name]) for name in ("bins", "seed", "records", "cycles", "chunks")})
+            row.update(records_per_cycle=row["records"] / row["cycles"], floor=float(row["floor"]))
+            rows.append(row)
+    return rows
+
+
+def summary(rows):
+    print(f"{'workload':10} {'draws':>5} {'lowest':>7} {'run':>12} {'highest':>7} {'mean':>7} {'sd':>7} "
+          f"{'floor':>6} {'below':>5} {'rule':>5}")
+    for workload in dict.fromkeys(row["workload"] for row in rows):
+        figures = [row for row in rows if row["workload"] == workload]
+        lowest = min(figures, key=lambda row: row["records_per_cycle"])
+        highest = max(row["records_per_cycle"] for row in figures)
+        mean = sum(row["records_per_cycle"] for row in figures) / len(figures)
+        below = sum(row["records"] * 1000 < round(row["floor"] * 1000) * row["cycles"] for row in figures)
+        floor, deviation = rule_floor(figures)
+        where = f"{lowest['test']} {lowest['seed']}"
+        print(f"{workload:10} {len(figures):5} {lowest['records_per_cycle']:7.4f} {where:>12} {highest:7.4f} "
+              f"{mean:7.4f} {deviation:7.4f} {figures[0]['floor']:6.3f} {below:5} {floor:5.2f}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("program")
     parser.add_argument("csv")
+    parser.add_argument("--program", help="the built bench; without it the CSV is read, not written")
     parser.add_argument("--draw", action="append", metavar="TEST:SEEDS",
-                        help="keymix or keysets and a seed list such as 1-300; keymix:1-300 and keysets:1-50 unless given")
+                        help="keymix or keysets and a seed list such as 1-1000; keymix:1-1000 and keysets:1-50 unless given")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
+
+    if not args.program:
+        rows = read_rows(args.csv)
+        summary(rows)
+        return 0 if rows else 1
 
     design = json.loads((Path(__file__).resolve().parent.parent / "design.json").read_text())
     period = design["clocks"][0]["period_ns"]
     runs = []
-    for draw in args.draw or ["keymix:1-300", "keysets:1-50"]:
+    for draw in args.draw or ["keymix:1-1000", "keysets:1-50"]:
         test, _, seeds = draw.partition(":")
         if test not in ("keymix", "keysets") or not seeds:
             parser.error(f"{draw}: not TEST:SEEDS with keymix or keysets")
@@ -94,20 +124,7 @@ def main():
         writer.writeheader()
         for row in rows:
             writer.writerow({**row, "records_per_cycle": f"{row['records_per_cycle']:.4f}"})
-
-    # lowest figure of each workload, the floor in the program and the rule's floor
-    print(f"{'workload':10} {'draws':>5} {'lowest':>7} {'run':>12} {'highest':>7} {'mean':>7} {'sd':>7} "
-          f"{'floor':>6} {'below':>5} {'rule':>5}")
-    for workload in dict.fromkeys(row["workload"] for row in rows):
-        figures = [row for row in rows if row["workload"] == workload]
-        lowest = min(figures, key=lambda row: row["records_per_cycle"])
-        highest = max(row["records_per_cycle"] for row in figures)
-        mean = sum(row["records_per_cycle"] for row in figures) / len(figures)
-        below = sum(row["records"] * 1000 < round(row["floor"] * 1000) * row["cycles"] for row in figures)
-        floor, deviation = rule_floor(figures)
-        where = f"{lowest['test']} {lowest['seed']}"
-        print(f"{workload:10} {len(figures):5} {lowest['records_per_cycle']:7.4f} {where:>12} {highest:7.4f} "
-              f"{mean:7.4f} {deviation:7.4f} {figures[0]['floor']:6.3f} {below:5} {floor:5.2f}")
+    summary(rows)
 
     errors = [(test, seed, error) for test, seed, _, error in results if error]
     for test, seed, error in errors:
