@@ -2948,11 +2948,11 @@ module ska_tb;
   localparam int KEYMIX_WINDOW = 4000;
 
   // Floors in thousandths of a record per cycle, by BINS (48, 64), mode (quad, lane) and key
-  // count (40, 48, 56, 64, 2 x BINS). Each sits just below the lowest figure of seeds 1 to 3,
-  // rounded down to 0.05, or to 0.01 where no more than three quads of the window were refused.
+  // count (40, 48, 56, 64, 2 x BINS). Each is the lowest figure of 1,050 seeds less twice their
+  // standard deviation (at least 0.01), rounded down to 0.01. scripts/keymix_draw.py repeats the draw.
   localparam int KEYMIX_FLOOR[2][2][5] = '{
-    '{'{3990, 3900, 3800, 2950, 1450}, '{3950, 3500, 1100, 650, 300}},
-    '{'{3990, 3990, 3990, 3950, 1350}, '{3950, 3950, 3950, 3700, 300}}
+    '{'{3980, 3880, 3660, 2660, 1250}, '{3920, 3410, 990, 560, 280}},
+    '{'{3980, 3980, 3980, 3950, 1210}, '{3920, 3920, 3920, 3610, 270}}
   };
 
   int keymix_misses = 0;
