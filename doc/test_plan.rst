@@ -346,20 +346,34 @@ in the bench, ``KEYMIX_FLOOR``, next to the run.
 keys        quad mode,   lane mode,   quad mode,   lane mode,
             ``BINS`` 48  ``BINS`` 48  ``BINS`` 64  ``BINS`` 64
 ==========  ===========  ===========  ===========  ===========
-40          3.99         3.95         3.99         3.95
-48          3.90         3.50         3.99         3.95
-56          3.80         1.10         3.99         3.95
-64          2.95         0.65         3.95         3.70
-2 x BINS    1.45         0.30         1.35         0.30
+40          3.98         3.92         3.98         3.92
+48          3.88         3.41         3.98         3.92
+56          3.66         0.99         3.98         3.92
+64          2.66         0.56         3.95         3.61
+2 x BINS    1.25         0.28         1.21         0.27
 ==========  ===========  ===========  ===========  ===========
 
-Each floor lies just below the lowest figure of six runs at that bin count,
-``keysets`` and ``keymix`` at seeds 1, 2 and 3 (see the results below),
-rounded down to 0.05. Where no run lost more than three quads in the window
-the floor is rounded down to 0.01 instead. No case took a quad in every cycle
-at every seed, so no floor is 4.0. Quad mode at 40 keys loses up to one quad
-at ``BINS`` = 48, and at 40 to 56 keys up to three at ``BINS`` = 64, with no
-chunk spilled. A scratch build of the bench, not kept, counted the cycles in
+Each floor is the lowest figure of its workload in the key mix draw at that
+bin count, less twice the standard deviation of the draw's figures or 0.01,
+whichever is larger, rounded down to 0.01.
+
+The draw is 1,050 runs at each bin count, ``keymix`` at seeds 1 to 1000 and
+``keysets`` at seeds 1 to 50 (see Results, and Running for the command).
+Every run of the draw meets every floor. The floors before it were set just
+below the lowest figure of six runs, ``keysets`` and ``keymix`` at seeds 1,
+2 and 3. Of the draw's runs, 319 at ``BINS`` = 48 and 48 at 64 fell below at
+least one of those. The margin is kept because a larger draw keeps finding
+lower figures. From the first 350 runs of each bin count (``keymix`` at
+seeds 1 to 300 and ``keysets`` at 1 to 50) to all 1,050, the lowest figure
+of a workload fell by up to 0.04. A seed outside the draw can still fall
+below a floor, since a draw bounds the spread without proving it.
+
+Quad mode at 40 keys loses up to six quads of the window at either bin
+count, and at ``BINS`` = 64 quad mode at 48 and 56 keys up to seven and
+five, with no chunk spilled in any run of the draw. Lane mode at 40 keys
+spills up to four chunks in 75 of the runs at ``BINS`` = 48, and at 56 keys
+up to four in 32 of the runs at 64, so there a bin now and then runs out.
+A scratch build of the bench, not kept, counted the cycles in
 which the store refused the directory's write and those in which D2 held a
 quad, in the ``keysets`` run at seed 1 and ``BINS`` = 64. Every quad lost at
 40 and 48 keys in quad mode, and at 40 to 56 keys in lane mode, was a refused
@@ -637,6 +651,54 @@ printed all ten figures and then failed with ``1 of 10 keymix figures below
 their floors; the first: keymix_quad48 took 3.9300 records a cycle at BINS
 48, below its floor of 3.990``.
 
+The key mix draw that sets the floors ran on the RTL and bench of commit
+``5336edb``, with the bench built by ``flow/bench.mk`` at ``BINS`` = 48 and
+at 64 and run by ``scripts/keymix_draw.py``, four runs at a time on four
+cores. The floors were taken from its CSVs by the script of ``8ec6234``. It made 1,050 runs at each bin count, ``keymix`` at seeds 1 to 1000
+and ``keysets`` at seeds 1 to 50, in 15.6 minutes at 48 and 17.0 minutes at
+64. Every run printed its ten figures, and none failed on anything but the
+floors of the table used then. The tables give each workload's lowest
+figure and the run that made it, the mean, the highest figure, the standard
+deviation, the number of runs below the former floor and the floor now in
+the bench. At ``BINS`` = 48 the figures at 48 keys moved from the seed 1
+figure by up to 0.047 in quad mode and 0.105 in lane mode.
+
+``BINS`` = 48:
+
+=========  ======  =============  ======  =======  =========  ========  =====
+workload   lowest  run            mean    highest  std. dev.  below     floor
+                                                              former
+=========  ======  =============  ======  =======  =========  ========  =====
+quad 40    3.994   keymix 24      3.9995  4.000    0.0008     0         3.98
+quad 48    3.906   keymix 410     3.9447  3.977    0.0112     0         3.88
+quad 56    3.745   keymix 602     3.8658  3.972    0.0394     61        3.66
+quad 64    2.826   keymix 647     3.0896  3.363    0.0826     48        2.66
+quad 96    1.350   keymix 405     1.4947  1.636    0.0450     158       1.25
+lane 40    3.943   keymix 605     3.9703  3.990    0.0076     8         3.92
+lane 48    3.480   keysets 48     3.5849  3.666    0.0303     6         3.41
+lane 56    1.082   keymix 246     1.2068  1.333    0.0419     4         0.99
+lane 64    0.614   keysets 42     0.6842  0.781    0.0230     70        0.56
+lane 96    0.304   keymix 413     0.3328  0.363    0.0093     0         0.28
+=========  ======  =============  ======  =======  =========  ========  =====
+
+``BINS`` = 64:
+
+=========  ======  =============  ======  =======  =========  ========  =====
+workload   lowest  run            mean    highest  std. dev.  below     floor
+                                                              former
+=========  ======  =============  ======  =======  =========  ========  =====
+quad 40    3.994   keymix 24      3.9995  4.000    0.0008     0         3.98
+quad 48    3.993   keymix 27      3.9994  4.000    0.0009     0         3.98
+quad 56    3.995   keymix 377     3.9993  4.000    0.0009     0         3.98
+quad 64    3.967   keymix 311     3.9868  3.999    0.0056     0         3.95
+quad 128   1.313   keymix 511     1.4940  1.640    0.0485     2         1.21
+lane 40    3.943   keymix 641     3.9707  3.991    0.0077     12        3.92
+lane 48    3.941   keymix 592     3.9687  3.989    0.0077     11        3.92
+lane 56    3.940   keymix 126     3.9679  3.988    0.0077     16        3.92
+lane 64    3.663   keymix 247     3.7642  3.828    0.0244     8         3.61
+lane 128   0.296   keymix 883     0.3328  0.363    0.0094     1         0.27
+=========  ======  =============  ======  =======  =========  ========  =====
+
 Each check was seen to fail on a bad input: a behavioural model of the block,
 kept outside the repository, was run with one planted fault at a time.
 
@@ -742,6 +804,23 @@ sign-off command's bench flags and ``-DSKA_TB_BINS=64``, compiles the
 bench's long initial process without optimisation as that command does
 (``scripts/verilator_long.py``), runs each test of ``BENCH_BINS_TESTS``
 and fails unless every run passes.
+
+The key mix draw is repeated from bench programs built the same way, one
+for each bin count. ``scripts/keymix_draw.py`` runs a program at every seed
+given, four runs at a time unless ``--jobs`` says otherwise, writes every
+figure to a CSV and prints each workload's lowest figure, its spread and
+the floor that the rule above gives. Given a CSV alone, it prints the same
+for an earlier draw. It fails when a run crashes, runs past 120 s, prints
+fewer than ten figures or fails on anything but a floor. It takes about a
+quarter of an hour for each bin count on four cores and is not part of
+``make test``::
+
+    make BENCH_BINS=48 build/bench-bins48/obj/bench
+    make BENCH_BINS=64 build/bench-bins64/obj/bench
+    scripts/keymix_draw.py build/keymix-draw.48.csv \
+        --program build/bench-bins48/obj/bench --draw keymix:1-1000 --draw keysets:1-50
+    scripts/keymix_draw.py build/keymix-draw.64.csv \
+        --program build/bench-bins64/obj/bench --draw keymix:1-1000 --draw keysets:1-50
 
 Coverage and mutants
 --------------------
