@@ -388,34 +388,46 @@ over 4,000 cycles after 1,000 of warm-up. Keys in step send one record each in
 turn. Random keys are drawn from a set of K keys, either one key for each quad
 or one for each lane. The table gives records per cycle at seed 1 (sign-off
 bench at 48, ``make bench-bins64`` at 64), with the chunks spilled in the
-window where there were any:
+window where there were any. For the random keys it also gives the floor
+that the run checks, which every run of the draw described below met, so the
+floor is the figure to rely on and the seed 1 figure is one draw of many.
+The run requires 16 keys in step to take a quad in every cycle of the
+window, and 24 and 32 keys in step have no floor.
 
-=====================  =================  =================
-workload               ``BINS`` = 48      ``BINS`` = 64
-=====================  =================  =================
-16 keys in step        4.000              4.000
-24 keys in step        3.980              4.000
-32 keys in step        3.192              3.984
-40 keys, one a quad    4.000              3.998
-48 keys, one a quad    3.930 (86)         3.997
-56 keys, one a quad    3.812 (415)        4.000
-64 keys, one a quad    3.202 (583)        3.984 (22)
-2 x ``BINS``, a quad   1.475 (658)        1.508 (656)
-40 keys, one a lane    3.974              3.967
-48 keys, one a lane    3.561 (557)        3.968
-56 keys, one a lane    1.260 (621)        3.973
-64 keys, one a lane    0.714 (629)        3.768 (482)
-2 x ``BINS``, a lane   0.320 (653)        0.336 (655)
-=====================  =================  =================
+=====================  ============  ======  ============  ======
+workload               ``BINS`` =    floor   ``BINS`` =    floor
+                       48, seed 1    at 48   64, seed 1    at 64
+=====================  ============  ======  ============  ======
+16 keys in step        4.000         4.000   4.000         4.000
+24 keys in step        3.980         none    4.000         none
+32 keys in step        3.192         none    3.984         none
+40 keys, one a quad    4.000         3.98    3.998         3.98
+48 keys, one a quad    3.930 (86)    3.88    3.997         3.98
+56 keys, one a quad    3.812 (415)   3.66    4.000         3.98
+64 keys, one a quad    3.202 (583)   2.66    3.984 (22)    3.95
+2 x ``BINS``, a quad   1.475 (658)   1.25    1.508 (656)   1.21
+40 keys, one a lane    3.974         3.92    3.967         3.92
+48 keys, one a lane    3.561 (557)   3.41    3.968         3.92
+56 keys, one a lane    1.260 (621)   0.99    3.973         3.92
+64 keys, one a lane    0.714 (629)   0.56    3.768 (482)   3.61
+2 x ``BINS``, a lane   0.320 (653)   0.28    0.336 (655)   0.27
+=====================  ============  ======  ============  ======
 
 So at 48 bins the target holds for up to 16 keys in step and up to about 40
 keys chosen at random, and at 64 bins for up to 24 keys in step and up to
 about 56 keys chosen at random. In those rows with no chunk spilled, the few
 cycles short of 4.0 are bank-queue stalls, which are contention (a probe inside
 the block showed this at 64 bins; at 48 it follows from no chunk being
-spilled, since a hold for a free bin always evicts). Between seeds the figures
-move by up to 0.07 at 48 keys and more at 64 (see the test plan for the floors
-that the run checks).
+spilled, since a hold for a free bin always evicts). The figures move between
+seeds. In a draw of 1,050 runs at each bin count (``keymix`` at seeds 1 to
+1000 and ``keysets`` at seeds 1 to 50, at commit ``5336edb``), the 48 keys at
+48 bins ranged over 3.906 to 3.977 in quad mode and 3.480 to 3.666 in lane
+mode, and the 64 keys over 2.826 to 3.363 and 0.614 to 0.781. At 64 bins
+every random mix of up to 56 keys stayed between 3.940 and 4.000. Lane mode
+at 40 keys spilled up to four chunks in 75 of the runs at 48 bins, and at 56
+keys in 32 of the runs at 64 bins, so there a bin now and then runs out. The
+test plan gives the lowest figure of every workload and how the floors follow
+from it.
 
 The testbench measures over a window of the sustained workload:
 

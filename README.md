@@ -105,9 +105,10 @@ evicted waits for a free bin, D2 holds for an eviction on demand, and with
 more keys than bins the input falls to what the spill engine frees, about a
 chunk every six cycles. `BINS` stays at 48, since 64 bins would raise the
 fixed outline's utilisation after the scan swap from 52.3% to about 54.5%
-(specification, Throughput and latency). The keyset figures are seed 1; the
-test plan gives the range over three seeds and the floors that the run
-checks.
+(specification, Throughput and latency). The keyset figures are seed 1. The
+floors that the run checks come from a draw of 1,050 runs at each bin count,
+which every run met, and the test plan gives each workload's lowest figure
+in it.
 
 ## Status
 
