@@ -654,16 +654,16 @@ their floors; the first: keymix_quad48 took 3.9300 records a cycle at BINS
 The key mix draw that sets the floors ran on the RTL and bench of commit
 ``5336edb``, with the bench built by ``flow/bench.mk`` at ``BINS`` = 48 and
 at 64 and run by ``scripts/keymix_draw.py``, four runs at a time on four
-cores. The floors were taken from its CSVs by the script of ``8ec6234``. It made 1,050 runs at each bin count, ``keymix`` at seeds 1 to 1000
+cores. It made 1,050 runs at each bin count, ``keymix`` at seeds 1 to 1000
 and ``keysets`` at seeds 1 to 50, in 15.6 minutes at 48 and 17.0 minutes at
 64. Every run printed its ten figures, and none failed on anything but the
-floors of the table used then. The tables give each workload's lowest
-figure and the run that made it, the mean, the highest figure, the standard
-deviation, the number of runs below the former floor and the floor now in
-the bench. At ``BINS`` = 48 the figures at 48 keys moved from the seed 1
-figure by up to 0.047 in quad mode and 0.105 in lane mode.
-
-``BINS`` = 48:
+floors of the table used then. The floors were taken from its CSVs by the
+script of ``8ec6234``. The tables give each workload's lowest figure and
+the run that made it, the mean, the highest figure, the standard deviation,
+the number of runs below the former floor and the floor now in the bench.
+The first table is at ``BINS`` = 48 and the second at 64. At ``BINS`` = 48
+the figures at 48 keys moved from the seed 1 figure by up to 0.047 in quad
+mode and 0.105 in lane mode.
 
 =========  ======  =============  ======  =======  =========  ========  =====
 workload   lowest  run            mean    highest  std. dev.  below     floor
@@ -680,8 +680,6 @@ lane 56    1.082   keymix 246     1.2068  1.333    0.0419     4         0.99
 lane 64    0.614   keysets 42     0.6842  0.781    0.0230     70        0.56
 lane 96    0.304   keymix 413     0.3328  0.363    0.0093     0         0.28
 =========  ======  =============  ======  =======  =========  ========  =====
-
-``BINS`` = 64:
 
 =========  ======  =============  ======  =======  =========  ========  =====
 workload   lowest  run            mean    highest  std. dev.  below     floor
