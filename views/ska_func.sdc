@@ -17,8 +17,8 @@ set_propagated_clock [get_clocks {clk pclk}]
 
 # Port delays count from the clock at the registers below, which it reaches this long after its edge at
 # the clock port at SS (midway between the early and late arrivals).
-#   clk   u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK                  258.8 ps
-#   pclk  u_apb.transfer_word[7]$_DFF_P_/CLK                                      106.4 ps
+#   clk   u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK     270.9 ps
+#   pclk  u_apb.refill_threshold[5]$_SDFFE_PP0P_/CLK                              106.0 ps
 
 # scan enable
 # Sign-off holds scan_en low in func and high in shift, so each mode times only its own data inputs of the scan flops.
@@ -44,43 +44,55 @@ set_timing_derate -late -cell_delay 1.1 \
     [get_lib_cells {fakeram7_128x64/fakeram7_128x64 fakeram_256x64/fakeram_256x64 fakeram7_64x256/fakeram7_64x256}]
 
 # west, continuation input
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -max 640 [get_ports {in_valid in_mask* in_key* in_payload*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {in_valid in_mask* in_key* in_payload*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -max 640 [get_ports {in_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {in_ready}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -max 640 \
+    [get_ports {in_valid in_mask* in_key* in_payload*}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -min 0 \
+    [get_ports {in_valid in_mask* in_key* in_payload*}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -max 640 \
+    [get_ports {in_ready}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -min 0 \
+    [get_ports {in_ready}]
 
 # east, group output
-set_output_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -max 470 [get_ports {out_valid out_last out_count* out_data*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {out_valid out_last out_count* out_data*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -max 470 [get_ports {out_ready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {out_ready}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -max 470 \
+    [get_ports {out_valid out_last out_count* out_data*}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -min 0 \
+    [get_ports {out_valid out_last out_count* out_data*}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -max 470 \
+    [get_ports {out_ready}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -min 0 \
+    [get_ports {out_ready}]
 
 # south, spill write and refill read
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -max 590 [get_ports {l2w_ready l2r_req_ready l2r_ret_valid l2r_ret_data*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {l2w_ready l2r_req_ready l2r_ret_valid l2r_ret_data*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -max 590 [get_ports {l2w_valid l2w_addr* l2w_data* l2r_req_valid l2r_req_addr*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {l2w_valid l2w_addr* l2w_data* l2r_req_valid l2r_req_addr*}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -max 590 \
+    [get_ports {l2w_ready l2r_req_ready l2r_ret_valid l2r_ret_data*}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -min 0 \
+    [get_ports {l2w_ready l2r_req_ready l2r_ret_valid l2r_ret_data*}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -max 590 \
+    [get_ports {l2w_valid l2w_addr* l2w_data* l2r_req_valid l2r_req_addr*}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -min 0 \
+    [get_ports {l2w_valid l2w_addr* l2w_data* l2r_req_valid l2r_req_addr*}]
 
 # north, APB
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb.transfer_word[7]$_DFF_P_/CLK}] -max 4000 \
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb.refill_threshold[5]$_SDFFE_PP0P_/CLK}] -max 4000 \
     [get_ports {apb_addr* apb_sel apb_enable apb_write apb_wdata*}]
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb.transfer_word[7]$_DFF_P_/CLK}] -min 0 \
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb.refill_threshold[5]$_SDFFE_PP0P_/CLK}] -min 0 \
     [get_ports {apb_addr* apb_sel apb_enable apb_write apb_wdata*}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_apb.transfer_word[7]$_DFF_P_/CLK}] -max 4000 \
+set_output_delay -clock pclk -reference_pin [get_pins {u_apb.refill_threshold[5]$_SDFFE_PP0P_/CLK}] -max 4000 \
     [get_ports {apb_rdata* apb_ready apb_slverr}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_apb.transfer_word[7]$_DFF_P_/CLK}] -min 0 \
+set_output_delay -clock pclk -reference_pin [get_pins {u_apb.refill_threshold[5]$_SDFFE_PP0P_/CLK}] -min 0 \
     [get_ports {apb_rdata* apb_ready apb_slverr}]
 
 # The scan ports have no budget in func, yet scan_in still reaches the scan inputs and the last flop of

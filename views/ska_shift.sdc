@@ -17,8 +17,8 @@ set_propagated_clock [get_clocks {clk pclk}]
 
 # Port delays count from the clock at the registers below, which it reaches this long after its edge at
 # the clock port at SS (midway between the early and late arrivals).
-#   clk   u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK                  258.8 ps
-#   pclk  u_apb.transfer_word[7]$_DFF_P_/CLK                                      106.4 ps
+#   clk   u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK     270.9 ps
+#   pclk  u_apb.refill_threshold[5]$_SDFFE_PP0P_/CLK                              106.0 ps
 
 # Shift mode holds scan_en high, so only the scan inputs of the flops are timed there.
 set_case_analysis 1 [get_ports {scan_en}]
@@ -43,86 +43,100 @@ set_timing_derate -late -cell_delay 1.1 \
     [get_lib_cells {fakeram7_128x64/fakeram7_128x64 fakeram_256x64/fakeram_256x64 fakeram7_64x256/fakeram7_64x256}]
 
 # west, continuation input
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {in_valid in_mask* in_key* in_payload*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {in_valid in_mask* in_key* in_payload*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {in_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {in_ready}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -max 4000 \
+    [get_ports {in_valid in_mask* in_key* in_payload*}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -min 0 \
+    [get_ports {in_valid in_mask* in_key* in_payload*}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -max 4000 \
+    [get_ports {in_ready}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -min 0 \
+    [get_ports {in_ready}]
 
 # east, group output
-set_output_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {out_valid out_last out_count* out_data*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {out_valid out_last out_count* out_data*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {out_ready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {out_ready}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -max 4000 \
+    [get_ports {out_valid out_last out_count* out_data*}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -min 0 \
+    [get_ports {out_valid out_last out_count* out_data*}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -max 4000 \
+    [get_ports {out_ready}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -min 0 \
+    [get_ports {out_ready}]
 
 # south, spill write and refill read
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {l2w_ready l2r_req_ready l2r_ret_valid l2r_ret_data*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {l2w_ready l2r_req_ready l2r_ret_valid l2r_ret_data*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {l2w_valid l2w_addr* l2w_data* l2r_req_valid l2r_req_addr*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {l2w_valid l2w_addr* l2w_data* l2r_req_valid l2r_req_addr*}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -max 4000 \
+    [get_ports {l2w_ready l2r_req_ready l2r_ret_valid l2r_ret_data*}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -min 0 \
+    [get_ports {l2w_ready l2r_req_ready l2r_ret_valid l2r_ret_data*}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -max 4000 \
+    [get_ports {l2w_valid l2w_addr* l2w_data* l2r_req_valid l2r_req_addr*}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -min 0 \
+    [get_ports {l2w_valid l2w_addr* l2w_data* l2r_req_valid l2r_req_addr*}]
 
 # north, APB
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb.transfer_word[7]$_DFF_P_/CLK}] -max 4000 \
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb.refill_threshold[5]$_SDFFE_PP0P_/CLK}] -max 4000 \
     [get_ports {apb_addr* apb_sel apb_enable apb_write apb_wdata*}]
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb.transfer_word[7]$_DFF_P_/CLK}] -min 0 \
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb.refill_threshold[5]$_SDFFE_PP0P_/CLK}] -min 0 \
     [get_ports {apb_addr* apb_sel apb_enable apb_write apb_wdata*}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_apb.transfer_word[7]$_DFF_P_/CLK}] -max 4000 \
+set_output_delay -clock pclk -reference_pin [get_pins {u_apb.refill_threshold[5]$_SDFFE_PP0P_/CLK}] -max 4000 \
     [get_ports {apb_rdata* apb_ready apb_slverr}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_apb.transfer_word[7]$_DFF_P_/CLK}] -min 0 \
+set_output_delay -clock pclk -reference_pin [get_pins {u_apb.refill_threshold[5]$_SDFFE_PP0P_/CLK}] -min 0 \
     [get_ports {apb_rdata* apb_ready apb_slverr}]
 
 # north, scan
 # Chains 0 to 30 shift on clk and chain 31 on pclk. In our flow's own mode the scan ports keep the 40% share of
 # the period that shift gives them, so the ends of every chain stay near their pins.
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -max 4000 \
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -max 4000 \
     [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
         scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] \
         scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] \
         scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -min 0 \
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -min 0 \
     [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
         scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] \
         scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] \
         scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -max 4000 \
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -max 4000 \
     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] \
         scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] \
         scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] \
         scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] \
         scan_out[29] scan_out[30]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -min 0 \
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -min 0 \
     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] \
         scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] \
         scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] \
         scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] \
         scan_out[29] scan_out[30]}]
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb.transfer_word[7]$_DFF_P_/CLK}] -max 4000 \
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb.refill_threshold[5]$_SDFFE_PP0P_/CLK}] -max 4000 \
     [get_ports {scan_in[31]}]
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb.transfer_word[7]$_DFF_P_/CLK}] -min 0 \
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb.refill_threshold[5]$_SDFFE_PP0P_/CLK}] -min 0 \
     [get_ports {scan_in[31]}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_apb.transfer_word[7]$_DFF_P_/CLK}] -max 4000 \
+set_output_delay -clock pclk -reference_pin [get_pins {u_apb.refill_threshold[5]$_SDFFE_PP0P_/CLK}] -max 4000 \
     [get_ports {scan_out[31]}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_apb.transfer_word[7]$_DFF_P_/CLK}] -min 0 \
+set_output_delay -clock pclk -reference_pin [get_pins {u_apb.refill_threshold[5]$_SDFFE_PP0P_/CLK}] -min 0 \
     [get_ports {scan_out[31]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {scan_en}]
-set_input_delay -clock clk -reference_pin [get_pins {u_output.u_emit_fifo.g_entry[0].stored[99]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {scan_en}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -max 4000 \
+    [get_ports {scan_en}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]$_DFF_P_/CLK}] -min 0 \
+    [get_ports {scan_en}]
 
 # asynchronous resets
 # rst_n and presetn are asynchronous inputs that ska_sync resynchronises in their own domain. We bound the wire to
