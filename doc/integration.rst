@@ -9,18 +9,19 @@ south edge. Its APB slave, clocks, resets and scan ports are on the north
 edge. The GPU carries twelve copies, one for each graphics processing
 cluster, and these notes cover one.
 
-Every figure here comes from run route-7, the block's release candidate, and
-from the sign-off run on it. route-7 took the frozen RTL (commit ``049e831``)
-from synthesis through GDS and the hand-off views in one ``make signoff`` of
-a clean checkout with an empty build folder. The stages up to global route
-ran from commit ``9beb10d``. The make was then started again from commit
-``ed87083``, which changes only the ECO stage, and went on from the detailed
-route. The sign-off and the project's own checks ran on its final database
-from ``ed87083`` (run record route-7). The figures stand in tables
-so that a later run can replace them, and the last section says where each
+Every figure here comes from run route-14 and from the sign-off run on it
+(run record route-14), unless it is marked as another run's. route-14 keeps
+route-13's stages up to the closure. Synthesis, placement, the clock tree,
+the routes and the ECO ran from commit ``ed0d5f0``, whose RTL has the refill
+merge protection and holds the configuration handshake through a core reset,
+and the two closure rounds ran from ``45ca7da`` and ``5c7117a``. The rule
+repair stage, which runs the router once more over the closed design with no
+wire held, then ran from ``6d555bd``, and so did finish, the hand-off views,
+the sign-off and the project's own checks. The figures stand in tables so
+that a later run can replace them, and the last section says where each
 table was read. The block is not signed off, and the open items are listed
-at the end. How the ports behave is in the interface document, and how
-the block works inside is in the specification.
+at the end. How the ports behave is in the interface document, and how the
+block works inside is in the specification.
 
 Hand-off views
 --------------
@@ -42,14 +43,15 @@ constraints for ``func`` and        ``constraints/ska.sdc``          (committed)
 constraints as the flow read them   ``final.sdc``                    ``final``
 ==================================  ===============================  ==============
 
-The text views of route-7 (abstract, stand-alone SDCs, scan chain table and
-the checks on them) are also committed in ``views/``. The kit ships no layout
-for the fakeram macros, so the GDS holds the 20 SRAMs as empty cells, and the
-DRC and LVS decks saw them as black boxes. The timing models are written with
-the SDC's driving cells switched off, since the chip times its own drivers.
-The kit has one set of extraction rules, so the SPEF files of all corners hold
-the same parasitics (324.7 pF of wire capacitance in route-7), and the typical
-model reads the SS file.
+The text views of route-14 (abstract, stand-alone SDCs, scan chain table and
+the checks on them) are also committed in ``views/``. The abstract is the
+same file as route-7's. The kit ships no layout for the fakeram macros, so
+the GDS holds the 20 SRAMs as empty cells, and the DRC and LVS decks saw
+them as black boxes. The timing models are written with the SDC's driving
+cells switched off, since the chip times its own drivers. The kit has one
+set of extraction rules, so the SPEF files of all corners hold the same
+parasitics (323.2 pF of wire capacitance in route-14), and the typical model
+reads the SS file.
 
 The committed SDC takes a mode from the sign-off (``func`` or ``shift``) and
 sources the sign-off's helper for the reference pins of the port budgets.
@@ -61,16 +63,16 @@ Outline and placement grid
 --------------------------
 
 The outline was fixed at RTL freeze, and the sign-off holds the die area to
-at most 51,426.2 um2. The picture shows route-7 with its SRAM macros, the cell
-rows, the ``clk`` trunk nets and the feedthrough groups.
+at most 51,426.2 um2. The picture shows route-14 with its SRAM macros, the
+cell rows, the ``clk`` trunk nets and the feedthrough groups.
 
-.. image:: ../runs/route-7-handoff.png
-   :alt: route-7: SRAM macros, cell rows, clk trunk nets and M6 and M7 feedthrough groups
+.. image:: ../runs/route-14-handoff.png
+   :alt: route-14: SRAM macros, cell rows, clk trunk nets and M6 and M7 feedthrough groups
    :width: 100%
 
 
 =====================  ================================================
-item                   value (route-7)
+item                   value (route-14)
 =====================  ================================================
 die                    286.848 x 179.280 um (51,426.1 um2), origin at
                        its lower left corner
@@ -94,10 +96,8 @@ and M7, 0.012 um on M4 and M5). A mirrored placement
 moves the phase of the M6 or M7 tracks and needs an offset of its own, which
 we have not worked out.
 
-The macros are fixed by the floorplan script, and route-7 places them exactly
-as route-6 did. The banks of each pair stand 2.16 um apart, so against
-route-3 the second, third and fourth bank of each column sit 2.16, 2.16 and
-4.32 um lower, and columns 0 and 1 sit 0.054 um further west.
+The macros are fixed by the floorplan script, and route-14 places them exactly
+as route-7 did. The two banks of each pair stand 2.16 um apart.
 
 =========================  ===========  =======================  ========================  ======
 macros                     master       lower left x (um)        lower left y (um)         orient
@@ -121,7 +121,7 @@ pins run at five M5 tracks (0.240 um) across both refill macros, the halves
 of the return data under the macro that stores them and the request and
 handshake pins in the middle. The scan chains are spread along the north
 edge. The table gives each interface's span along its edge, read from
-route-7's abstract, which is the same file as route-6's.
+route-14's abstract, which is the same file as route-7's.
 
 =====================  =====  =====  ====  =========================  ====================================
 interface              edge   layer  pins  span along the edge (um)   single pins (um)
@@ -142,8 +142,6 @@ interface              edge   layer  pins  span along the edge (um)   single pin
 ``scan_en``                                                           ``scan_en`` 143.436
 chains 0 to 30         north  M5     62    x 10.860 to 281.868        see Scan
 =====================  =====  =====  ====  =========================  ====================================
-
-The ``l2w_`` pins sit 0.096 um further west than in route-3.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -205,41 +203,40 @@ until that edge. In ``shift`` both clocks run at 10 ns and every data port gets 
      -
      - the same
 
-In route-7 the reference registers at SS are
-``u_output.u_emit_fifo.g_entry[0].stored[99]`` for ``clk`` (258.8 ps after
-the clock pin) and ``u_apb.transfer_word[7]`` for ``pclk`` (106.4 ps).
+In route-14 the reference registers at SS are
+``u_store.g_bank[10].u_queue.g_entry[0].stored_address[5]`` for ``clk``
+(270.9 ps after the clock pin) and ``u_apb.refill_threshold[5]`` for ``pclk``
+(106.0 ps).
 
-The slack that the budgets left inside the block in route-7 is below, from
+The slack that the budgets left inside the block in route-14 is below, from
 the sign-off's timing in ``func`` at SS for setup and at FF for hold. It is
 the worst of the endpoints whose worst path starts or ends at a port of the
 row. Every port path meets setup at SS and hold at FF. The least setup slack
-is that of ``out_ready`` at the enable of a copy of the output's skid clock
+is that of ``l2w_ready`` at the enable of a copy of the spill port's clock
 gate, and the least hold slack that of the ``l2r_`` inputs.
 
 =====================  ========================  ================================  ==============================
 ports                  setup at SS (ps)          worst endpoint                    hold at FF (ps)
 =====================  ========================  ================================  ==============================
-``in_`` inputs         +76.2                     ``in_mask[2]`` to ``in_ready``    +16.3
-``in_ready``           +126.2                                                      +158.8
-``out_ready``          +52.1                     ``u_output.u_skid_gate``          +88.5
-                                                 copy 50, enable
-``out_`` outputs       +200.7                    ``out_last``                      +53.7
-``l2w_ready``          +73.8                     ``u_spill.complete_index[8]``     +29.9
-``l2w_`` outputs       +266.8                                                      +47.2
-``l2r_`` inputs        +228.7                                                      +6.9
-``l2r_`` outputs       +333.9                                                      +56.3
-``apb_`` inputs        +5,361.8                                                    +12.2
-``apb_`` outputs       +5,788.9                                                    +43.8
+``in_`` inputs         +62.1                     ``in_mask[0]`` to ``in_ready``    +17.7
+``in_ready``           +107.6                                                      +155.0
+``out_ready``          +222.3                    ``u_output.u_skid_gate``          +21.9
+                                                 copy 1, enable
+``out_`` outputs       +358.6                    ``out_data[207]``                 +49.8
+``l2w_ready``          +59.8                     ``u_spill.u_port_gate``           +36.3
+                                                 copy 12, enable
+``l2w_`` outputs       +265.9                                                      +49.6
+``l2r_`` inputs        +210.8                                                      +7.8
+``l2r_`` outputs       +327.2                                                      +55.3
+``apb_`` inputs        +5,353.4                                                    +9.0
+``apb_`` outputs       +5,802.2                                                    +44.5
 =====================  ========================  ================================  ==============================
 
-Some rows are worse than in route-6. The setup slack of ``in_ready`` fell
-from +227.2 to +126.2 ps, and it is now the least output setup slack of the
-block. In route-7 the path from that register's output to its pin takes
-305 ps at SS, through two buffers that also drive about 40 loads inside the
-block. The hold slack of ``l2w_ready`` fell from +40.0 to +29.9 ps and that
-of the ``l2r_`` inputs from +10.3 to +6.9 ps. Every other figure of the
-table gained, or lost less than 20 ps and keeps at least 40 ps. route-6's one
-port miss, the setup of ``l2w_ready`` (-0.1 ps), is met with +73.8 ps.
+Every figure is within 0.4 ps of route-13's, since route-14 has route-13's
+cells and clock tree and the rule repair changed only wires. Against route-7,
+the last run of the previous RTL, ``out_ready`` gained 170.2 ps of setup
+slack and lost 66.6 ps of hold slack, and the ``out_`` outputs gained
+157.9 ps of setup slack. Every other figure moved by less than 20 ps.
 
 Supply
 ------
@@ -252,11 +249,11 @@ groups. The M5 straps run at 2.7 um over the bank macros and at 5.4 um
 elsewhere. The abstract covers M8 with one obstruction over the whole outline
 and has no shape on M9 besides the pins.
 
-The sign-off's static IR analysis of route-7 fed each net as an ideal supply
+The sign-off's static IR analysis of route-14 fed each net as an ideal supply
 along the whole length of its 17 pins, at TT (0.7 V) and the power of the
-sustained workload below (116.4 mW, 166.3 mA a rail). The macros count with
+sustained workload below (116.5 mW, 166.4 mA a rail). The macros count with
 their Liberty power plus the specification's 2 mW for each 128x64 and 3 mW
-for each 256x64 and 64x256 macro, which gave 4.43 to 4.46 mW a bank and
+for each 256x64 and 64x256 macro, which gave 4.44 to 4.46 mW a bank and
 5.42 mW for each descriptor or refill macro. The current of each pin is the
 current through the M8 to M9 vias below it in that solution.
 
@@ -264,23 +261,23 @@ current through the M8 to M9 vias below it in that solution.
 VDD pin x    current (mA)  VSS pin x    current (mA)
 (um)                       (um)
 ===========  ============  ===========  ============
-9.856        4.76          6.656        3.55
-26.240       8.38          23.040       8.19
-42.624       10.08         39.424       9.70
-59.008       6.33          55.808       7.62
-75.392       2.86          72.192       2.86
-91.776       3.54          88.576       3.17
-108.160      5.96          104.960      5.53
-124.544      5.68          121.344      6.27
-140.928      4.60          137.728      4.08
-157.312      13.11         154.112      10.95
-173.696      14.18         170.496      16.39
-190.080      8.27          186.880      6.45
-206.464      21.71         203.264      19.89
-222.848      20.88         219.648      23.26
-239.232      7.83          236.032      9.23
-255.616      13.41         252.416      10.96
-272.000      14.70         268.800      18.16
+9.856        4.67          6.656        3.47
+26.240       8.31          23.040       8.12
+42.624       10.07         39.424       9.67
+59.008       6.50          55.808       7.76
+75.392       3.01          72.192       3.04
+91.776       3.49          88.576       3.17
+108.160      5.77          104.960      5.33
+124.544      5.69          121.344      6.22
+140.928      4.79          137.728      4.28
+157.312      13.22         154.112      11.08
+173.696      14.27         170.496      16.45
+190.080      8.36          186.880      6.57
+206.464      21.72         203.264      19.91
+222.848      20.82         219.648      23.23
+239.232      7.74          236.032      9.13
+255.616      13.38         252.416      10.93
+272.000      14.59         268.800      18.04
 ===========  ============  ===========  ============
 
 The x of a pin is its west edge. The seven pins of each net east of
@@ -290,17 +287,17 @@ current.
 =====  ===============  ==============  ================================  ===================
 net    worst drop       limit           where                             mean drop
 =====  ===============  ==============  ================================  ===================
-VDD    9.07 mV, 1.30%   2% (14.0 mV)    bank 10, (206.702, 101.520) um    0.73 mV
-VSS    9.23 mV, 1.32%   2% (14.0 mV)    bank 5, (223.496, 142.176) um     0.73 mV
+VDD    9.08 mV, 1.30%   2% (14.0 mV)    bank 10, (206.702, 101.520) um    0.73 mV
+VSS    9.22 mV, 1.32%   2% (14.0 mV)    bank 5, (223.496, 142.176) um     0.73 mV
 =====  ===============  ==============  ================================  ===================
 
 These drops assume a perfect supply at the pins, and the chip's own drop to
 the pins adds to them. Both nets pass the specification's 2% inside the
-block, and leave 4.9 mV (VDD) and 4.8 mV (VSS) of it for the chip. The
-worst drops and their places are those of route-6, and the pin currents
-differ from route-6's by at most 0.12 mA. The largest current in one grid
-segment was 2.85 mA on VDD and 2.33 mA on VSS.
-Current density is not judged by the sign-off and we have not checked it.
+block, and leave 4.9 mV (VDD) and 4.8 mV (VSS) of it for the chip. The worst
+drops and their places are those of route-7, and the pin currents differ
+from route-7's by at most 0.2 mA and equal route-13's. The largest current
+in one grid segment was 2.85 mA on VDD and 2.33 mA on VSS. Current density
+is not judged by the sign-off and we have not checked it.
 
 Feedthrough groups
 ------------------
@@ -321,13 +318,13 @@ M7     north-     35      32 (2.048 um)  x 3.056 to 5.104, whole die height     
 
 Group k of either layer spans 3.056 + 8.192k to 5.104 + 8.192k um, so the
 last M6 group is y 175.088 to 177.136 um and the last M7 group x 281.584 to
-283.632 um. ``make check-rules`` on route-7 found no block shape in a group.
-We read route-7's abstract and the supply straps of its DEF as well, and
-none of the abstract's 23 M6 and 36 M7 obstruction rectangles and no M6 or
-M7 supply strap enters a group. The floorplan check on route-7's routed
-database passed its 23 items, as the run record gives them. The block's
-extraction saw the groups empty, so the coupling of chip wires in them to the
-block's M6 and M7 wires is not in the block's timing.
+283.632 um. ``make check-rules`` on route-14 found no block shape in a group.
+We read route-14's abstract and the supply straps of its DEF as well, and
+none of the abstract's 23 M6 and 36 M7 obstruction rectangles and no M6 or M7
+supply strap enters a group. The floorplan check on route-14's routed
+database passed its 23 items among the own checks. The block's extraction saw
+the groups empty, so the coupling of chip wires in them to the block's M6 and
+M7 wires is not in the block's timing.
 
 Clock
 -----
@@ -340,53 +337,52 @@ buffers of its part of the core. Every clock gate is split into copies of at
 most 16 registers near its registers, and each copy drives them directly.
 The ungated registers hang on leaf buffers of at most 16 registers beside
 the gates, and each SRAM clock pin has a buffer of its own next to the
-nearest of those. In route-7 the tree stage made 1,650 gate copies, 171 leaf
-buffers and 223 group buffers, with 1,061 delay buffers that balance the
-branches. ``pclk`` has a small tree of its own in the north-west corner,
-which the tree builder makes. The tree's buffers and gates are SLVT cells.
+nearest of those. In route-14, whose tree is route-13's, the tree stage
+split 159 clock gates into 1,612 copies and added 208 leaf buffers, 206
+group buffers and 1,237 delay buffers that balance the branches. ``pclk``
+has a small tree of its own in the north-west corner, which the tree builder
+makes. The tree's buffers and gates are SLVT cells.
 
-From route-7 on, the tree stage aims the 166 launch registers of the
-directory loop 20 ps early, on gate copies and leaf buffers of their own, to
-give the loop's setup paths more of the period (run record gr-setup). The
-earliest ``clk`` registers of the block are among them, and so is the
-minimum insertion in the table below.
+The tree stage aims the 166 launch registers of the directory loop 20 ps
+early, on gate copies and leaf buffers of their own, to give the loop's setup
+paths more of the period (run record gr-setup). The earliest ``clk``
+registers of the block are among them, and so is the minimum insertion in the
+table below.
 
-The insertion below is what the sign-off measured on route-7 with extracted
+The insertion below is what the sign-off measured on route-14 with extracted
 parasitics, at each register's clock pin, midway between its early and late
 arrival. The specification's limits are 350 ps of insertion and 80 ps of skew.
 
 ======  ======  ======  ========  =========  ========  ===========
 clock   corner  sinks   min (ps)  mean (ps)  max (ps)  spread (ps)
 ======  ======  ======  ========  =========  ========  ===========
-clk     SS      18,702  225.5     258.8      276.9     51.4
-clk     TT      18,702  183.7     210.4      227.3     43.6
-clk     FF      18,702  162.7     185.6      202.5     39.8
-pclk    SS      153     96.9      106.4      112.0     15.1
-pclk    TT      153     73.3      80.9       84.8      11.5
-pclk    FF      153     61.0      67.9       70.4      9.4
+clk     SS      18,751  231.7     270.9      297.0     65.3
+clk     TT      18,751  188.3     219.0      244.1     55.8
+clk     FF      18,751  166.3     191.9      217.6     51.3
+pclk    SS      153     98.1      106.0      109.2     11.1
+pclk    TT      153     74.2      80.5       83.4      9.2
+pclk    FF      153     61.6      67.5       70.3      8.7
 ======  ======  ======  ========  =========  ========  ===========
 
-The routed tree meets the insertion and skew limits at every corner, where
-route-6 missed the skew limit at SS by 14.6 ps. ``make clock-report`` on
-route-7's routed database, which counts the 20 SRAM clock pins as well
-(18,722 sinks), read 225.5 / 258.8 / 276.9 ps (min, mean, max) with 51.4 ps
-of skew at SS, and a maximum of 202.5 ps with 39.8 ps of skew at FF. At the
-tree stage, with placement parasitics, the same tree read 231.8 / 258.5 /
-270.6 ps at SS with 38.8 ps of skew. The tree stage's figures at FF were not
-recorded for route-7. Global route moved no clock cell this time, so the
-skew at SS rose by only 12.6 ps from the tree stage to the routed design,
-where route-6's rose by 71.4 ps after global route moved gate copies up to
-48 um. No register is later than 300 ps at SS. The latest are flops of the
-queue of bank 3 (``u_store.g_bank[3].u_queue``), at up to 276.9 ps.
-``pclk`` is better than in route-6 and far inside both limits. Its spread at
-SS fell from 22.0 to 15.1 ps and its latest register from 125.3 to 112.0 ps.
+The routed tree meets the insertion and skew limits at every corner. Its
+skew at SS is above the aim of 60 ps, though, where route-7's was 51.4 ps.
+``make clock-report`` on route-14's routed database, which counts the 20 SRAM
+clock pins as well (18,771 sinks), read 231.7 / 270.9 / 297.0 ps (min, mean,
+max) with 65.3 ps of skew at SS, and a maximum of 217.6 ps with 51.3 ps of
+skew at FF. At the tree stage, with placement parasitics, the same tree read
+237.9 / 270.5 / 281.7 ps at SS with 43.8 ps of skew, so the skew rose by
+21.5 ps from the tree stage to the routed design. No register is later than
+300 ps at SS. The latest are flops of the queue of bank 10
+(``u_store.g_bank[10].u_queue``), at up to 297.0 ps, and the latest of them
+also has the worst clock pin slew of the block (Open items). ``pclk`` is far
+inside both limits.
 
 Port registers
 ~~~~~~~~~~~~~~
 
 Every data port of the core domain is registered next to its pin. The port
 registers are the flops that a port reaches, or is driven from, without
-another register between. We traced them from the ports on route-7's routed
+another register between. We traced them from the ports on route-14's routed
 database and took their arrivals from the sign-off's timing. Clock gates in
 front of port registers are left out, as in the sign-off's count.
 
@@ -394,28 +390,27 @@ front of port registers are left out, as in the sign-off's count.
 edge                    registers  clk at SS (ps),            clk at FF (ps),
                                    min / mean / max           min / mean / max
 ======================  =========  =========================  =========================
-west, ``in_``           358        241.0 / 254.5 / 259.3      173.5 / 184.7 / 188.6
-east, ``out_``          545        252.3 / 265.0 / 272.1      180.7 / 191.5 / 198.7
-south, inputs           536        240.0 / 252.2 / 263.8      170.4 / 179.1 / 193.1
-south, outputs          582        241.0 / 259.5 / 267.8      172.7 / 187.3 / 193.7
-north, ``apb_`` (pclk)  79         97.4 / 107.0 / 111.8       61.5 / 68.2 / 70.2
+west, ``in_``           358        257.2 / 266.3 / 269.8      182.6 / 189.9 / 192.1
+east, ``out_``          545        266.8 / 276.1 / 282.9      189.1 / 196.8 / 200.5
+south, inputs           536        251.9 / 266.0 / 274.6      179.3 / 187.5 / 196.1
+south, outputs          582        258.5 / 275.2 / 281.9      184.1 / 196.2 / 200.5
+north, ``apb_`` (pclk)  79         98.1 / 106.4 / 108.2       61.6 / 67.8 / 69.6
 ======================  =========  =========================  =========================
 
 A register that both takes and drives a port counts in both south rows, and
 the four clk rows hold 2,017 registers in all, as many as the sign-off
 counts. The sign-off's own check of them passed, since every one lies
-within 18.8 ps of the mean at SS and 15.2 ps at FF, against its bar of
+within 18.9 ps of the mean at SS and 12.6 ps at FF, against its bar of
 58.8 ps. The project's bar is 40 ps, half the skew limit, and every edge
-meets it, where route-6's south inputs missed it by 1.8 ps. The farthest
-from the mean is the south input register ``u_refill.return_data[151]``,
-18.8 ps early at SS. The west registers and the south outputs lie within
-17.8 ps of the mean, the east registers within 13.3 ps and the north ones
-within 9.0 ps.
+meets it. The farthest from the mean is the south input register
+``u_refill.return_data[80]``, 18.9 ps early at SS. The west registers lie
+within 13.7 ps of the mean, the south outputs within 12.4 ps, the east
+registers within 12.0 ps and the north ones within 7.9 ps.
 
 A neighbour balances to the mean, not to any one edge. The budgets are
 counted from the mean arrival of the table above, so a neighbour whose port
-registers see the chip's clock at our ``clk`` pin plus 258.8 ps at SS
-(185.6 ps at FF) gets exactly the budgets of the Pins section. Our registers
+registers see the chip's clock at our ``clk`` pin plus 270.9 ps at SS
+(191.9 ps at FF) gets exactly the budgets of the Pins section. Our registers
 on one edge sit early or late against the mean by the differences in the
 table, and the block's own timing has taken those in. The timing models carry
 the spread of the whole tree on ``clk`` as ``min_clock_tree_path`` and
@@ -426,12 +421,12 @@ port registers, so we suggest giving it the mean instead.
 ================  ======  ======================  ==================
 model pin         corner  clock tree path (ps)    capacitance (fF)
 ================  ======  ======================  ==================
-``clk``           SS      209.1 to 273.8          2.83
-``clk``           TT      172.4 to 226.3          3.03
-``clk``           FF      154.0 to 202.6          3.33
-``pclk``          SS      84.7 to 103.7           3.05
-``pclk``          TT      65.6 to 79.7            3.24
-``pclk``          FF      55.2 to 67.3            3.54
+``clk``           SS      216.8 to 295.9          2.83
+``clk``           TT      177.9 to 244.2          3.03
+``clk``           FF      158.3 to 218.9          3.33
+``pclk``          SS      85.8 to 102.7           3.01
+``pclk``          TT      66.3 to 79.7            3.21
+``pclk``          FF      55.8 to 67.7            3.51
 ================  ======  ======================  ==================
 
 Resets
@@ -448,10 +443,10 @@ stage, and a four-phase handshake in flight in the other domain.
 =============  ======  =================  ================  =================================
 reset          clock   pin                minimum length    wire to the synchroniser
 =============  ======  =================  ================  =================================
-``rst_n``      clk     north, x 143.340   80 ns             at most 1.176 ns, route-7 slack
-                                          (69 clk cycles)   +1,110.9 ps at SS
-``presetn``    pclk    north, x 69.228    80 ns             at most 1.176 ns, route-7 slack
-                                          (8 pclk cycles)   +1,102.1 ps at SS
+``rst_n``      clk     north, x 143.340   80 ns             at most 1.176 ns, route-14 slack
+                                          (69 clk cycles)   +1,110.8 ps at SS
+``presetn``    pclk    north, x 69.228    80 ns             at most 1.176 ns, route-14 slack
+                                          (8 pclk cycles)   +1,105.7 ps at SS
 =============  ======  =================  ================  =================================
 
 The interface relies on the warp launcher and the L2 port that serves the
@@ -462,62 +457,53 @@ reset. What each reset does at the ports is in the interface document
 Scan
 ----
 
-Every flop is a scan flop. The chains are stitched by the flow in the order of
-a walk down the finished clock tree, so that neighbours on a chain share a
+Every flop is a scan flop. The chains are stitched by the flow in the order
+of a walk down the finished clock tree, so that neighbours on a chain share a
 leaf driver. Chain k takes ``scan_in[k]`` to ``scan_out[k]``. The pins of
-chains 0 to 30 lie within about 3 um of x = 3.456 + 9.030 (k + 0.5) um on the north
-edge, and those of chain 31 beside the ``apb_`` pins.
+chains 0 to 30 lie within about 3 um of x = 3.456 + 9.030 (k + 0.5) um on the
+north edge, and those of chain 31 beside the ``apb_`` pins.
 
 ==================================  ======  ======================  ==============
 chains                              clock   flops each              pins (x, um)
 ==================================  ======  ======================  ==============
-0, 1, 5, 10, 12, 16, 21, 22, 28     clk     604                     10.860 to
+2, 7, 13, 23                        clk     604                     10.860 to
                                                                     281.868
-the other 22 of 0 to 30             clk     603
+the other 27 of 0 to 30             clk     605
 31                                  pclk    153                     65.292, 65.388
-all 32                                      18,855
+all 32                                      18,904
 ==================================  ======  ======================  ==============
 
-The lengths are those of route-7's scan chain table, which the views target
+The lengths are those of route-14's scan chain table, which the views target
 traces in the routed netlist from each ``scan_in[k]`` to its ``scan_out[k]``.
 In ``shift`` both clocks run at 10 ns, ``scan_en`` is held high, and
 ``scan_in``, ``scan_out`` and ``scan_en`` each have 4.0 ns of the period
-against the mean arrival of their clock. ``scan_en`` drives the scan enable of
-every flop and the test enable of every clock gate, and changes only around a
-shift. In ``func`` it is held low. ``make scan-shift`` passed on route-7's
-routed netlist, and so did the sign-off's gate simulations. Shift timing on
-route-7 has 5.4 ns or more of setup slack at the scan ports at SS. Hold at
-the scan inputs is met, with +4.4 ps at FF at ``scan_in[30]``, into
-``u_store.g_bank[4].u_queue.g_entry[2].stored_payload[59]`` (+15.3 ps at TT
-and +38.4 ps at SS). In route-6 the least was +0.1 ps at FF.
+against the mean arrival of their clock. ``scan_en`` drives the scan enable
+of every flop and the test enable of every clock gate, and changes only
+around a shift. In ``func`` it is held low. ``make scan-shift`` passed on
+route-14's routed netlist, and so did the sign-off's gate simulations. Shift
+timing on route-14 has 5.5 ns or more of setup slack at the scan ports at SS.
+Hold at the scan inputs is met, with +6.4 ps at FF at ``scan_in[19]``, into
+``u_store.group_beat_data[120]``. The least at TT and SS are +13.5 ps and
++20.9 ps, both at ``scan_in[24]``.
 
-Since both modes hold ``scan_en`` constant, the sign-off does not time it. We
-timed it on route-7 in ``shift`` with the case analysis on ``scan_en``
-removed, so that its 4.0 ns budget against ``clk`` applies, and with the
-reference registers that the sign-off names at each corner. On the worst
-setup path its buffer tree reaches the scan enable pin of
-``u_output.skid_beat[339]`` 2.71 ns after the pin at SS, which leaves
-+3,160.4 ps of setup slack (+4,161.6 ps at FF). Hold misses by 19.1 ps at FF
-and by 15.0 ps at SS at the first stage of the core reset synchroniser
-(``u_core_reset_sync.stage[0]``), which ``scan_en`` reaches through its input
-buffer alone. That register's clock arrives 24.9 ps after the reference
-register's at FF, and with the 10 ps uncertainty and the hold time this is
-more than the 21.8 ps through the buffer. Every
-other scan enable pin of a ``clk`` register has at least +12.8 ps at FF. The
-chip would therefore have to hold ``scan_en`` for 19.1 ps after the
-reference edge at FF, where the budget lets it change at that edge. The
-``pclk`` registers of chain 31 have no budget in this reading, since
-``scan_en`` is timed against ``clk`` only. The same reading on route-6 found
-the same endpoint and path at -10.1 ps at FF and -2.6 ps at SS (run record
-scan-en-hold, section Reading on route-6), so route-7 misses by more.
+Since both modes hold ``scan_en`` constant, the sign-off does not time it.
+``make scan-en-hold`` times it in ``shift`` with the case analysis on
+``scan_en`` removed, so that its 4.0 ns budget against ``clk`` applies, and
+with the reference registers that the sign-off names at each corner. On
+route-14 it passed at both corners. The least hold slack is +136.5 ps at SS
+and +58.2 ps at FF, both at the test enable of ``u_store.u_skid_gate`` copy
+26, which ``scan_en`` reaches through its input buffer and three buffers of
+its tree, and no endpoint is under +10 ps. The least setup slack is
++1,333.3 ps at SS, at a gate copy of bank 15's queue, and +3,559.4 ps at FF.
+The ``pclk`` registers of chain 31 have no budget in this reading, since
+``scan_en`` is timed against ``clk`` only. route-7, built before the flow
+repaired this hold, missed it by 19.1 ps at FF.
 
-The flow now times the hold of ``scan_en``. Its own mode gives the port the
+The flow times the hold of ``scan_en``. Its own mode gives the port the
 minimum input delay of ``shift``, 0 against the mean arrival of ``clk``, and
 keeps the 6.0 ns maximum delay of the ``scan_en`` tree as it was. The tree
-stage and the ECO stage repair hold with it. route-7 was built from a commit
-before this change, so its figures above are unrepaired, and the next routed
-run carries the fix. The sign-off modes are unchanged and still hold
-``scan_en`` constant.
+stage and the ECO stage repair hold with it. The sign-off modes are unchanged
+and still hold ``scan_en`` constant.
 
 ``make scan-en-hold`` makes the reading above on a routed database
 (``CHECK_ODB``, by default ``build/flow/final.odb``) and the SPEF files
@@ -542,44 +528,45 @@ Power
 -----
 
 The sign-off measured power on the sustained workload of the testbench (run
-``test=workload,seed=1``, 13,553 ns) on route-7's netlist with extracted
+``test=workload,seed=1``, 13,553 ns) on route-14's netlist with extracted
 parasitics, at TT with ``clk`` at 1.176 ns and ``pclk`` at 10 ns. The activity
 comes from a simulation without cell delays, so glitches are not counted.
 
 ============================================  ============
-part (route-7)                                power (mW)
+part (route-14)                               power (mW)
 ============================================  ============
 SRAM macros                                   92.8
 of which the specification's figures          44.0
-clock network                                 9.1
+clock network                                 9.2
 registers                                     5.2
 combinational cells                           9.3
-total                                         116.4
+total                                         116.5
 leakage, included above                       2.8
 ============================================  ============
 
 The macro figure is the Liberty power of the fakeram views on the workload
 (48.8 mW) with the specification's 2 mW or 3 mW added to each macro, as the
-IR analysis also counts it. The total is 0.5 mW below route-6's 116.9 mW,
-nearly all of it in the clock network, which fell from 9.7 to 9.1 mW.
+IR analysis also counts it. The total is route-13's to within 0.01 mW and
+0.1 mW above route-7's 116.4 mW.
 
 Threshold voltages
 ------------------
 
-``make vt-share`` on route-7's ``final.odb`` counts the standard cells with
+``make vt-share`` on route-14's ``final.odb`` counts the standard cells with
 signal pins, so taps and fill are left out. The specification allows at most
 32% SLVT.
 
 =======  ==========  ======
 flavour  cells       share
 =======  ==========  ======
-RVT      87,656      70.0%
-LVT      33,338      26.6%
-SLVT     4,279       3.4%
-all      125,273
+RVT      87,656      69.3%
+LVT      34,568      27.3%
+SLVT     4,245       3.4%
+all      126,469
 =======  ==========  ======
 
-The SLVT share fell from route-6's 3.9% and stays far below the bar.
+The counts are route-13's, since the rule repair changed no cell, and the
+SLVT share is far below the bar.
 
 Estimates
 ---------
@@ -591,123 +578,129 @@ gives their cell delays twice the derate of the standard cells (0.90 early,
 includes a macro is therefore an estimate.
 
 ================================================  ===============================================
-figure (route-7)                                  why it is an estimate
+figure (route-14)                                 why it is an estimate
 ================================================  ===============================================
 setup and hold slack of paths that start or       the SRAM clock-to-output, setup and hold come
 end at an SRAM (bank reads, descriptor and        from the typical view at every corner
 refill buffer reads and writes), among them
-the block's least hold slack at FF (+3.3 ps,
-at ``wd_in[222]`` of refill buffer 0)
-SRAM minimum period (slack +1.019 ns at the       the same view
-refill buffer macros)
-power, 116.4 mW, and its macro share of 92.8 mW   the views' typical states, plus the
+the block's least hold slack at FF (+4.8 ps,
+at ``addr_in[4]`` of bank 5)
+SRAM minimum period (slack +1.019 ns at           the same view
+refill buffer 0)
+power, 116.5 mW, and its macro share of 92.8 mW   the views' typical states, plus the
                                                   specification's added figures
 IR drop (1.32% and 1.30%) and the pin currents    they follow from that power
 ================================================  ===============================================
 
 The port budgets and port slacks, the clock arrivals and the timing models'
 port arcs do not pass through a macro. Every port is registered, and in
-route-7's routed database no port reaches an SRAM pin without a register
+route-14's routed database no port reaches an SRAM pin without a register
 between. The clock tree's loads include the SRAM clock pins, whose
 capacitance comes from the same typical views.
 
 Open items
 ----------
 
-The sign-off run of route-7 ended with SIGNOFF FAIL. 22 checks passed,
-routing, lvs and electrical are open, and seven checks did not apply to this
-run (lock, frozen, antenna, rebuilt, levels, faults and record). The slack
-and clocks checks failed only on three rows of ``signoff/pending`` (setup,
-hold and clock pin slew) that had no miss left to cover, and the sign-off
-fails such a row. Those rows have since been removed. Every design check of
-slack and clocks passed, at every corner and in both modes. DRC ran on 105
-of the die's 522 windows, as the sign-off draws them, and passed. Every miss
-stands in ``signoff/pending`` with its route-7 figure, and the table gives
-each of them.
+The sign-off run of route-14 ended with SIGNOFF FAIL, and the block is not
+signed off. 24 checks passed, routing and drc failed, clocks and electrical
+are open, and six checks did not apply to this run (frozen, antenna,
+rebuilt, levels, faults and record). Timing is met at every corner in both
+modes, and LVS is clean. DRC ran on 105 of the die's 522 windows, as the
+sign-off draws them.
+
+The routing and drc checks failed only on rows of ``signoff/pending`` that
+had no miss left to cover, and the sign-off fails such a row. They were
+written for route-13's 759 router rule violations and 106 DRC markers
+between clock trunk wires and signal wires. After the rule repair, the
+routing check finds no violation and the DRC deck no marker in its windows. The clocks and electrical misses are open under
+their rows and keep the block from sign-off. The own rule check failed as
+well. The table gives each item with its route-14 figure.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 40 38
 
    * - item
-     - figure in route-7
+     - figure in route-14
      - cause and next step
    * - ``ska:electrical:slew/*``
-     - 32 pins over the 320 ps slew limit at SS, 26 at TT, 37 at FF. The
-       worst are the A inputs of eight placement buffers (``place29554`` to
-       ``place29557``, ``place31406`` to ``place31411``) at up to 563 ps,
-       then four more data pins and 20 SE pins on the ``scan_en`` tree
-       (route-6: 304 at SS)
-     - the ``scan_en`` tree is now split at the tree stage and in the ECO
-       (run record se-slew), after route-7's commit and not yet routed. The
-       placement buffers' inputs are open
-   * - ``ska:routing:*``
-     - two violations at sign-off, M2 shorts between ``net25428`` and
-       ``net32299`` at (203.71, 52.77) um and between ``net26464`` and
-       ``net32464`` at (203.58, 53.07) um, both left by the ECO's detailed
-       route. The detailed route stage itself left none (route-6: 1). No net
-       is open
-     - open
-   * - ``ska:lvs:shorts``
-     - two shorts, ``net25428`` to ``net32299`` and ``net26464`` to
-       ``net32464`` on M2, the routing violations above (route-6: 1)
-     - the same
-   * - ``check_rules.clock_trunk``
-     - 259 clock trunk wire and via pieces below M6, more than the pin access
-       length from a pin of their net, one of them behind a clock gate
-       (route-6: 455)
-     - route-6's pieces were links between close pins of one net on M2 and
-       M3 and steps between tracks on M5 that the detailed router takes to
-       save vias. route-7's were not classified. A detailed route of the
-       trunks alone leaves none on route-6's global route, and is not in the
-       chain, since the ECO routes the whole design again
+     - 14 pins over the 320 ps slew limit at SS, 2 at TT and 2 at FF, in
+       each mode. The worst are the A inputs of ``place29103`` and
+       ``place29104`` at 425.7 ps at SS, and at TT and FF that of
+       ``_169440_`` at 391.1 and 377.7 ps (route-13: the same pins)
+     - the nets were routed again by the closure rounds beside the router
+       violations at the west edge of refill buffer macro 1 (run record
+       route-13). Open
+   * - ``ska:clocks:slew/*/TT``
+     - 19 of 18,904 register clock pins over the 60 ps limit at TT, worst
+       108.66 ps at ``u_store.g_bank[10].u_queue.g_entry[1].stored_payload[36]``
+       (route-13: 108.65 ps)
+     - the pins hang on three gate copies of the store queues that are
+       already ICGx8DC, the largest gate, with 11 to 14 loads over up to
+       43 um (run record route-13, whose cells route-14 keeps). The copies
+       are to be split
+   * - ``ska:routing:*``, 16 rows
+     - nothing under the rows. The routing check reads 0 rule violations,
+       0 shorts and no open net (route-13: 759 violations)
+     - the rows are to be removed. The rule repair stage's own router count
+       ended at one M3 spacing violation at refill buffer macro 1 (run
+       record route-14), which the sign-off does not find
+   * - ``ska:drc:rule/*``, 4 rows
+     - nothing under the rows. No marker beyond the rules that stock blocks
+       break too (route-13: 106)
+     - the rows are to be removed
+   * - ``check_rules.clock_trunk`` (own check)
+     - 78 clock trunk wire and via pieces below M6, more than the pin access
+       length from a pin of their net, none behind a clock gate (route-13:
+       63). The report lists 50 of them, on ``clk_tap_0_1_11_out``,
+       ``clk_tap_2_2_1_out``, ``clk_tap_2_2_3_out`` and
+       ``clk_tap_3_2_4_out``
+     - route-13's 63 came from the ECO's route of three tap nets, and the
+       rule repair took two more tap nets off M6 and M7 beside their pins
+       (run record route-14). Open
 
-route-6's misses of setup (-157.7 ps at SS), hold (-2.4 ps at FF), clock pin
-slew (9 pins over 60 ps at TT), ``clk`` skew (94.6 ps at SS) and the south
-port registers (+41.8 ps from the mean) are all met in route-7. Its worst
-setup slack is +12.8 ps at SS and its worst hold slack +3.3 ps at FF, both
-in ``func`` (``shift``: +964.2 ps and +3.3 ps), and its worst register clock
-pin slew is 53.4 ps at TT. The clock figures are in the Clock section.
-
-The ``scan_en`` hold miss of the Scan section (-19.1 ps at FF) is not among
-these items, since the sign-off does not time ``scan_en``, but it is open in
-route-7. The flow times and repairs it from the next run on.
+The worst setup slack of route-14 is +8.2 ps at SS and its worst hold slack
++4.8 ps at FF, both in ``func`` (``shift``: +966.7 ps and +4.8 ps). That hold
+path ends at an SRAM pin, so its figure is an estimate. The clock figures
+are in the Clock section. The sign-off does not time ``scan_en``, and
+``make scan-en-hold`` passed on route-14 (Scan section).
 
 Where the figures come from
 ---------------------------
 
 Each table is to be read again from the next routed run and its sign-off run.
+The own checks are those that ``make signoff`` runs beside the sign-off
+command, on the same final database.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - section
-     - read from (route-7)
+     - read from (route-14)
    * - Outline, rows, macros, M5 and M8 straps
-     - the DEF that the sign-off wrote from route-7's ``final.odb`` (DIEAREA,
-       ROW, COMPONENTS, SPECIALNETS), which has route-6's outline, rows,
-       macro places and supply stripes
+     - route-14's ``build/flow/final.def`` (DIEAREA, ROW, COMPONENTS,
+       SPECIALNETS), which has route-7's outline, rows, macro places and
+       supply stripes
    * - Pins, supply pins, feedthrough groups
-     - route-7's abstract ``views/ska.lef`` (the same file as route-6's) and
+     - route-14's abstract ``views/ska.lef`` (the same file as route-7's) and
        its check against the GDS, ``make check-rules`` on the routed database
-       (``views/check_rules.rpt``), the M6 and M7 supply straps of the
-       sign-off's DEF, and the floorplan check on the routed database as the
-       run record gives it
+       (``views/check_rules.rpt``), the M6 and M7 supply straps of the DEF,
+       and the floorplan check on the routed database among the own checks
    * - Port slack, reference registers, insertion, reset wires
      - the sign-off's timing, both modes and three corners (worst path of each
        endpoint and the clock arrival of each register), and its ``clocks``
        check
    * - Clock tree cells, tree stage insertion, ``make clock-report``
-     - route-7's tree stage log, and the run record for ``make clock-report``
-       on the routed database, whose report is not in the build folder
+     - the tree stage log, which route-14 shares with route-13, and
+       ``make clock-report`` on the routed database among the own checks
    * - Port registers
-     - an OpenROAD session that read route-7's ``final.odb`` and traced each
+     - an OpenROAD session that read route-14's ``final.odb`` and traced each
        interface port through the logic to its registers, as
        ``make clock-report`` does, with the arrivals from the sign-off's
        timing
    * - Timing model clock pins
-     - route-7's ``build/flow/views/ska_ss.lib``, ``ska_tt.lib`` and
+     - route-14's ``build/flow/views/ska_ss.lib``, ``ska_tt.lib`` and
        ``ska_ff.lib``
    * - IR drop, pin currents
      - the sign-off's ``ir`` check and its ``ir/VDD.current.csv`` and
@@ -715,20 +708,15 @@ Each table is to be read again from the next routed run and its sign-off run.
        each pin
    * - Power
      - the sign-off's ``power`` check (``report.json``) and its power of each
-       instance, and ``runs/signoff.csv`` for the total
+       instance
    * - Scan chains
-     - ``views/scan_chains.rpt``, ``make scan-shift`` on route-7's routed
-       netlist as the run record gives it, and the sign-off's timing in
-       ``shift``
-   * - ``scan_en`` timing, ``in_ready`` path
-     - OpenSTA sessions on route-7's ``final.odb``, one with
-       ``final_ss.spef`` and one with ``final_ff.spef``, each with its
-       corner's libraries loaded as the view sessions load them,
-       ``constraints/ska.sdc`` read in ``shift`` (which names the sign-off's
-       reference registers at that corner) and the case analysis on
-       ``scan_en`` removed
+     - ``views/scan_chains.rpt``, ``make scan-shift`` among the own checks,
+       and the sign-off's timing in ``shift``
+   * - ``scan_en`` timing
+     - ``make scan-en-hold`` among the own checks
+       (``build/checks/scan_en_hold_ss.rpt`` and ``scan_en_hold_ff.rpt``)
    * - Threshold voltages
-     - ``make vt-share`` on a linked copy of route-7's build folder, run
-       beside the sign-off as the run record gives it
+     - ``make vt-share`` among the own checks
    * - Open items
-     - ``signoff/pending`` and the sign-off's verdict
+     - ``signoff/pending``, the sign-off's verdict and ``report.json``, and
+       ``make check-rules``
