@@ -278,6 +278,15 @@ name) where the working tree was ahead of the last commit.
      - 0 (global route)
      - 759 router rule violations at sign-off (the router's own count: 1), 106 DRC markers in 105 windows
      - 28,659 (59%)
+   * - route-14
+     - ``ed0d5f0``; route-13's stages up to the closure (hashes of the ECO and closure written by hand), then the rule repair, finish and sign-off from ``6d555bd``, ten threads
+     - sign-off: SIGNOFF FAIL (routing, drc failed on pending rows with nothing under them; clocks, electrical open)
+     - +8.2 (sign-off, SS)
+     - 0.0
+     - +4.8 FF (sign-off)
+     - 0 (global route)
+     - 0 router rule violations at sign-off (the router's own count: 1), 0 DRC markers in 105 windows
+     - 28,659 (59%)
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
 
@@ -382,6 +391,10 @@ Records
   repair put on the directory key fan-out, and six M6 shorts stand at macro edges. The new closure stage's setup
   repair without new cells read +9.8 ps with 30 Vt swaps; its route did not finish, and the build folder was lost
   with the machine. No sign-off run yet.
+* ``route-14.rst``: why the router left rule violations against the held clock trunk wires, and the rule repair
+  stage that runs it once more over the closed design with no wire held. Routing and DRC come out clean at
+  sign-off with timing unchanged; the stage's router takes two tap nets off M6 and M7 beside their pins in each of
+  its three runs.
 * ``route-13.rst``: the layout of the current RTL (refill merge protection and the configuration fix), from an
   empty build folder: a clean detailed route that meets setup on extracted wires, the ECO round, two closure
   rounds that each leave one router violation at refill buffer macro 1 and new slew on the nets they route

@@ -84,3 +84,66 @@ The finish stage's timing on the repaired wires:
    final ff hold: worst slack 4.8 ps, tns 0.0 ps
 
 route-13's were +7.1, +20.8 and +5.1 ps.
+
+Sign-off
+--------
+
+Finish, GDS and the views took 27 minutes (16:26 to 16:53), and the sign-off command 1 hour 12 minutes at ten
+jobs (16:53 to 18:05), with the own checks beside it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ska (not signed off): 24 passed; failed: routing, drc; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   routing rules pass 0 violations
+   routing shorts pass 0 shorts
+   routing opens pass 0 of 129079 signal nets open
+   drc deck pass ran 258 rules
+   routing pending/rules/Corner_Spacing/M2 fail nothing fails under the pending row ska:routing:rules/Corner_Spacing/M2: remove the row
+
+Routing and DRC are clean, and the two checks failed only on their 16 and 4 pending rows, written for route-13's
+violations, under which nothing fails now. The rows are removed. The router's own count in the stage ended at
+one metal spacing on M3 at refill buffer macro 1, and the sign-off's routing check finds none there.
+
+===============================  ===============================  ================================
+item                             route-14                         route-13
+===============================  ===============================  ================================
+setup, SS, func                  +8.2 ps                          +7.1 ps
+hold, FF (both modes)            +4.8 ps                          +5.1 ps
+hold, SS / TT (func)             +25.9 / +15.8 ps                 +25.9 / +15.8 ps
+slew over 320 ps (SS, TT, FF)    14, 2, 2 (worst 425.7 ps)        14, 2, 2 (worst 425.6 ps)
+clock pin slew over 60 ps, TT    19 pins, worst 108.66 ps         19 pins, worst 108.65 ps
+router rule violations           0                                759
+DRC markers beyond stock rules   0 in 105 windows                 106 in 105 windows
+LVS                              clean                            clean
+IR drop, VDD / VSS               1.30 / 1.32%                     1.30 / 1.32%
+power, sustained workload        116.5 mW (estimate)              116.5 mW (estimate)
+wire length                      1,599,496 um                     1,599,472 um
+===============================  ===============================  ================================
+
+The own checks on the same final database:
+
+.. code-block:: text
+
+   check_rules: 78 violations          (clock_trunk 78, padding 0, feedthrough 0; each seen to fail on its plant)
+   vt_share: SLVT 3.4% of 126469 cells, limit 32.0%, pass
+   scan_shift: 32 chains, 18904 flops, PASS
+   scan_en_hold: PASS at SS and FF     (+136.5 ps at SS, +58.2 ps at FF)
+   reset_x: PASS
+   clock_report: 9 passed, 0 failed    (clk 231.7 / 270.9 / 297.0 ps at SS, skew 65.3 ps)
+   check_floorplan: 23 passed, 0 failed, 0 open
+
+So the rule repair cleared the routing and DRC failures at no cost in timing, and the misses left are the 19
+clock pins at TT, the 14 slew pins, and 78 trunk pieces below M6 (63 of route-13's ECO and 15 of the rule repair).
+
+What did not run, and what is next
+----------------------------------
+
+The ECO and closure stages were not run again (their hashes were written by hand, see above), so the ECO's trunk
+sessions have still not run to the end of a round. The DRC deck ran on 105 of the die's 522 windows. The
+restore runs of the rule repair cost two more router runs (33 minutes) and gained nothing here. Next:
+
+* Keep the signals off the pin access wires of the two tap nets in the rule repair's later runs, for example
+  with obstructions around the restored wires while the trunks are held, or route those nets again with their
+  gates' pins as the only place below M6.
+* Split the three store queue gate copies whose loads spread over 30 to 43 um.
+* Run the ECO with the trunk sessions to its end, for route-13's 63 pieces.

@@ -22,11 +22,11 @@ ska,core_area_um2,48977.6
 ska,die_area_um2,51426.1
 ska,excepted_endpoints,352
 ska,exceptions,10
-ska,hold_slack_ns,0.005066
+ska,hold_slack_ns,0.004825
 ska,max_delays_ns,1.176
 ska,period_ns,1.176
-ska,power_mw,116.484
-ska,setup_slack_ns,0.007131
+ska,power_mw,116.485
+ska,setup_slack_ns,0.008208
 ska,synth_cells,112344
 ska,timed_endpoints,84910
-ska,wire_length_um,1.59947e+06
+ska,wire_length_um,1.5995e+06

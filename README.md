@@ -9,9 +9,9 @@ the L2 and fetched back later. The block is one flat level, `ska`, on ASAP7 at
 cells; synthesis gives about 112,000 at 48 bins, and the routed design has
 about 126,000 cells besides taps and fill.
 
-![route-13: SRAM macros, cell rows, clk trunk nets and the M6/M7 feedthrough groups](runs/route-13-handoff.png)
+![route-14: SRAM macros, cell rows, clk trunk nets and the M6/M7 feedthrough groups](runs/route-14-handoff.png)
 
-The picture shows run route-13, the layout of the current RTL: the SRAM
+The picture shows run route-14, the layout of the current RTL: the SRAM
 macros in dark blue, the standard-cell rows in grey, the clk trunk from the
 port to the last-level buffers in red and the feedthrough groups that the
 chip may route through on M6 and M7 hatched in orange. `make handoff-image`
@@ -45,28 +45,32 @@ then removed.
 
 ## Targets and results
 
-The design is not signed off. The current RTL's layout, route-13
-(`runs/route-13.rst`), meets setup and hold at every corner in both modes
-and passes LVS, IR drop, the clock tree's insertion, skew and port register
-checks and scan, and the sign-off command still fails it on router rule
-violations and DRC between the clock trunk wires and the signals, on clock
-pin slew at TT, and on 14 slew pins. Its RTL has two changes after route-7,
-the run of release 1.0. The directory keeps the bin that a refill lookup
-found out of eviction and flush until the merge has passed D1 (`609f869`,
-`f5b587a`), and a core reset holds the configuration handshake's acknowledge
-high (`ed0d5f0`).
+The design is not signed off. The current RTL's layout, route-14
+(`runs/route-14.rst`), meets setup and hold at every corner in both modes,
+routes and passes DRC and LVS clean, and passes IR drop, the clock tree's
+insertion, skew and port register checks and scan. Sign-off still finds 19
+clock pins over 60 ps at TT and 14 slew pins, and the own rule check finds
+78 clock trunk pieces below M6. Its RTL has two changes after route-7, the
+run of release 1.0. The directory keeps the bin that a refill lookup found
+out of eviction and flush until the merge has passed D1 (`609f869`,
+`f5b587a`), and a core reset holds the configuration handshake's
+acknowledge high (`ed0d5f0`).
 
-route-13 is `make signoff THREADS=10 SIGNOFF_ARGS=--record` from `ed0d5f0`
-in an empty build folder, through synthesis, placement, the tree, global,
-trunk and detailed route and one ECO round. Its closure ran from `45ca7da`,
-and a second closure round ran by hand with `5c7117a`'s script. Finish, GDS,
-the views, the sign-off command and the own checks ran from `2a24131`. The
-ECO stage's hash was written by hand once, after a change to a check that
-does not alter its result (`runs/route-13.rst`). The bench figures are from
-the same sign-off run, and `make bench-bins64` from the CI dry run of `make
-test` at `8630fc3`.
+route-14 is route-13's layout with the rule repair stage after the closure.
+route-13 is `make signoff` from `ed0d5f0` in an empty build folder, through
+synthesis, placement, the tree, global, trunk and detailed route and one ECO
+round, with its closure from `45ca7da` and a second closure round run by
+hand with `5c7117a`'s script (`runs/route-13.rst`). route-14 is `make signoff
+THREADS=10 SIGNOFF_ARGS=--record` from `6d555bd` in a build folder with
+route-13's stages up to the closure. The ECO and closure stages' hashes were
+written by hand for their changed inputs, so their results are route-13's,
+and the rule repair, finish, GDS, the views, the sign-off command and the own
+checks ran from `6d555bd`. The sign-off run failed routing and drc only on
+pending rows written for route-13 that nothing failed under, since removed
+(`runs/route-14.rst`). The bench figures are from the same sign-off run, and
+`make bench-bins64` from the CI dry run of `make test` at `4ba1c30`.
 
-| target | limit | measured (route-13) | status |
+| target | limit | measured (route-14) | status |
 |---|---|---|---|
 | records per cycle, sustained workload | at least 4.0 | 4.0 | met (bench) |
 | cycles per group | at most 8.0 | 8.0 | met (bench) |
@@ -78,25 +82,25 @@ test` at `8630fc3`.
 | the configuration after a core reset (`reset_config`, 18 cases in the `reset` run) | every chunk in the region written last | every case passes at BINS = 48 and 64, `in_ready` 30.9 to 39.1 ns after the release; 17 of the 18 fail on the APB crossing before `ed0d5f0` | met (bench) |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | met |
 | cells | about 50,000 | 112,344 after synthesis (BINS = 48); 126,469 routed, as the SLVT share check counts them | estimate corrected, see `runs/synth-bins.rst` |
-| setup at SS with OCV, 1.176 ns | slack at least 0 | +7.1 ps in func (shift +966.7 ps) | met |
-| hold at SS, TT and FF | slack at least 0 | +5.1 ps at FF, +15.8 ps at TT, +25.9 ps at SS in func; shift the same at FF | met |
-| slew, capacitance | 320 ps, Liberty | 14 pins over 320 ps at SS, 2 at TT and FF, worst 425.6 ps; capacitance met | open |
+| setup at SS with OCV, 1.176 ns | slack at least 0 | +8.2 ps in func (shift +966.7 ps) | met |
+| hold at SS, TT and FF | slack at least 0 | +4.8 ps at FF, +15.8 ps at TT, +25.9 ps at SS in func; shift the same at FF | met |
+| slew, capacitance | 320 ps, Liberty | 14 pins over 320 ps at SS, 2 at TT and FF, worst 425.7 ps; capacitance met | open |
 | utilisation at floorplan, scan flops counted | 52% | 52.3% | met |
 | outline | die at most 51,426.2 um2, aspect 1.6 | 286.848 x 179.280 um (51,426 um2), core 279.936 x 174.960 um | met |
-| routing | clean | 759 router rule violations, nearly all between clock trunk pin wires and signal wires, and one metal spacing at refill buffer macro 1 | open |
-| DRC | no class beyond a stock block's | 106 markers of M2.S.6, M3.S.6, M4.S.2 and M5.S.2 in the 105 windows that the deck ran on, 87 of them on trunk wires | failed |
+| routing | clean | 0 rule violations, 0 shorts, 0 opens (route-13: 759 rule violations) | met |
+| DRC | no class beyond a stock block's | 0 markers beyond the stock rules in the 105 windows that the deck ran on (route-13: 106) | met |
 | LVS | clean | clean | met |
 | static IR drop | at most 2% | VDD 1.30%, VSS 1.32% | met |
 | power, sustained workload | none | 116.5 mW (estimate: typical-only SRAM views) | reported |
 | scan chains of about 600 flops | about 600 | 31 clk chains of 604 or 605 in clock tree order, APB chain of 153; shift simulation passes on the routed netlist | met |
-| clk insertion / skew, routed (own report) | 350 ps / 80 ps; aims 300 / 60 | 232.1 / 270.9 / 297.5 ps, skew 65.4 ps at SS; 218.0 ps max, skew 51.4 ps at FF | met; skew above the aim at SS |
-| clock pin slew at TT | at most 60 ps | 19 pins over, worst 108.65 ps, behind three store queue gate copies | failed |
-| port registers at the mean insertion | within 40 ps (half the skew limit) | west -13.6 to -1.2 ps, east -4.1 to +12.0 ps, south -19.0 to +10.9 ps at SS; pclk north -8.0 to +2.2 ps | met |
-| scan_en hold in shift, routed | slack at least 0 | +136.3 ps at SS, +57.9 ps at FF (`make scan-en-hold`) | met |
-| manufacturability rules | zero violations | clock trunk 63 pieces below M6 on three tap nets, from the ECO's route; padding 0; feedthrough 0 | open |
+| clk insertion / skew, routed (own report) | 350 ps / 80 ps; aims 300 / 60 | 231.7 / 270.9 / 297.0 ps, skew 65.3 ps at SS; 217.6 ps max, skew 51.3 ps at FF | met; skew above the aim at SS |
+| clock pin slew at TT | at most 60 ps | 19 pins over, worst 108.66 ps, behind three store queue gate copies | open |
+| port registers at the mean insertion | within 40 ps (half the skew limit) | west -13.7 to -1.1 ps, east -4.1 to +12.0 ps, south -18.9 to +11.0 ps at SS; pclk north -7.9 to +2.2 ps | met |
+| scan_en hold in shift, routed | slack at least 0 | +136.5 ps at SS, +58.2 ps at FF (`make scan-en-hold`) | met |
+| manufacturability rules | zero violations | clock trunk 78 pieces below M6 on five tap nets, 63 from the ECO's route and 15 from the rule repair; padding 0; feedthrough 0 | open |
 | four-state outputs after reset | no unknown | none (`make reset-x`) | met on RTL |
 | SLVT share | at most 32% | 3.4% | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc and clocks fail; routing and electrical open | not signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing and drc fail only on pending rows with nothing under them (removed); clocks and electrical open | not signed off |
 
 So four records a cycle hold at `BINS` = 48 for up to 16 keys in step and
 up to about 40 keys chosen at random, and at 64 for up to 24 keys in step
@@ -116,53 +120,55 @@ What is closed:
 
 - The specification, interface and review table (`doc/`), and the
   integration notes for the chip team (`doc/integration.rst`, with
-  route-7's figures, the run whose text views are published in `views/`).
+  route-14's figures, the run whose text views are published in `views/`).
 - The RTL at BINS = 48, with the refill merge protection (`f5b587a`) and
   the configuration handshake held through a core reset (`ed0d5f0`), its
   reference model and the self-checking bench, whose runs meet the workload
-  goals. The CI dry run of `make test` on a clean clone at `8630fc3` passed
-  in 19 minutes 15 seconds on five pinned cores: bench (16 of 16 items),
-  coverage (99.5% of lines, 99.2% of branches), mutants (29 of 30, control
-  19 of 20) and `make bench-bins64`.
+  goals. The CI dry run of `make test` on a clean clone at `4ba1c30` passed
+  in 21 minutes 28 seconds on five pinned cores beside route-14's sign-off
+  command: bench (16 of 16 items), coverage (3 of 3 items), mutants (29 of
+  30, control 19 of 20, the same two survivors) and `make bench-bins64`.
 - Keys in step and random key mixes near or above the bin count at
   BINS = 48 are stated misses of the throughput target (table above, and
-  the specification's Throughput and latency).
+  the specification's Throughput and latency). The key mix floors that the
+  bench checks are met by every run of a draw of 1,050 runs at each bin
+  count (test plan, `scripts/keymix_draw.py`).
 - The constraints for both modes, and stand-alone SDCs written from them
-  that time every endpoint the same (route-13's views: one near tie of
-  0.006 ps in shift, listed).
+  that time every endpoint the same (route-14's views: no near tie).
 - The flow from synthesis to GDS and hand-off views (`make signoff`), and the
   project's own checks (rules, SLVT share, scan shift, four-state reset,
   clock report on the routed design, floorplan check, IR estimate, trunk
   guides, timing against sign-off, scan_en hold), each seen to fail on a
   planted case.
-- On route-13: setup and hold at every corner in both modes, LVS, IR drop and
-  the power grid, clock insertion, skew and port registers, scan_en's hold
-  and the scan chains.
+- On route-14: setup and hold at every corner in both modes, routing, DRC
+  in the windows that the deck ran on, LVS, IR drop and the power grid,
+  clock insertion, skew and port registers, scan_en's hold and the scan
+  chains.
 
 What is open is listed in `signoff/pending`, one row for each miss, with
-route-13's figure, in the order we will take them:
+route-14's figure, in the order we will take them:
 
-1. Routing and DRC: 759 router rule violations and 106 DRC markers, nearly
-   all between a clock trunk net's pin access wires and a signal wire. The
-   detailed route stage routes the signals with the trunk wires held as
-   special wires, and its own count read zero, so we take it that the
-   router does not apply these rules against held wires. The signal route
-   must see the trunks as regular wires, or the signals beside the trunk
-   pins must be routed again so.
-2. Clock pin slew at TT: 19 pins over 60 ps behind three store queue gate
+1. Clock pin slew at TT: 19 pins over 60 ps behind three store queue gate
    copies that are already the largest gate, with loads over up to 43 um.
-3. Clock trunk pieces below M6: 63, put there by the ECO's route of three
-   tap nets whose gates it resized. The ECO now routes such nets in trunk
-   sessions of their own (`ef17113`); that has run only in parts, and it
-   left one of the three nets to the signal route.
-4. Slew: 14 pins at SS, on nets that the closure rounds routed again beside
-   the router violations at refill buffer macro 1, where each closure round
-   clears the violation that it is given and leaves another.
-5. One metal spacing violation on M3 at refill buffer macro 1's west edge.
+   They must be split, in the tree stage or as a change on the routed
+   database.
+2. Clock trunk pieces below M6: 78. 63 of them were put there by the ECO's
+   route of three tap nets whose gates it resized. The ECO now routes such
+   nets in trunk sessions of their own (`ef17113`), which has run only in
+   parts. The other 15 come from the rule repair, whose router takes two tap
+   nets round signal wires at their gate pins, and its runs that restore
+   their wires did not change that.
+3. Slew: 14 pins at SS, on nets that route-13's closure rounds routed again
+   beside the router violations at refill buffer macro 1.
 
-The runs after route-7 (route-8 to route-13) are recorded in `runs/` and
-listed in `runs/README.rst`. The hand-off views in `views/` are still
-route-7's; route-13's were built and checked in its build folder.
+The sign-off's routing check and DRC found no violation and no marker on
+route-14, for the first time since route-7 (`runs/route-14.rst`). The routes before the rule repair hold
+the clock trunk wires as special wires, and the router does not count its
+end-of-line and corner rules against them, so their own counts read zero
+where the sign-off found 759 violations on route-13.
+
+The runs after route-7 (route-8 to route-14) are recorded in `runs/` and
+listed in `runs/README.rst`.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
 figure that includes a macro is an estimate. `signoff/ska.limits.toml` has no
@@ -213,7 +219,8 @@ and tree, and the last one in 38 minutes 1 second at `c853228`, pinned to
 three cores beside route-11's ECO route. Since then, one passed in 22
 minutes 29 seconds at `f5b587a` on three pinned cores, and one in 19 minutes
 15 seconds at `8630fc3` on five pinned cores beside route-13's detailed
-route.
+route, and one in 21 minutes 28 seconds at `4ba1c30` on five pinned cores
+beside route-14's sign-off command.
 
 | step of that run | seconds |
 |---|---|
