@@ -609,12 +609,17 @@ modes, and LVS is clean. DRC ran on 105 of the die's 522 windows, as the
 sign-off draws them.
 
 The routing and drc checks failed only on rows of ``signoff/pending`` that
-had no miss left to cover, and the sign-off fails such a row. They were
+had no miss left to cover, and the sign-off fails such a row. They had been
 written for route-13's 759 router rule violations and 106 DRC markers
-between clock trunk wires and signal wires. After the rule repair, the
-routing check finds no violation and the DRC deck no marker in its windows. The clocks and electrical misses are open under
-their rows and keep the block from sign-off. The own rule check failed as
-well. The table gives each item with its route-14 figure.
+between clock trunk wires and signal wires, and they are removed now. After
+the rule repair, the routing check finds no violation, no short and no open
+net, and the DRC deck no marker beyond the rules that stock blocks break
+too. The rule repair stage's own router count ended at one M3 spacing
+violation at refill buffer macro 1 (run record route-14), which the
+sign-off's routing check does not find. The clocks and electrical misses
+are open under their rows and keep the block from sign-off, and the own
+rule check fails as well. The table gives each open item with its route-14
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -639,16 +644,6 @@ well. The table gives each item with its route-14 figure.
        already ICGx8DC, the largest gate, with 11 to 14 loads over up to
        43 um (run record route-13, whose cells route-14 keeps). The copies
        are to be split
-   * - ``ska:routing:*``, 16 rows
-     - nothing under the rows. The routing check reads 0 rule violations,
-       0 shorts and no open net (route-13: 759 violations)
-     - the rows are to be removed. The rule repair stage's own router count
-       ended at one M3 spacing violation at refill buffer macro 1 (run
-       record route-14), which the sign-off does not find
-   * - ``ska:drc:rule/*``, 4 rows
-     - nothing under the rows. No marker beyond the rules that stock blocks
-       break too (route-13: 106)
-     - the rows are to be removed
    * - ``check_rules.clock_trunk`` (own check)
      - 78 clock trunk wire and via pieces below M6, more than the pin access
        length from a pin of their net, none behind a clock gate (route-13:
