@@ -47,7 +47,7 @@ then removed.
 
 The design is not signed off. The current RTL's layout, route-14
 (`runs/route-14.rst`), meets setup and hold at every corner in both modes,
-routes and passes DRC and LVS clean, and passes IR drop, the clock tree's
+its routing, DRC and LVS are clean, and it passes IR drop, the clock tree's
 insertion, skew and port register checks and scan. Sign-off still finds 19
 clock pins over 60 ps at TT and 14 slew pins, and the own rule check finds
 78 clock trunk pieces below M6. Its RTL has two changes after route-7, the
