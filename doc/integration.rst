@@ -611,7 +611,9 @@ sign-off draws them.
 The routing and drc checks failed only on rows of ``signoff/pending`` that
 had no miss left to cover, and the sign-off fails such a row. They had been
 written for route-13's 759 router rule violations and 106 DRC markers
-between clock trunk wires and signal wires, and they are removed now. After
+between clock trunk wires and signal wires, and they are removed now. A
+run of the routing, drc, clocks and electrical checks alone on the same
+build, with the rows removed, passed routing and drc. After
 the rule repair, the routing check finds no violation, no short and no open
 net, and the DRC deck no marker beyond the rules that stock blocks break
 too. The rule repair stage's own router count ended at one M3 spacing

@@ -104,6 +104,17 @@ Routing and DRC are clean, and the two checks failed only on their 16 and 4 pend
 violations, under which nothing fails now. The rows are removed. The router's own count in the stage ended at
 one metal spacing on M3 at refill buffer macro 1, and the sign-off's routing check finds none there.
 
+With the rows removed, ``signoff run signoff/ska.toml -j 10 --only routing,drc,clocks,electrical`` on the same
+build (18:15 to 19:12) read:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 810 s
+   OPEN  electrical   7 of 13 items passed, 1143 s
+   OPEN  clocks       14 of 16 items passed, 2778 s
+   PASS  routing      6 of 6 items passed, 3399 s
+   SIGNOFF PARTIAL ska (not signed off): 2 passed; open: clocks, electrical; not run: lock, design, ...
+
 ===============================  ===============================  ================================
 item                             route-14                         route-13
 ===============================  ===============================  ================================

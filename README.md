@@ -66,7 +66,9 @@ route-13's stages up to the closure. The ECO and closure stages' hashes were
 written by hand for their changed inputs, so their results are route-13's,
 and the rule repair, finish, GDS, the views, the sign-off command and the own
 checks ran from `6d555bd`. The sign-off run failed routing and drc only on
-pending rows written for route-13 that nothing failed under, since removed
+pending rows written for route-13 that nothing failed under. With those rows
+removed, a run of the routing, drc, clocks and electrical checks alone on
+the same build passed routing and drc and left clocks and electrical open
 (`runs/route-14.rst`). The bench figures are from the same sign-off run, and
 `make bench-bins64` from the CI dry run of `make test` at `4ba1c30`.
 
