@@ -78,10 +78,12 @@ closure: eco
 			[ -f $(CLOSURE_DIR)/eco/done ] && break; \
 		done && [ -f $(CLOSURE_DIR)/eco/done ] && mv $(CLOSURE_DIR)/5_3_eco.odb $(FLOW_BUILD)/5_4_closure.odb)
 
-# the router over the closed design with no wire held, for the rules that it does not count against held trunks
+# the router over the closed design with no wire held, for the rules that it does not count against held trunks,
+# with hold on its extracted wires mended by master swaps
 rule_repair: closure
 	$(call stage,$(FLOW_BUILD)/5_5_rule_repair.odb,$(FLOW_BUILD)/5_4_closure.odb.sha256 flow/rule_repair.tcl \
-		flow/trunk_route.tcl flow/access_points.tcl scripts/trunk_guides.tcl $(STAGE_FILES),\
+		flow/rule_repair_route.tcl flow/rule_repair_timing.tcl flow/global_route_common.tcl flow/trunk_route.tcl \
+		flow/access_points.tcl scripts/trunk_guides.tcl $(ROUTE_FILES) $(wildcard flow/clock_layers.tcl),\
 		$(OPENROAD) flow/rule_repair.tcl)
 
 final: rule_repair

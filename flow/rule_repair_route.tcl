@@ -1,0 +1,126 @@
+# ska rule repair, one routing run: a child session of flow/rule_repair.tcl
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+source $flow_dir/global_route_common.tcl
+source $flow_dir/trunk_route.tcl
+source $flow_dir/access_points.tcl
+source $project_dir/scripts/trunk_guides.tcl
+
+# edits of the last timing run
+# Signal nets near the last run's leftover router violations lose their wires, and keep their guides, so the
+# router takes them again on the guides that they were routed on. A hold repair reads the last run's SPEF.
+set unroutes {}
+set hold_margin ""
+set in [open $::env(SKA_RULE_EDITS)]
+foreach line [split [read $in] "\n"] {
+    switch -- [lindex $line 0] {
+        unroute {
+            lappend unroutes [lindex $line 1]
+        }
+        hold_repair {
+            set hold_margin [lindex $line 1]
+        }
+        "" {
+        }
+        default {
+            error "rule repair: unparsed line in $::env(SKA_RULE_EDITS): $line"
+        }
+    }
+}
+close $in
+
+if {$hold_margin eq ""} {
+    read_db $::env(SKA_RULE_INPUT)
+    set block [ord::get_db_block]
+} else {
+    # hold repair
+    # The new buffers are placed with every other cell locked, and the incremental global route gives guides to
+    # the nets that the repair changed and takes their wires off.
+    set clock_tree_built 1
+    open_corner_stage $::env(SKA_RULE_INPUT) {ss ff} 0
+    set block [ord::get_db_block]
+    foreach corner {ss ff} {
+        read_spef -corner $corner $::env(SKA_RULE_SPEF)
+    }
+    read_constraints
+    set_padding
+    set_global_route_layers
+    global_route -start_incremental
+    set existing [dict create]
+    foreach inst [$block getInsts] {
+        dict set existing [$inst getName] 1
+    }
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1} message]} {
+        if {![string match *RSZ-0060* $message]} {
+            error $message
+        }
+        puts "rule repair: the hold repair stopped at its limit of 1% of the cells in buffers"
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_route -end_incremental
+    puts "rule repair route: hold repair added [expr {[llength [$block getInsts]] - [dict size $existing]}] cells"
+}
+
+set unrouted 0
+foreach name $unroutes {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "rule repair: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+puts "rule repair route: wires taken off $unrouted nets near leftover violations"
+
+# trunks before
+set trunk_nets [lmap entry [trunk_guide_nets] {lindex $entry 0}]
+set reach [expr {round($clock_pin_access_length * [$block getDbUnitsPerMicron])}]
+set pieces_before 0
+foreach net $trunk_nets {
+    incr pieces_before [pieces_below_m6 $net $reach]
+}
+
+# route
+# Given a wire on every net, the router routes none again in its first pass and only counts. Its later passes
+# take the nets at its violations, trunks too. A database that a route has written holds the router's pin access
+# catalog, on which its write-back has stopped before (flow/eco_droute.tcl), so the catalog goes first.
+set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M2-[lindex $signal_layers 1]
+wipe_access_points $block
+set start [clock seconds]
+detailed_route -droute_end_iter 24 -output_drc $::env(SKA_RULE_DRC) -drc_report_iter_step 1 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+set pieces_after 0
+foreach net $trunk_nets {
+    incr pieces_after [pieces_below_m6 $net $reach]
+}
+puts "rule repair route: [llength $trunk_nets] trunk nets, $pieces_before pieces below M6 before, $pieces_after after"
+
+set unwired 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unwired
+    }
+}
+if {$unwired} {
+    error "rule repair: $unwired nets with two or more pins have no wire"
+}
+
+check_antennas -report_file [file rootname $::env(SKA_RULE_DRC)]_antennas.rpt
+save_stage $::env(SKA_RULE_OUTPUT)
+puts [format "rule repair route: %d router violations left, %.1f minutes" $violations \
+    [expr {([clock seconds] - $start) / 60.0}]]
