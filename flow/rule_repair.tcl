@@ -23,27 +23,69 @@ set input $build_dir/5_4_closure.odb
 set edits $rule_dir/edits_0.txt
 close [open $edits w]
 
-proc run_child {script log} {
+proc run_child {script log {allowed_error ""}} {
     set failed [catch {exec openroad -exit -no_init -threads $::thread_count $::flow_dir/$script > $log 2>@1} message]
     set in [open $log]
     set text [read $in]
     close $in
     puts -nonewline $text
-    if {$failed} {
+    if {$failed && ($allowed_error eq "" || ![string match *$allowed_error* $text])} {
         error "rule repair: $script failed ($log): $message"
     }
-    return $text
+    return [list $failed $text]
+}
+
+# pins without access
+# The router can stop with DRT-1231 where it finds no access point to a pin, as on a scan enable pin of an
+# untouched flop in a trial of this stage on the detailed route's database. The pin is added to the edits, and
+# the next attempt takes the wires off its net and off the signal nets of the cells around it
+# (flow/rule_repair_route.tcl). Each attempt is a new session, since a second router call in one session routes
+# the whole design anew (flow/eco.tcl).
+proc route_run {run edits} {
+    global rule_dir
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        set ::env(SKA_RULE_EDITS) $edits
+        set log $rule_dir/route_${run}_$attempt.log
+        lassign [run_child rule_repair_route.tcl $log DRT-1231] failed text
+        if {!$failed} {
+            return $text
+        }
+        set in [open $edits]
+        set listed [read $in]
+        close $in
+        set added {}
+        foreach line [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $text] {
+            if {![regexp {Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin_name]} {
+                error "rule repair: unparsed DRT-1231 line in $log: $line"
+            }
+            set edit [list access $inst_name $pin_name]
+            if {[string first $edit $listed] < 0 && $edit ni $added} {
+                lappend added $edit
+            }
+        }
+        if {![llength $added]} {
+            error "rule repair: DRT-1231 names no pin that the last attempt had not freed ($log)"
+        }
+        puts "rule repair, run $run: DRT-1231 in attempt $attempt on [llength $added] pins: [lrange $added 0 9]"
+        set edits $rule_dir/edits_[expr {$run - 1}]_[expr {$attempt + 1}].txt
+        set out [open $edits w]
+        puts -nonewline $out $listed
+        foreach edit $added {
+            puts $out $edit
+        }
+        close $out
+    }
+    error "rule repair: DRT-1231 after four attempts in run $run"
 }
 
 set last_run 3
 for {set run 1} {$run <= $last_run} {incr run} {
     set ::env(SKA_RULE_INPUT) $input
-    set ::env(SKA_RULE_EDITS) $edits
     set ::env(SKA_RULE_OUTPUT) $rule_dir/routed_$run.odb
     set ::env(SKA_RULE_DRC) $build_dir/reports/rule_repair_drc_$run.rpt
-    set text [run_child rule_repair_route.tcl $rule_dir/route_$run.log]
+    set text [route_run $run $edits]
     if {![regexp {rule repair route: (\d+) router violations left} $text -> violations]} {
-        error "rule repair: no result line in $rule_dir/route_$run.log"
+        error "rule repair: no result line in the last routing log of run $run"
     }
     if {$run > 1} {
         file delete $input $::env(SKA_RULE_SPEF)
@@ -53,7 +95,7 @@ for {set run 1} {$run <= $last_run} {incr run} {
     set ::env(SKA_RULE_ROUTED) $input
     set ::env(SKA_RULE_EDITS_OUT) $rule_dir/edits_$run.txt
     set ::env(SKA_RULE_SPEF) $rule_dir/extract_$run.spef
-    set text [run_child rule_repair_timing.tcl $rule_dir/timing_$run.log]
+    set text [lindex [run_child rule_repair_timing.tcl $rule_dir/timing_$run.log] 1]
     if {![regexp {rule repair timing: (\d+) edits, (\d+) nets to route again, (\d+) hold endpoints under} $text -> \
             count near hold]} {
         error "rule repair: no result line in $rule_dir/timing_$run.log"

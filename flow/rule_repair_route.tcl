@@ -11,6 +11,7 @@ source $project_dir/scripts/trunk_guides.tcl
 # Signal nets near the last run's leftover router violations lose their wires, and keep their guides, so the
 # router takes them again on the guides that they were routed on. A hold repair reads the last run's SPEF.
 set unroutes {}
+set access_pins {}
 set hold_margin ""
 set in [open $::env(SKA_RULE_EDITS)]
 foreach line [split [read $in] "\n"] {
@@ -20,6 +21,9 @@ foreach line [split [read $in] "\n"] {
         }
         hold_repair {
             set hold_margin [lindex $line 1]
+        }
+        access {
+            lappend access_pins [lrange $line 1 2]
         }
         "" {
         }
@@ -73,6 +77,60 @@ if {$hold_margin eq ""} {
     puts "rule repair route: hold repair added [expr {[llength [$block getInsts]] - [dict size $existing]}] cells"
 }
 
+# pins without access
+# A pin named by the router's DRT-1231 in an earlier attempt frees its surroundings: its own net and the signal
+# nets of every cell within a micron and a row of its cell lose their wires. Clock nets and trunks keep theirs.
+set trunk_names [dict create]
+foreach entry [trunk_guide_nets] {
+    dict set trunk_names [[lindex $entry 0] getName] 1
+}
+set micron [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach pin $access_pins {
+    lassign $pin inst_name pin_name
+    # the router prints the name with its brackets escaped, and the database may hold it either way
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        error "rule repair: no pin $inst_name/$pin_name"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL"} {
+        lappend unroutes [$net getName]
+    }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $micron}]
+    set x2 [expr {[$box xMax] + $micron}]
+    set y1 [expr {[$box yMin] - $row_height}]
+    set y2 [expr {[$box yMax] + $row_height}]
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x1 || [$other_box xMin] > $x2 || [$other_box yMax] < $y1 || [$other_box yMin] > $y2} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
+                    || [dict exists $trunk_names [$net getName]]} {
+                continue
+            }
+            set clocked 0
+            foreach net_pin [$net getITerms] {
+                if {[[$net_pin getMTerm] getSigType] eq "CLOCK"} {
+                    set clocked 1
+                    break
+                }
+            }
+            if {!$clocked} {
+                lappend unroutes [$net getName]
+            }
+        }
+    }
+}
+set unroutes [lsort -unique $unroutes]
+
 set unrouted 0
 foreach name $unroutes {
     set net [$block findNet $name]
@@ -84,7 +142,7 @@ foreach name $unroutes {
         incr unrouted
     }
 }
-puts "rule repair route: wires taken off $unrouted nets near leftover violations"
+puts "rule repair route: wires taken off $unrouted nets near leftover violations and pins without access"
 
 # trunks before
 set trunk_nets [lmap entry [trunk_guide_nets] {lindex $entry 0}]
