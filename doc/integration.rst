@@ -623,6 +623,16 @@ are open under their rows and keep the block from sign-off, and the own
 rule check fails as well. The table gives each open item with its route-14
 figure.
 
+A later ``make signoff`` of a clean checkout (run record route-15), the
+first with the ECO's trunk sessions, failed on two items besides those
+rows: one M6 short between two signal nets, which the routing and LVS
+checks count, and hold at FF 0.374 ps short on one flop to SRAM write data
+path of bank 3. Both were left by the rule repair stage. The stage now times
+its own wires and routes again where its router leaves a violation, but no
+``make signoff`` has run with it yet, so a chip team should not take
+route-14's clean routing and hold as holding for a new build until one
+has.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 40 38

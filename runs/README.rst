@@ -287,6 +287,15 @@ name) where the working tree was ahead of the last commit.
      - 0 (global route)
      - 0 router rule violations at sign-off (the router's own count: 1), 0 DRC markers in 105 windows
      - 28,659 (59%)
+   * - route-15
+     - ``ed0d5f0``; ``make signoff`` of a clean checkout of ``9decab5``, eight threads, the first with the ECO's trunk sessions
+     - sign-off: SIGNOFF FAIL (a short and hold at FF outside the pending list)
+     - not read
+     - not read
+     - -0.374 FF (sign-off)
+     - not read
+     - one M6 short at sign-off
+     - not read
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
 
@@ -395,6 +404,9 @@ Records
   stage that runs it once more over the closed design with no wire held. Routing and DRC come out clean at
   sign-off with timing unchanged; the stage's router takes two tap nets off M6 and M7 beside their pins in each of
   its three runs.
+* ``route-15.rst``: a clean make at ``9decab5`` that failed on one M6 short and a hold miss of 0.374 ps at FF,
+  both left by the rule repair stage, and the stage changed to time its own wires, route again at its leftover
+  violations and repair hold; tried on a rebuild of the detailed route, not yet on a closure result.
 * ``route-13.rst``: the layout of the current RTL (refill merge protection and the configuration fix), from an
   empty build folder: a clean detailed route that meets setup on extracted wires, the ECO round, two closure
   rounds that each leave one router violation at refill buffer macro 1 and new slew on the nets they route

@@ -56,6 +56,22 @@ out of eviction and flush until the merge has passed D1 (`609f869`,
 `f5b587a`), and a core reset holds the configuration handshake's
 acknowledge high (`ed0d5f0`).
 
+route-15, a `make signoff` of a clean checkout of `9decab5` at eight threads,
+failed on two items that `signoff/pending` did not list: one M6 short
+between net24257 and net24261 at (132.734, 34.896) um, which the routing and
+LVS checks count, and hold at FF in both modes, -0.374 ps from
+`u_store.g_bank[3].u_queue.g_entry[1].stored_payload[37]` to the write data
+of bank 3's SRAM (`runs/route-15.rst`). Both were left by the rule repair
+stage, whose router moved wires after the closure had timed them and whose
+leftover violation was saved as it was. The stage now extracts and times each
+of its runs at SS and FF, and the next run routes again the nets near the
+router's leftover violations and repairs hold under 2 ps. On a rebuild of
+`9decab5`'s detailed route, its first run left no router violation and hold
+at FF at -6.1 ps, and its second, after a hold repair, no router violation
+and hold at FF at +0.6 ps, in the flow's timing. It has not run on a closure
+result, and no `make signoff` has run since, so the two items are not shown
+cleared.
+
 route-14 is route-13's layout with the rule repair stage after the closure.
 route-13 is `make signoff` from `ed0d5f0` in an empty build folder, through
 synthesis, placement, the tree, global, trunk and detailed route and one ECO
@@ -85,13 +101,13 @@ the same build passed routing and drc and left clocks and electrical open
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | met |
 | cells | about 50,000 | 112,344 after synthesis (BINS = 48); 126,469 routed, as the SLVT share check counts them | estimate corrected, see `runs/synth-bins.rst` |
 | setup at SS with OCV, 1.176 ns | slack at least 0 | +8.2 ps in func (shift +966.7 ps) | met |
-| hold at SS, TT and FF | slack at least 0 | +4.8 ps at FF, +15.8 ps at TT, +25.9 ps at SS in func; shift the same at FF | met |
+| hold at SS, TT and FF | slack at least 0 | +4.8 ps at FF, +15.8 ps at TT, +25.9 ps at SS in func; shift the same at FF (route-15: -0.374 ps at FF in both modes, one endpoint) | open until a run with the changed rule repair |
 | slew, capacitance | 320 ps, Liberty | 14 pins over 320 ps at SS, 2 at TT and FF, worst 425.7 ps; capacitance met | open |
 | utilisation at floorplan, scan flops counted | 52% | 52.3% | met |
 | outline | die at most 51,426.2 um2, aspect 1.6 | 286.848 x 179.280 um (51,426 um2), core 279.936 x 174.960 um | met |
-| routing | clean | 0 rule violations, 0 shorts, 0 opens (route-13: 759 rule violations) | met |
+| routing | clean | 0 rule violations, 0 shorts, 0 opens (route-13: 759 rule violations; route-15: one M6 short) | open until a run with the changed rule repair |
 | DRC | no class beyond a stock block's | 0 markers beyond the stock rules in the 105 windows that the deck ran on (route-13: 106) | met |
-| LVS | clean | clean | met |
+| LVS | clean | clean (route-15: the M6 short) | open until a run with the changed rule repair |
 | static IR drop | at most 2% | VDD 1.30%, VSS 1.32% | met |
 | power, sustained workload | none | 116.5 mW (estimate: typical-only SRAM views) | reported |
 | scan chains of about 600 flops | about 600 | 31 clk chains of 604 or 605 in clock tree order, APB chain of 153; shift simulation passes on the routed netlist | met |
@@ -102,7 +118,7 @@ the same build passed routing and drc and left clocks and electrical open
 | manufacturability rules | zero violations | clock trunk 78 pieces below M6 on five tap nets, 63 from the ECO's route and 15 from the rule repair; padding 0; feedthrough 0 | open |
 | four-state outputs after reset | no unknown | none (`make reset-x`) | met on RTL |
 | SLVT share | at most 32% | 3.4% | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing and drc fail only on pending rows with nothing under them (removed); clocks and electrical open | not signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing and drc fail only on pending rows with nothing under them (removed); clocks and electrical open (route-15: FAIL on the short and the hold miss) | not signed off |
 
 So four records a cycle hold at `BINS` = 48 for up to 16 keys in step and
 up to about 40 keys chosen at random, and at 64 for up to 24 keys in step
@@ -145,10 +161,15 @@ What is closed:
 - On route-14: setup and hold at every corner in both modes, routing, DRC
   in the windows that the deck ran on, LVS, IR drop and the power grid,
   clock insertion, skew and port registers, scan_en's hold and the scan
-  chains.
+  chains. route-15, from a clean checkout at `9decab5`, missed routing, LVS
+  and hold at FF (open list below).
 
-What is open is listed in `signoff/pending`, one row for each miss, with
-route-14's figure, in the order we will take them:
+The short and the hold miss of route-15 come first. They have no row in
+`signoff/pending`, since the changed rule repair stage is meant to clear them
+and a row under which nothing fails fails the sign-off. The next `make
+signoff` shows whether they are cleared; if not, they get rows with its
+figures. What else is open is listed in `signoff/pending`, one row for each
+miss, with route-14's figure, in the order we will take them:
 
 1. Clock pin slew at TT: 19 pins over 60 ps behind three store queue gate
    copies that are already the largest gate, with loads over up to 43 um.
@@ -222,7 +243,10 @@ three cores beside route-11's ECO route. Since then, one passed in 22
 minutes 29 seconds at `f5b587a` on three pinned cores, and one in 19 minutes
 15 seconds at `8630fc3` on five pinned cores beside route-13's detailed
 route, and one in 21 minutes 28 seconds at `4ba1c30` on five pinned cores
-beside route-14's sign-off command.
+beside route-14's sign-off command, and one in 27 minutes 11 seconds at
+`8911d35` on five pinned cores beside route-15's detailed route, and one in
+30 minutes 4 seconds at `26b08fd` on five pinned cores beside the trial of
+the rule repair stage (`runs/route-15.rst`).
 
 | step of that run | seconds |
 |---|---|
