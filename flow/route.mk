@@ -79,7 +79,8 @@ closure: eco
 		done && [ -f $(CLOSURE_DIR)/eco/done ] && mv $(CLOSURE_DIR)/5_3_eco.odb $(FLOW_BUILD)/5_4_closure.odb)
 
 # the router over the closed design with no wire held, for the rules that it does not count against held trunks,
-# with hold on its extracted wires mended by master swaps
+# in runs that time their own extracted wires and route again or repair hold where they must; the stage fails,
+# and saves nothing, where its last run still leaves a router violation or hold under its floor
 rule_repair: closure
 	$(call stage,$(FLOW_BUILD)/5_5_rule_repair.odb,$(FLOW_BUILD)/5_4_closure.odb.sha256 flow/rule_repair.tcl \
 		flow/rule_repair_route.tcl flow/rule_repair_timing.tcl flow/global_route_common.tcl flow/trunk_route.tcl \

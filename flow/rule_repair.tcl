@@ -11,11 +11,21 @@ source [file join [file dirname [info script]] common.tcl]
 #
 # runs
 # Each run is a routing session (flow/rule_repair_route.tcl) and a timing session on its result
-# (flow/rule_repair_timing.tcl), which writes the edits for the next run: the signal nets near the router's
-# leftover violations lose their wires, and a hold repair runs where the new wires took an endpoint under 2 ps.
-# The stage ends on a run that leaves nothing to edit, or after the third. Each routing session repeats the pin
-# access and the first pass over the whole design (10 of the first run's 17 minutes on route-13's closure result),
-# and holds about 25 GB, so the timing session runs after it and not beside it.
+# (flow/rule_repair_timing.tcl), which writes the edits for the next run. The signal nets near the router's
+# leftover violations lose their wires, in a ring that widens by a micron with each run, and where an endpoint's
+# hold at SS or FF is under the floor, the resizer's hold repair aims at the margin above it. The stage ends on a
+# run that leaves no router violation and no endpoint under the floor. A database that still has either after the
+# last run is not saved, and the stage fails, so that neither reaches the finish stage or sign-off.
+#
+# hold floor and margin
+# The floor stands for the difference between this timing and sign-off's on the same wires. route-2's comparison
+# found none on register paths (runs/route-2-timing.rst), and route-14's finish stage read hold at FF 0.3 ps
+# under sign-off. The margin is the closure's. On a trial of this stage the hold repair aimed at 2 ps, and the
+# routed wires of its buffers left +0.6 ps (runs/route-15.rst).
+#
+# Each routing session repeats the pin access and the first pass over the whole design (10 of the first run's 17
+# minutes on route-13's closure result), and holds about 25 GB, so the timing session runs after it and not
+# beside it.
 set rule_dir $build_dir/rule_repair
 file delete -force $rule_dir
 file mkdir $rule_dir $build_dir/reports
@@ -78,7 +88,9 @@ proc route_run {run edits} {
     error "rule repair: DRT-1231 after four attempts in run $run"
 }
 
-set last_run 3
+set last_run 4
+set ::env(SKA_RULE_HOLD_FLOOR) 2.0
+set ::env(SKA_RULE_HOLD_MARGIN) 5.0
 for {set run 1} {$run <= $last_run} {incr run} {
     set ::env(SKA_RULE_INPUT) $input
     set ::env(SKA_RULE_OUTPUT) $rule_dir/routed_$run.odb
@@ -95,18 +107,21 @@ for {set run 1} {$run <= $last_run} {incr run} {
     set ::env(SKA_RULE_ROUTED) $input
     set ::env(SKA_RULE_EDITS_OUT) $rule_dir/edits_$run.txt
     set ::env(SKA_RULE_SPEF) $rule_dir/extract_$run.spef
+    set ::env(SKA_RULE_RING) $run
     set text [lindex [run_child rule_repair_timing.tcl $rule_dir/timing_$run.log] 1]
-    if {![regexp {rule repair timing: (\d+) edits, (\d+) nets to route again, (\d+) hold endpoints under} $text -> \
-            count near hold]} {
+    if {![regexp {rule repair timing: (\d+) edits, (\d+) nets to route again, (\d+) hold endpoints under the floor} \
+            $text -> count near hold]} {
         error "rule repair: no result line in $rule_dir/timing_$run.log"
     }
     set edits $rule_dir/edits_$run.txt
-    puts "rule repair, run $run: $violations router violations, $near nets near them, $hold hold endpoints under 2 ps"
-    if {!$count} {
+    puts "rule repair, run $run: $violations router violations, $near nets near them,\
+        $hold hold endpoints under $::env(SKA_RULE_HOLD_FLOOR) ps"
+    if {$violations == 0 && $hold == 0} {
         break
     }
     if {$run == $last_run} {
-        puts "rule repair: the edits of run $run are left undone, after $last_run runs"
+        error "rule repair: $violations router violations and $hold hold endpoints under the floor after $last_run\
+            runs, and no database is saved (timing: $rule_dir/timing_$run.log, violations: $::env(SKA_RULE_DRC))"
     }
 }
 file delete $::env(SKA_RULE_SPEF)

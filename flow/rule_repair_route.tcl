@@ -74,7 +74,14 @@ if {$hold_margin eq ""} {
     }
     check_placement -verbose
     global_route -end_incremental
-    puts "rule repair route: hold repair added [expr {[llength [$block getInsts]] - [dict size $existing]}] cells"
+    set added [dict create]
+    foreach inst [$block getInsts] {
+        if {![dict exists $existing [$inst getName]]} {
+            dict incr added [[$inst getMaster] getName]
+        }
+    }
+    puts "rule repair route: hold repair added [expr {[llength [$block getInsts]] - [dict size $existing]}] cells\
+        ([join [lmap {master count} $added {string cat $count " " $master}] ", "])"
 }
 
 # pins without access

@@ -17,8 +17,10 @@ set edits {}
 
 # nets near leftover violations
 # Routing only a short's own two nets again moved route-10's leftover shorts to other neighbours on the same
-# crowded tracks (flow/eco.tcl), so every signal net with a wire within a micron of a violation, on its layer or
-# the routing layers next to it, loses its wire. Clock nets and trunks keep theirs.
+# crowded tracks (flow/eco.tcl), so every signal net with a wire within the ring of a violation, on its layer or
+# the routing layers next to it, loses its wire. The ring is a micron after the first run and a micron wider
+# after each later one, so that a violation that stays gets more room. Clock nets and trunks keep their wires.
+set ring $::env(SKA_RULE_RING)
 set tech [ord::get_db_tech]
 set boxes {}
 set in [open $::env(SKA_RULE_DRC)]
@@ -40,8 +42,8 @@ foreach line [split [read $in] "\n"] {
         set upper [[$layer getUpperLayer] getRoutingLevel]
         set levels [list [expr {$upper - 1}] $upper]
     }
-    lappend boxes [list [expr {round(($x1 - 1.0) * $micron)}] [expr {round(($y1 - 1.0) * $micron)}] \
-        [expr {round(($x2 + 1.0) * $micron)}] [expr {round(($y2 + 1.0) * $micron)}] $levels]
+    lappend boxes [list [expr {round(($x1 - $ring) * $micron)}] [expr {round(($y1 - $ring) * $micron)}] \
+        [expr {round(($x2 + $ring) * $micron)}] [expr {round(($y2 + $ring) * $micron)}] $levels]
 }
 close $in
 set skip [dict create]
@@ -74,7 +76,7 @@ foreach net [$block getNets] {
         incr near
     }
 }
-puts "rule repair timing: [llength $boxes] leftover router violations, $near signal nets near them"
+puts "rule repair timing: [llength $boxes] leftover router violations, $near signal nets within $ring um of them"
 
 # parasitics
 # The kit has one set of extraction rules, so both scenes read the same SPEF, as in the finish stage.
@@ -90,8 +92,10 @@ report_scene_slacks "rule repair timing"
 
 # hold
 # The router's later passes move wires that the closure timed, and on one run they left a flop to SRAM write data
-# path 0.4 ps short at FF. Endpoints under hold_margin ps at SS or FF get the resizer's hold repair in the next run.
-set hold_margin 2.0
+# path 0.4 ps short at FF. Where an endpoint at SS or FF is under the floor, the next run repairs every endpoint
+# under the margin.
+set hold_floor $::env(SKA_RULE_HOLD_FLOOR)
+set hold_margin $::env(SKA_RULE_HOLD_MARGIN)
 set endpoints [dict create]
 foreach scene {ff ss} {
     foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin \
@@ -107,7 +111,13 @@ set worst [lsort -real -index 1 [lmap {name slack} $endpoints {list $name $slack
 foreach entry [lrange $worst 0 9] {
     puts [format "rule repair timing: hold %.2f ps at %s" [lindex $entry 1] [lindex $entry 0]]
 }
-if {[dict size $endpoints]} {
+set under_floor 0
+foreach entry $worst {
+    if {[lindex $entry 1] < $hold_floor} {
+        incr under_floor
+    }
+}
+if {$under_floor} {
     lappend edits [list hold_repair $hold_margin]
 }
 
@@ -116,5 +126,6 @@ foreach edit $edits {
     puts $out $edit
 }
 close $out
-puts "rule repair timing: [llength $edits] edits, $near nets to route again, [dict size $endpoints] hold endpoints\
-    under $hold_margin ps"
+puts "rule repair timing: [dict size $endpoints] hold endpoints under the margin of $hold_margin ps"
+puts "rule repair timing: [llength $edits] edits, $near nets to route again, $under_floor hold endpoints under the\
+    floor of $hold_floor ps"

@@ -294,7 +294,7 @@ installed.
 | `make check-rules vt-share` | manufacturability rules and SLVT share of a database (`CHECK_ODB`), with `-fails` targets for the planted cases |
 | `make cts clock-report-cts` | clock tree stage (SLVT tree, scan chains stitched again in tree order) and its clock report at both corners and modes on the placement estimate |
 | `make clock-report check-floorplan-routed` | the clock report (insertion, skew, port registers of each edge) on the routed database with its SPEF at both corners and modes, and the floorplan check on the routed database |
-| `make global_route detail_route eco closure rule_repair final gds views` | routing (detailed routing took 1.5 hours at eight threads and 25 GB in route-5), the timing and electrical ECO on extracted parasitics, which gives the changed nets new guides and routes them again (`SKA_ECO_REROUTE=incremental`, the default, keeps the other wires, `guides` keeps only their guides, `full` gives every net new guides, `SKA_ECO_ROUNDS` sets the rounds; a new run of the same inputs keeps the rounds that an earlier one finished, by the hash that `make eco-hash` prints), up to two more rounds on its result whose setup repair adds no cell (`closure`), the router once more over the whole design with no wire held (`rule_repair`, since the routes before it hold the trunk wires and the router does not count its end-of-line and corner rules against them), followed in each of up to three runs by extraction and timing at SS and FF, after which the signal nets near the router's leftover violations are routed again and endpoints under 2 ps of hold get the resizer's hold repair in the next run, fill, extraction, GDS, Liberty views at SS and FF and the abstract LEF |
+| `make global_route detail_route eco closure rule_repair final gds views` | routing (detailed routing took 1.5 hours at eight threads and 25 GB in route-5), the timing and electrical ECO on extracted parasitics, which gives the changed nets new guides and routes them again (`SKA_ECO_REROUTE=incremental`, the default, keeps the other wires, `guides` keeps only their guides, `full` gives every net new guides, `SKA_ECO_ROUNDS` sets the rounds; a new run of the same inputs keeps the rounds that an earlier one finished, by the hash that `make eco-hash` prints), up to two more rounds on its result whose setup repair adds no cell (`closure`), the router once more over the whole design with no wire held (`rule_repair`, since the routes before it hold the trunk wires and the router does not count its end-of-line and corner rules against them), followed in each of up to four runs by extraction and timing at SS and FF, after which the signal nets near the router's leftover violations are routed again and, where an endpoint is under 2 ps of hold, the resizer repairs hold to 5 ps in the next run; the stage fails and saves nothing where its fourth run still leaves a router violation or an endpoint under 2 ps, fill, extraction, GDS, Liberty views at SS and FF and the abstract LEF |
 | `make detail_route_trunks` | the trunks' own detailed route on M6 and M7, which the detailed route and the ECO hold as fixed metal (19 minutes at four threads on route-7's global route) |
 | `make views-only FLOW_BUILD=FOLDER` | the hand-off views of a routed build folder without the stages before them; `make views-publish` copies the text views into `views/` |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/ska.toml` on the routed design and the own checks on it; fails unless all pass. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
