@@ -10,15 +10,19 @@ edge. The GPU carries twelve copies, one for each graphics processing
 cluster, and these notes cover one.
 
 Every figure here comes from run route-14 and from the sign-off run on it
-(run record route-14), unless it is marked as another run's. route-14 keeps
-route-13's stages up to the closure. Synthesis, placement, the clock tree,
-the routes and the ECO ran from commit ``ed0d5f0``, whose RTL has the refill
-merge protection and holds the configuration handshake through a core reset,
-and the two closure rounds ran from ``45ca7da`` and ``5c7117a``. The rule
-repair stage, which runs the router once more over the closed design with no
-wire held, then ran from ``6d555bd``, and so did finish, the hand-off views,
-the sign-off and the project's own checks. The figures stand in tables so
-that a later run can replace them, and the last section says where each
+(run record route-14), unless it is marked as another run's. route-14 is not
+a layout that ``make signoff`` builds from a clean checkout. It keeps
+route-13's stages up to the closure: synthesis, placement, the clock tree,
+the routes and the ECO ran from commit ``ed0d5f0``, whose RTL is the current
+one, and the two closure rounds ran from ``45ca7da`` and, by hand, with the
+closure script of ``5c7117a``. The rule repair stage, which runs the router
+once more over the closed design with no wire held, then ran from
+``6d555bd``, and so did finish, the hand-off views, the sign-off and the
+project's own checks. The last layout that ``make signoff`` built from a
+clean checkout is route-15, at ``9decab5``, whose sign-off failed on a short
+and a hold miss that route-14 does not have (Open items). No ``make
+signoff`` has finished with the current flow. The figures stand in tables
+so that a later run can replace them, and the last section says where each
 table was read. The block is not signed off, and the open items are listed
 at the end. How the ports behave is in the interface document, and how the
 block works inside is in the specification.
@@ -623,15 +627,17 @@ are open under their rows and keep the block from sign-off, and the own
 rule check fails as well. The table gives each open item with its route-14
 figure.
 
-A later ``make signoff`` of a clean checkout (run record route-15), the
-first with the ECO's trunk sessions, failed on two items besides those
-rows: one M6 short between two signal nets, which the routing and LVS
-checks count, and hold at FF 0.374 ps short on one flop to SRAM write data
-path of bank 3. Both were left by the rule repair stage. The stage now times
-its own wires and routes again where its router leaves a violation, but no
-``make signoff`` has run with it yet, so a chip team should not take
-route-14's clean routing and hold as holding for a new build until one
-has.
+The last ``make signoff`` of a clean checkout (run record route-15, at
+``9decab5``) failed on two items besides those rows: one M6 short between
+net24257 and net24261 at (132.734, 34.896) um, which the routing and LVS
+checks count, and hold at FF of -0.374 ps in both modes from
+``u_store.g_bank[3].u_queue.g_entry[1].stored_payload[37]`` to the write
+data of bank 3's SRAM. Both are open. They were left by the rule repair
+stage, which from ``47e7820`` on fails, and saves no database, where its
+last run leaves a router violation or an endpoint under 2 ps of hold at SS
+or FF. No ``make signoff`` has finished with that stage, so a chip team
+should not take route-14's clean routing and hold as holding for a new
+build until one has.
 
 .. list-table::
    :header-rows: 1

@@ -406,7 +406,8 @@ Records
   its three runs.
 * ``route-15.rst``: a clean make at ``9decab5`` that failed on one M6 short and a hold miss of 0.374 ps at FF,
   both left by the rule repair stage, and the stage changed to time its own wires, route again at its leftover
-  violations and repair hold; tried on a rebuild of the detailed route, not yet on a closure result.
+  violations and repair hold; tried on a rebuild of the detailed route, not yet on a closure result. Then the
+  stage changed to fail, saving nothing, where its fourth run leaves a router violation or hold under 2 ps.
 * ``route-13.rst``: the layout of the current RTL (refill merge protection and the configuration fix), from an
   empty build folder: a clean detailed route that meets setup on extracted wires, the ECO round, two closure
   rounds that each leave one router violation at refill buffer macro 1 and new slew on the nets they route

@@ -112,10 +112,30 @@ of 2 ps may be too thin to end in one run. Run 3 would have repaired that last e
 for the end of the working session and did not run, and the sign-off command did not run on the trial's
 database. The three trunk pieces below M6 that run 1 left are new misses of the trunk rule on this database.
 
+Second change
+-------------
+
+The stage above still saved its third run's database when that run asked for more edits, and its hold repair
+aimed at 2 ps with no allowance for a difference between its timing and sign-off's. From ``47e7820``:
+
+* the stage ends only on a run with no router violation and no endpoint under a floor of 2 ps at SS or FF, and
+  after the fourth run it fails and saves no database, so neither item can reach finish or sign-off;
+* a hold repair runs where an endpoint is under the floor and aims at 5 ps, the closure's margin, to leave room
+  for the 1.4 ps that the trial lost between the resizer's estimate and the routed wires;
+* the ring of signal nets that lose their wires around a leftover violation is a micron after run 1 and widens by
+  a micron a run;
+* the route session lists the masters of the cells that the hold repair adds, since the trial's 24 new cells
+  against 9 reported hold buffers are still unexplained.
+
+The floor covers differences up to 2 ps between the stage's timing and sign-off's. The comparison of route-2
+found none on register paths (``route-2-timing.rst``), and route-14's finish stage read hold at FF 0.3 ps under
+sign-off. The driver's control flow was tried with stand-in child sessions (clean at run 3, a failure after run
+4, clean at run 1). The changed stage has not run on the design.
+
 What did not run
 ----------------
 
 The changed stage has not run on a closure result, and no ``make signoff`` has run since ``9decab5``, so the
-short and the hold miss are not shown cleared. They are not listed in ``signoff/pending``, since the stage is
-meant to clear them, and a row under which nothing fails fails the sign-off. The ECO with its trunk sessions has
+short and the hold miss are not shown cleared. They are not listed in ``signoff/pending``: they are to be cleared
+in the layout, and a row under which nothing fails would fail the sign-off. The ECO with its trunk sessions has
 still not run to its end here.

@@ -45,50 +45,36 @@ then removed.
 
 ## Targets and results
 
-The design is not signed off. The current RTL's layout, route-14
-(`runs/route-14.rst`), meets setup and hold at every corner in both modes,
-its routing, DRC and LVS are clean, and it passes IR drop, the clock tree's
-insertion, skew and port register checks and scan. Sign-off still finds 19
-clock pins over 60 ps at TT and 14 slew pins, and the own rule check finds
-78 clock trunk pieces below M6. Its RTL has two changes after route-7, the
-run of release 1.0. The directory keeps the bin that a refill lookup found
-out of eviction and flush until the merge has passed D1 (`609f869`,
-`f5b587a`), and a core reset holds the configuration handshake's
-acknowledge high (`ed0d5f0`).
+The design is not signed off. Two items fail sign-off and are open: an M6
+short between two signal nets, which the routing and LVS checks count, and
+hold at FF in both modes on a flop to SRAM write data path. Both are left by
+the rule repair stage, the last stage that moves wires. From `47e7820` on, that
+stage ends only on a run with no router violation and no endpoint under 2 ps
+of hold at SS or FF in its own timing, and fails without saving a database
+after four runs otherwise. No `make signoff` has finished at `47e7820` or
+later, so there is no layout of the current flow yet and the two items are
+not shown cleared.
 
-route-15, a `make signoff` of a clean checkout of `9decab5` at eight threads,
-failed on two items that `signoff/pending` did not list: one M6 short
-between net24257 and net24261 at (132.734, 34.896) um, which the routing and
-LVS checks count, and hold at FF in both modes, -0.374 ps from
+The last layout that `make signoff` built from a clean checkout is route-15,
+at `9decab5` (`runs/route-15.rst`). Its sign-off found, besides the rows of
+`signoff/pending`, one M6 short between net24257 and net24261 at
+(132.734, 34.896) um and hold at FF of -0.374 ps in both modes, from
 `u_store.g_bank[3].u_queue.g_entry[1].stored_payload[37]` to the write data
-of bank 3's SRAM (`runs/route-15.rst`). Both were left by the rule repair
-stage, whose router moved wires after the closure had timed them and whose
-leftover violation was saved as it was. The stage now extracts and times each
-of its runs at SS and FF, and the next run routes again the nets near the
-router's leftover violations and repairs hold under 2 ps. On a rebuild of
-`9decab5`'s detailed route, its first run left no router violation and hold
-at FF at -6.1 ps, and its second, after a hold repair, no router violation
-and hold at FF at +0.6 ps, in the flow's timing. It has not run on a closure
-result, and no `make signoff` has run since, so the two items are not shown
-cleared.
+of bank 3's SRAM. Its other figures are not kept here.
 
-route-14 is route-13's layout with the rule repair stage after the closure.
-route-13 is `make signoff` from `ed0d5f0` in an empty build folder, through
-synthesis, placement, the tree, global, trunk and detailed route and one ECO
-round, with its closure from `45ca7da` and a second closure round run by
-hand with `5c7117a`'s script (`runs/route-13.rst`). route-14 is `make signoff
-THREADS=10 SIGNOFF_ARGS=--record` from `6d555bd` in a build folder with
-route-13's stages up to the closure. The ECO and closure stages' hashes were
-written by hand for their changed inputs, so their results are route-13's,
-and the rule repair, finish, GDS, the views, the sign-off command and the own
-checks ran from `6d555bd`. The sign-off run failed routing and drc only on
-pending rows written for route-13 that nothing failed under. With those rows
-removed, a run of the routing, drc, clocks and electrical checks alone on
-the same build passed routing and drc and left clocks and electrical open
-(`runs/route-14.rst`). The bench figures are from the same sign-off run, and
-`make bench-bins64` from the CI dry run of `make test` at `4ba1c30`.
+The table gives route-14's figures (`runs/route-14.rst`), the last layout
+with a full set of them, and route-15's where they are known. route-14 is
+not a layout that `make signoff` builds from a clean checkout. Its stages up
+to and including the ECO are route-13's, from `ed0d5f0`. Its closure is
+route-13's too, one round from `45ca7da` and a second run by hand with the
+closure script of `5c7117a`, which the closure stage has run as its own
+second round since that commit, so no ECO script or metal patch is kept
+outside the build. Its rule repair, finish,
+views, sign-off and own checks ran from `6d555bd`. The RTL is the same in
+every run from `ed0d5f0` on. The bench figures are from route-14's sign-off
+run, and `make bench-bins64` from the CI dry run of `make test` at `4ba1c30`.
 
-| target | limit | measured (route-14) | status |
+| target | limit | measured (route-14; route-15 where named) | status |
 |---|---|---|---|
 | records per cycle, sustained workload | at least 4.0 | 4.0 | met (bench) |
 | cycles per group | at most 8.0 | 8.0 | met (bench) |
@@ -101,13 +87,13 @@ the same build passed routing and drc and left clocks and electrical open
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | met |
 | cells | about 50,000 | 112,344 after synthesis (BINS = 48); 126,469 routed, as the SLVT share check counts them | estimate corrected, see `runs/synth-bins.rst` |
 | setup at SS with OCV, 1.176 ns | slack at least 0 | +8.2 ps in func (shift +966.7 ps) | met |
-| hold at SS, TT and FF | slack at least 0 | +4.8 ps at FF, +15.8 ps at TT, +25.9 ps at SS in func; shift the same at FF (route-15: -0.374 ps at FF in both modes, one endpoint) | open until a run with the changed rule repair |
+| hold at SS, TT and FF | slack at least 0 | route-15: -0.374 ps at FF in both modes, one endpoint (route-14: +4.8 ps at FF, +15.8 ps at TT, +25.9 ps at SS in func; shift the same at FF) | open |
 | slew, capacitance | 320 ps, Liberty | 14 pins over 320 ps at SS, 2 at TT and FF, worst 425.7 ps; capacitance met | open |
 | utilisation at floorplan, scan flops counted | 52% | 52.3% | met |
 | outline | die at most 51,426.2 um2, aspect 1.6 | 286.848 x 179.280 um (51,426 um2), core 279.936 x 174.960 um | met |
-| routing | clean | 0 rule violations, 0 shorts, 0 opens (route-13: 759 rule violations; route-15: one M6 short) | open until a run with the changed rule repair |
+| routing | clean | route-15: one M6 short (route-14: 0 rule violations, 0 shorts, 0 opens) | open |
 | DRC | no class beyond a stock block's | 0 markers beyond the stock rules in the 105 windows that the deck ran on (route-13: 106) | met |
-| LVS | clean | clean (route-15: the M6 short) | open until a run with the changed rule repair |
+| LVS | clean | route-15: the M6 short (route-14: clean) | open |
 | static IR drop | at most 2% | VDD 1.30%, VSS 1.32% | met |
 | power, sustained workload | none | 116.5 mW (estimate: typical-only SRAM views) | reported |
 | scan chains of about 600 flops | about 600 | 31 clk chains of 604 or 605 in clock tree order, APB chain of 153; shift simulation passes on the routed netlist | met |
@@ -118,7 +104,7 @@ the same build passed routing and drc and left clocks and electrical open
 | manufacturability rules | zero violations | clock trunk 78 pieces below M6 on five tap nets, 63 from the ECO's route and 15 from the rule repair; padding 0; feedthrough 0 | open |
 | four-state outputs after reset | no unknown | none (`make reset-x`) | met on RTL |
 | SLVT share | at most 32% | 3.4% | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing and drc fail only on pending rows with nothing under them (removed); clocks and electrical open (route-15: FAIL on the short and the hold miss) | not signed off |
+| sign-off | SIGNOFF PASS | route-15: SIGNOFF FAIL on the short and the hold miss besides the pending rows (route-14: 24 checks pass; routing and drc fail only on pending rows with nothing under them, since removed; clocks and electrical open) | not signed off |
 
 So four records a cycle hold at `BINS` = 48 for up to 16 keys in step and
 up to about 40 keys chosen at random, and at 64 for up to 24 keys in step
@@ -158,18 +144,17 @@ What is closed:
   clock report on the routed design, floorplan check, IR estimate, trunk
   guides, timing against sign-off, scan_en hold), each seen to fail on a
   planted case.
-- On route-14: setup and hold at every corner in both modes, routing, DRC
-  in the windows that the deck ran on, LVS, IR drop and the power grid,
-  clock insertion, skew and port registers, scan_en's hold and the scan
-  chains. route-15, from a clean checkout at `9decab5`, missed routing, LVS
-  and hold at FF (open list below).
+- On route-14, whose closure was partly run by hand: setup and hold at
+  every corner in both modes, routing, DRC in the windows that the deck ran
+  on, LVS, IR drop and the power grid, clock insertion, skew and port
+  registers, scan_en's hold and the scan chains.
 
-The short and the hold miss of route-15 come first. They have no row in
-`signoff/pending`, since the changed rule repair stage is meant to clear them
-and a row under which nothing fails fails the sign-off. The next `make
-signoff` shows whether they are cleared; if not, they get rows with its
-figures. What else is open is listed in `signoff/pending`, one row for each
-miss, with route-14's figure, in the order we will take them:
+The short and the hold miss that route-15's sign-off found (above) are open
+and come first. They have no row in `signoff/pending`, since they
+are to be cleared in the layout rather than listed, and they keep the block
+from sign-off until a `make signoff` from a clean checkout shows them gone.
+What else is open is listed in `signoff/pending`, one row for each miss,
+with route-14's figure, in the order we will take them:
 
 1. Clock pin slew at TT: 19 pins over 60 ps behind three store queue gate
    copies that are already the largest gate, with loads over up to 43 um.
@@ -178,19 +163,12 @@ miss, with route-14's figure, in the order we will take them:
 2. Clock trunk pieces below M6: 78. 63 of them were put there by the ECO's
    route of three tap nets whose gates it resized. The ECO now routes such
    nets in trunk sessions of their own (`ef17113`), which has run only in
-   parts. The other 15 come from the rule repair, whose router takes two tap
-   nets round signal wires at their gate pins, and its runs that restore
-   their wires did not change that.
+   parts. The other 15 come from the rule repair, whose router took two tap
+   nets round signal wires at their gate pins on route-14.
 3. Slew: 14 pins at SS, on nets that route-13's closure rounds routed again
    beside the router violations at refill buffer macro 1.
 
-The sign-off's routing check and DRC found no violation and no marker on
-route-14, for the first time since route-7 (`runs/route-14.rst`). The routes before the rule repair hold
-the clock trunk wires as special wires, and the router does not count its
-end-of-line and corner rules against them, so their own counts read zero
-where the sign-off found 759 violations on route-13.
-
-The runs after route-7 (route-8 to route-14) are recorded in `runs/` and
+The runs after route-7 (route-8 to route-15) are recorded in `runs/` and
 listed in `runs/README.rst`.
 
 The SRAM timing and power rest on the fakeram typical-only views, so every
@@ -210,43 +188,13 @@ stitched, `signoff run --early` and the floorplan check read
 `3_2_scan_stitch.odb` side by side. CI neither repairs, legalises nor routes
 the design; `make place` does the first two.
 
-A clean-checkout run of `.ci/run` at commit abd6f60 passed in 17 minutes.
-Other place-and-route runs held the machine's load average at 15 to 22 on
-its 15 cores throughout, and global placement took 415 s against 330 s in
-the last run at b409c6d, so the figures below are high. The flow and the
-early run set the time. The lock check had no locked copy beside that
-checkout to compare with, and was not applicable. Later clean-checkout runs
-passed in 15 minutes 5 seconds at `9f5f4dd`, beside a detailed route of
-eight threads, and in 13 minutes 38 seconds at `d84c39f` on an otherwise idle machine.
-CI failed once in synthesis after that: the platform's makefile names the
-Yosys netlist and SDC as two targets of one recipe, so under `make -j 4` it
-ran Yosys twice and the two SDC copies collided. Its sub-make now runs one
-job at a time, and clean-checkout runs passed in 13 minutes 1 second at
-`bb94e1f` and 13 minutes 37 seconds at `71ce1cc`, both beside other place and
-route runs, and in 12 minutes 50 seconds at `f0db7c2`. One passed
-in 16 minutes 17 seconds at `304ee31`, beside a sign-off run and a detailed
-route of eight threads each, one in 18 minutes 22 seconds at `7007917`
-beside the synthesis and placement of a `make signoff` run, one in 16
-minutes 2 seconds at `1b8f6b0`, beside that run's sign-off command, one in 17
-minutes 12 seconds at `9c3585a` beside route-7's detailed route of eleven
-threads, one in 20 minutes 22 seconds at `c1db371`, beside route-7's
-finish, GDS and views stages, one in 23 minutes 36 seconds at `70bca72`,
-beside route-8's detailed route of eleven threads, one in 33 minutes 35
-seconds at `e3683e0`, pinned to five of the cores beside route-9's global
-route and trunk stage, one in 34 minutes 27 seconds at `98605b6`, pinned
-to four cores beside route-9's second ECO round, and the last one in 37
-minutes 17 seconds at `95d8f28`, pinned to four cores beside route-10's
-first ECO route, one on a new machine in 34 minutes 48 seconds at
-`f12aeef`, pinned to three cores beside route-11's synthesis, placement
-and tree, and the last one in 38 minutes 1 second at `c853228`, pinned to
-three cores beside route-11's ECO route. Since then, one passed in 22
-minutes 29 seconds at `f5b587a` on three pinned cores, and one in 19 minutes
-15 seconds at `8630fc3` on five pinned cores beside route-13's detailed
-route, and one in 21 minutes 28 seconds at `4ba1c30` on five pinned cores
-beside route-14's sign-off command, and one in 27 minutes 11 seconds at
-`8911d35` on five pinned cores beside route-15's detailed route, and one in
-30 minutes 4 seconds at `26b08fd` on five pinned cores beside the trial of
-the rule repair stage (`runs/route-15.rst`).
+Clean-checkout runs of `.ci/run` have passed in 12 minutes 50 seconds
+(`f0db7c2`, on an otherwise idle machine) to 38 minutes 1 second
+(`c853228`, on three cores pinned beside an ECO route). The flow and the
+early run set the time. The last one passed in 25 minutes 14 seconds at
+`8e026a8` on an otherwise idle machine. The steps below are those of the run
+at `abd6f60` (17 minutes), beside other place-and-route runs that held the
+load average at 15 to 22, so they are high.
 
 | step of that run | seconds |
 |---|---|
