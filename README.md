@@ -191,8 +191,9 @@ the design; `make place` does the first two.
 Clean-checkout runs of `.ci/run` have passed in 12 minutes 50 seconds
 (`f0db7c2`, on an otherwise idle machine) to 38 minutes 1 second
 (`c853228`, on three cores pinned beside an ECO route). The flow and the
-early run set the time. The last one passed in 25 minutes 14 seconds at
-`8e026a8` on an otherwise idle machine. The steps below are those of the run
+early run set the time. The last one passed in 30 minutes 27 seconds at
+`4113ad8` on five cores pinned beside the placement and tree stages of a
+`make` from an empty build folder. The steps below are those of the run
 at `abd6f60` (17 minutes), beside other place-and-route runs that held the
 load average at 15 to 22, so they are high.
 
