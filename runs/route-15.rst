@@ -130,12 +130,36 @@ aimed at 2 ps with no allowance for a difference between its timing and sign-off
 The floor covers differences up to 2 ps between the stage's timing and sign-off's. The comparison of route-2
 found none on register paths (``route-2-timing.rst``), and route-14's finish stage read hold at FF 0.3 ps under
 sign-off. The driver's control flow was tried with stand-in child sessions (clean at run 3, a failure after run
-4, clean at run 1). The changed stage has not run on the design.
+4, clean at run 1).
+
+On a new machine ``9decab5``'s stages were built again from an empty folder at eight threads, from a clean clone
+of ``8e026a8``, whose stages before the rule repair have the same inputs. The detailed route took 2 hours 47
+minutes (24.3 GB at its peak) and gave the same figures as the first rebuild: 0 violations, 1492 trunk wires, 0
+trunk pieces below M6. The changed stage's timing session on that database, and then the stage's first run with
+the hold repair that this timing asks for, ran in a scratch folder:
+
+.. code-block:: text
+
+   rule repair timing ss setup: worst slack 11.4 ps, tns 0.0 ps
+   rule repair timing ss hold: worst slack 13.8 ps, tns 0.0 ps
+   rule repair timing ff hold: worst slack -6.1 ps, tns -18.6 ps
+   rule repair timing: 68 hold endpoints under the margin of 5.0 ps
+   rule repair timing: 1 edits, 0 nets to route again, 22 hold endpoints under the floor of 2.0 ps
+   [INFO RSZ-0046] Found 68 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 57 hold buffers.
+   rule repair route: hold repair added 74 cells (74 BUFx2_ASAP7_75t_R)
+   [ERROR DRT-1231] Pin u_output.u_group_fifo.g_entry\[0\].stored\[115\]$_DFF_P_/SE does not have access point
+   rule repair route: wires taken off 38 nets near leftover violations and pins without access
+
+So the cells that the hold repair adds beyond its count of hold buffers are buffers of the same kind, and the
+DRT-1231 of the first trial came back on the same pin and was handled in the same way. The second routing attempt
+was stopped for the end of the working session, so this trial has no routed result.
 
 What did not run
 ----------------
 
-The changed stage has not run on a closure result, and no ``make signoff`` has run since ``9decab5``, so the
-short and the hold miss are not shown cleared. They are not listed in ``signoff/pending``: they are to be cleared
-in the layout, and a row under which nothing fails would fail the sign-off. The ECO with its trunk sessions has
+The changed stage has not run on a closure result, nor to the end of a run, and no ``make signoff`` has run
+since ``9decab5``, so the short and the hold miss are not shown cleared. They are not listed in
+``signoff/pending``: they are to be cleared in the layout, and a row under which nothing fails would fail the
+sign-off. The ECO with its trunk sessions has
 still not run to its end here.
