@@ -151,9 +151,26 @@ the hold repair that this timing asks for, ran in a scratch folder:
    [ERROR DRT-1231] Pin u_output.u_group_fifo.g_entry\[0\].stored\[115\]$_DFF_P_/SE does not have access point
    rule repair route: wires taken off 38 nets near leftover violations and pins without access
 
+The second attempt routed, and its timing session read:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 995.
+   [INFO DRT-0199]   Number of violations = 0.
+   rule repair route: 1492 trunk nets, 0 pieces below M6 before, 3 after
+   rule repair route: 0 router violations left, 30.5 minutes
+   rule repair timing ss setup: worst slack 10.8 ps, tns 0.0 ps
+   rule repair timing ss hold: worst slack 20.9 ps, tns 0.0 ps
+   rule repair timing ff hold: worst slack 0.6 ps, tns 0.0 ps
+   rule repair timing: hold 0.64 ps at u_refill.u_buffer.g_macro[0].u_macro/wd_in[229]
+   rule repair timing: hold 2.83 ps at u_refill.u_buffer.g_macro[0].u_macro/wd_in[201]
+   rule repair timing: 2 hold endpoints under the margin of 5.0 ps
+
 So the cells that the hold repair adds beyond its count of hold buffers are buffers of the same kind, and the
-DRT-1231 of the first trial came back on the same pin and was handled in the same way. The second routing attempt
-was stopped for the end of the working session, so this trial has no routed result.
+DRT-1231 of the first trial came back on the same pin and was handled in the same way. The margin of 5 ps did not
+lift the worst endpoint: it ends at +0.64 ps on the same refill buffer write data pin as with 2 ps, under the
+floor, so the stage would have gone on to a second run. We have not read why the resizer leaves that pin. The
+trial was stopped there for the end of the working session.
 
 What did not run
 ----------------
