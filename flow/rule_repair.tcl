@@ -12,16 +12,16 @@ source [file join [file dirname [info script]] common.tcl]
 # runs
 # Each run is a routing session (flow/rule_repair_route.tcl) and a timing session on its result
 # (flow/rule_repair_timing.tcl), which writes the edits for the next run. The signal nets near the router's
-# leftover violations lose their wires, in a ring that widens by a micron with each run, and where an endpoint's
-# hold at SS or FF is under the floor, the resizer's hold repair aims at the margin above it. The stage ends on a
-# run that leaves no router violation and no endpoint under the floor. A database that still has either after the
-# last run is not saved, and the stage fails, so that neither reaches the finish stage or sign-off.
+# leftover violations lose their wires, in a ring that widens by a micron with each run. Where an endpoint's hold
+# at SS or FF is under the floor, the resizer's hold repair aims at the margin above it, and an endpoint that the
+# resizer leaves under the margin gets hold buffers at its own pin. The stage ends on a run that leaves no router
+# violation and no endpoint under the floor. A database that still has either after the last run is not saved,
+# and the stage fails, so that neither reaches the finish stage or sign-off.
 #
 # hold floor and margin
 # The floor stands for the difference between this timing and sign-off's on the same wires. route-2's comparison
 # found none on register paths (runs/route-2-timing.rst), and route-14's finish stage read hold at FF 0.3 ps
-# under sign-off. The margin is the closure's. On a trial of this stage the hold repair aimed at 2 ps, and the
-# routed wires of its buffers left +0.6 ps (runs/route-15.rst).
+# under sign-off. The margin is the closure's.
 #
 # Each routing session repeats the pin access and the first pass over the whole design (10 of the first run's 17
 # minutes on route-13's closure result), and holds about 25 GB, so the timing session runs after it and not

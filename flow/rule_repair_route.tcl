@@ -34,6 +34,65 @@ foreach line [split [read $in] "\n"] {
 }
 close $in
 
+# hold slack of every endpoint under the margin at SS or FF, the worse of the two
+proc hold_endpoints_under {margin} {
+    set endpoints [dict create]
+    foreach scene {ff ss} {
+        foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            set name [get_full_name [[$path_end path] pin]]
+            set slack [get_property $path_end slack]
+            if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} {
+                dict set endpoints $name $slack
+            }
+        }
+    }
+    return $endpoints
+}
+
+# setup slack at SS of the worst path to a pin, or -inf where none is timed
+proc endpoint_setup_slack {name} {
+    set path_ends [find_timing_paths -path_delay max -scenes ss -to [get_pins $name] -sort_by_slack]
+    if {![llength $path_ends]} {
+        return -inf
+    }
+    return [get_property [lindex $path_ends 0] slack]
+}
+
+# A BUFx2 between the endpoint's net and its pin, placed at the pin. The legaliser moves it to a row.
+proc insert_hold_buffer {name} {
+    set pin [get_pins $name]
+    set load [sta::sta_to_db_pin $pin]
+    if {$load eq "NULL" || [$load getInst] eq "NULL"} {
+        error "rule repair: $name is not a cell pin"
+    }
+    lassign [$load getAvgXY] found x y
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -load_pins [list $name] -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name rule_hold -net_name rule_hold
+}
+
+# placement estimates for the nets of cells added since the names in existing, as in the ECO
+proc estimate_new_nets {existing} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $existing [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $nets] {
+        est::estimate_parasitic_net [get_nets $name]
+    }
+    sta::delays_invalid
+}
+
 if {$hold_margin eq ""} {
     read_db $::env(SKA_RULE_INPUT)
     set block [ord::get_db_block]
@@ -61,6 +120,44 @@ if {$hold_margin eq ""} {
         }
         puts "rule repair: the hold repair stopped at its limit of 1% of the cells in buffers"
     }
+    estimate_new_nets $existing
+
+    # endpoints that the repair left
+    # repair_timing -hold can leave endpoints under its margin (RSZ-0064). In both trials of this stage on route-15's
+    # detailed route it left a refill buffer write data pin at +0.6 ps at FF. Each endpoint still under the margin
+    # gets a hold buffer in front of its own pin, up to three in turn, while its setup slack at SS stays above
+    # 30 ps, about twice a BUFx2's delay there. An endpoint left under the margin is listed, and the next timing
+    # session decides on it.
+    set pin_buffers [dict create]
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set short [hold_endpoints_under $hold_margin]
+        if {$pass == 1} {
+            puts "rule repair route: [dict size $short] hold endpoints under $hold_margin ps after the resizer's\
+                hold repair"
+        }
+        set inserted 0
+        dict for {name hold} $short {
+            if {![llength [get_pins -quiet $name]]} {
+                puts [format "rule repair route: pass %d, hold %.2f ps at the port %s, no buffer" $pass $hold $name]
+                continue
+            }
+            set setup [endpoint_setup_slack $name]
+            puts [format "rule repair route: pass %d, hold %.2f ps, setup at SS %.1f ps at %s" $pass $hold $setup $name]
+            if {$setup < 30.0 || [dict exists $pin_buffers $name] && [dict get $pin_buffers $name] >= 3} {
+                continue
+            }
+            insert_hold_buffer $name
+            dict incr pin_buffers $name
+            incr inserted
+        }
+        if {!$inserted} {
+            break
+        }
+        estimate_new_nets $existing
+    }
+    set short [hold_endpoints_under $hold_margin]
+    puts "rule repair route: [dict size $pin_buffers] endpoints given hold buffers at their pins,\
+        [dict size $short] left under $hold_margin ps"
     set locked {}
     foreach inst [$block getInsts] {
         if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
