@@ -123,11 +123,10 @@ if {$hold_margin eq ""} {
     estimate_new_nets $existing
 
     # endpoints that the repair left
-    # repair_timing -hold can leave endpoints under its margin (RSZ-0064). In both trials of this stage on route-15's
-    # detailed route it left a refill buffer write data pin at +0.6 ps at FF. Each endpoint still under the margin
-    # gets a hold buffer in front of its own pin, up to three in turn, while its setup slack at SS stays above
-    # 30 ps, about twice a BUFx2's delay there. An endpoint left under the margin is listed, and the next timing
-    # session decides on it.
+    # repair_timing -hold can leave endpoints under its margin (RSZ-0064), and one left so in every run would fail
+    # the stage. Each endpoint still under the margin gets a hold buffer in front of its own pin, up to three in
+    # turn, while its setup slack at SS stays above 30 ps, about twice a BUFx2's delay there. An endpoint left
+    # under the margin is listed, and the next timing session decides on it.
     set pin_buffers [dict create]
     for {set pass 1} {$pass <= 3} {incr pass} {
         set short [hold_endpoints_under $hold_margin]

@@ -296,6 +296,15 @@ name) where the working tree was ahead of the last commit.
      - not read
      - one M6 short at sign-off
      - not read
+   * - route-16
+     - ``ed0d5f0``; ``make detail_route`` of a clean checkout of ``e26ceee`` (the same stage inputs as ``9decab5`` and ``9e46748``), twelve threads, then the rule repair stage of ``9e46748`` on the detailed route in a scratch folder
+     - detailed route; rule repair run 1 on it (run 2 not finished)
+     - +11.4 (flow timing, extracted, SS)
+     - 0.0
+     - -6.1 FF (flow timing, detailed route); +0.64 FF after rule repair run 1
+     - 0 (global route)
+     - 0 router violations (detailed route)
+     - 28,622 (58%)
 
 Cell area is OpenROAD's ``report_design_area``, with macros, and the utilisation of the core beside it.
 
@@ -408,6 +417,11 @@ Records
   both left by the rule repair stage, and the stage changed to time its own wires, route again at its leftover
   violations and repair hold; tried on a rebuild of the detailed route, not yet on a closure result. Then the
   stage changed to fail, saving nothing, where its fourth run leaves a router violation or hold under 2 ps.
+* ``route-16.rst``: the stages to the detailed route again from an empty folder at twelve threads (4 hours 4
+  minutes, the detailed route 2 hours 9 minutes), and the rule repair stage with hold buffers at the pins of
+  endpoints that the resizer leaves, on that detailed route.
+  Run 1 routed clean and left one endpoint at +0.64 ps at FF, which the resizer had lifted above 5 ps by its own
+  estimate; run 2 did not finish.
 * ``route-13.rst``: the layout of the current RTL (refill merge protection and the configuration fix), from an
   empty build folder: a clean detailed route that meets setup on extracted wires, the ECO round, two closure
   rounds that each leave one router violation at refill buffer macro 1 and new slew on the nets they route

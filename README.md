@@ -53,7 +53,13 @@ stage ends only on a run with no router violation and no endpoint under 2 ps
 of hold at SS or FF in its own timing, and fails without saving a database
 after four runs otherwise. No `make signoff` has finished at `47e7820` or
 later, so there is no layout of the current flow yet and the two items are
-not shown cleared.
+not shown cleared. route-16 (`runs/route-16.rst`) built the stages up to the
+detailed route again from an empty folder, with the inputs that they have
+now, in 4 hours 4 minutes at twelve threads, and ran the rule repair stage
+of `9e46748` on that database in place of a closure result. Its first run
+routed with no router violation and left one endpoint at +0.64 ps of hold
+at FF, under the floor, and its second run did not finish. The ECO and
+every stage after it have not run on that build.
 
 The last layout that `make signoff` built from a clean checkout is route-15,
 at `9decab5` (`runs/route-15.rst`). Its sign-off found, besides the rows of
@@ -189,11 +195,10 @@ stitched, `signoff run --early` and the floorplan check read
 the design; `make place` does the first two.
 
 Clean-checkout runs of `.ci/run` have passed in 12 minutes 50 seconds
-(`f0db7c2`, on an otherwise idle machine) to 38 minutes 1 second
-(`c853228`, on three cores pinned beside an ECO route). The flow and the
-early run set the time. The last one passed in 30 minutes 27 seconds at
-`4113ad8` on five cores pinned beside the placement and tree stages of a
-`make` from an empty build folder. The steps below are those of the run
+(`f0db7c2`, on an otherwise idle machine) to 41 minutes 53 seconds
+(the tree of `9e46748`, on three cores pinned beside the tree, global
+route and detailed route stages at twelve threads). The flow
+and the early run set the time. The steps below are those of the run
 at `abd6f60` (17 minutes), beside other place-and-route runs that held the
 load average at 15 to 22, so they are high.
 
@@ -243,7 +248,7 @@ installed.
 | `make check-rules vt-share` | manufacturability rules and SLVT share of a database (`CHECK_ODB`), with `-fails` targets for the planted cases |
 | `make cts clock-report-cts` | clock tree stage (SLVT tree, scan chains stitched again in tree order) and its clock report at both corners and modes on the placement estimate |
 | `make clock-report check-floorplan-routed` | the clock report (insertion, skew, port registers of each edge) on the routed database with its SPEF at both corners and modes, and the floorplan check on the routed database |
-| `make global_route detail_route eco closure rule_repair final gds views` | routing (detailed routing took 1.5 hours at eight threads and 25 GB in route-5), the timing and electrical ECO on extracted parasitics, which gives the changed nets new guides and routes them again (`SKA_ECO_REROUTE=incremental`, the default, keeps the other wires, `guides` keeps only their guides, `full` gives every net new guides, `SKA_ECO_ROUNDS` sets the rounds; a new run of the same inputs keeps the rounds that an earlier one finished, by the hash that `make eco-hash` prints), up to two more rounds on its result whose setup repair adds no cell (`closure`), the router once more over the whole design with no wire held (`rule_repair`, since the routes before it hold the trunk wires and the router does not count its end-of-line and corner rules against them), followed in each of up to four runs by extraction and timing at SS and FF, after which the signal nets near the router's leftover violations are routed again and, where an endpoint is under 2 ps of hold, the resizer repairs hold to 5 ps in the next run; the stage fails and saves nothing where its fourth run still leaves a router violation or an endpoint under 2 ps, fill, extraction, GDS, Liberty views at SS and FF and the abstract LEF |
+| `make global_route detail_route eco closure rule_repair final gds views` | routing (detailed routing took 1.5 hours at eight threads and 25 GB in route-5), the timing and electrical ECO on extracted parasitics, which gives the changed nets new guides and routes them again (`SKA_ECO_REROUTE=incremental`, the default, keeps the other wires, `guides` keeps only their guides, `full` gives every net new guides, `SKA_ECO_ROUNDS` sets the rounds; a new run of the same inputs keeps the rounds that an earlier one finished, by the hash that `make eco-hash` prints), up to two more rounds on its result whose setup repair adds no cell (`closure`), the router once more over the whole design with no wire held (`rule_repair`, since the routes before it hold the trunk wires and the router does not count its end-of-line and corner rules against them), followed in each of up to four runs by extraction and timing at SS and FF, after which the signal nets near the router's leftover violations are routed again and, where an endpoint is under 2 ps of hold, the resizer repairs hold to 5 ps in the next run and an endpoint that it leaves under 5 ps gets up to three BUFx2 at its pin; the stage fails and saves nothing where its fourth run still leaves a router violation or an endpoint under 2 ps, fill, extraction, GDS, Liberty views at SS and FF and the abstract LEF |
 | `make detail_route_trunks` | the trunks' own detailed route on M6 and M7, which the detailed route and the ECO hold as fixed metal (19 minutes at four threads on route-7's global route) |
 | `make views-only FLOW_BUILD=FOLDER` | the hand-off views of a routed build folder without the stages before them; `make views-publish` copies the text views into `views/` |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/ska.toml` on the routed design and the own checks on it; fails unless all pass. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
